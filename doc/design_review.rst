@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan,
+and later by a second reading of the plan. Each row is a fault shown with a failing case, the fix
+now in the specification, and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``); the latency bench is ``make latency``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A registered ``tuple_ready`` that does not see the beat on the pins admits a third beat to
+       a hot bank (stride-8 keys), so a write lands 10 cycles after acceptance
+     - Serious
+     - The ready flop reads the beat on the pins and charges each lane to its bank; at most one
+       charged update ahead of the next beat at any bank (specification, Admission)
+     - ``make latency`` (workload and stride-8 streams, fails above 8 cycles); setup timing of the
+       pins-to-ready path at SS
+   * - With ``tuple_valid`` held high, the first aggregation beat is taken during DECIDE and lost
+     - Serious
+     - Ready falls in the cycle after a beat with ``tuple_last`` is taken
+     - ``test=directed`` with ``tuple_valid`` held high across every pass boundary
+   * - A registered ``result_ready`` halves the result rate or loses or repeats groups
+     - Serious
+     - ``result_ready`` drives the result register's load enable, with a two-entry buffer behind
+     - ``test=workload`` (drain at one group a cycle), ``test=random`` (random ``result_ready``);
+       setup timing of ``result_ready`` at SS
+   * - A histogram anchored on the first sampled key sends a whole dense range to overflow when
+       that key is an outlier
+     - Serious
+     - Majority votes centre the histogram; window minimum and maximum give an exact base
+     - ``test=sampler`` (outlier first, range off a 64-key boundary)
+   * - A second probe of macro K breaks the admission schedule and the two-beat window
+     - Serious
+     - Odd-pair keys are held in flip-flops, so every probe takes one cycle and no second read
+       exists
+     - ``test=overflow`` (colliding keys, hash-only), ``make latency`` (outlier bursts)
+   * - 64 outlier keys fill a four-slot window in about 15% of key sets
+     - Serious
+     - A four-entry stash per overflow bank; table-full only when window and stash are full
+     - ``test=overflow`` (window and stash filled on purpose, expects DROP_COUNT, ERROR and
+       ``irq``); ``test=workload`` (64 outlier keys)
+   * - A clock gate latched closed at power-up blocks the synchronous reset of its flip-flops
+     - Serious
+     - Every gate's enable includes the domain's synchronized reset
+     - Gate-level simulation from random starts (sign-off ``gatesim``); four-state reset simulation
+   * - An APB status read hangs when ``rst_n`` falls during its handshake
+     - Serious
+     - The access holds ``pready`` low through the reset and sends its request again
+     - ``test=resets`` (``rst_n`` in each ``pclk`` cycle of a status read, access right after)
+   * - Macro clock power (1.345 pJ an edge on each clock) was left out of the IR-drop basis
+     - Serious
+     - Macro clocks are gated by each port's access; the grid is sized from the placed design's
+       power
+     - Sign-off ``power`` and ``ir`` at the first full pass
+   * - At 4 direct banks the sustained rate falls below the locked 3.0 tuples a cycle
+     - Minor
+     - 8 direct banks are built
+     - Cell count at first synthesis
+   * - An overflow bank takes one update every two cycles for keys that live in their second
+       pair
+     - Minor
+     - Removed by the one-cycle probe (odd-pair keys in flip-flops)
+     - ``test=overflow``
+   * - COUNT wraps to zero after 2^32 tuples and the drain skips the group
+     - Minor
+     - COUNT saturates at 2^32 - 1
+     - Reference model; a bench run with 2^32 tuples is out of reach, so the saturation is
+       checked only in the model and by reading the RTL
+   * - The wire from C1 to the crossbar was in no timing budget
+     - Minor
+     - Counted in the crossbar issue budget
+     - Per-bank setup slack report from the placed and routed database
+   * - A dense range that crosses a 1,024-key boundary splits the vote, and a late candidate
+       change sets a base that sends most groups to overflow
+     - Serious
+     - Two votes on 2,048-key blocks offset by 1,024 keys; the larger count wins
+     - ``test=sampler`` (keys 1,536 to 2,559 must give base 1,536 and no overflow)
+   * - A new overflow key repeated two cycles later reads macro K before the first claim is
+       visible and takes a second slot
+     - Serious
+     - Claim and K write one edge after issue, with the claimed key forwarded to the next probe
+     - ``test=overflow`` (one new key at spacings of 1, 2 and 3 cycles)
+   * - A spilled overflow key sent every beat halves the bank's rate
+     - Serious
+     - One-cycle probe over pairs p and p+1 (odd-pair keys in flip-flops)
+     - ``test=overflow``; ``make latency``
+   * - Overflow writes could take 13 cycles, beyond the 8-cycle bound that all ten banks must
+       meet
+     - Serious
+     - Admission range-checks the keys on the pins and charges each outlier to both overflow
+       banks; overflow latency is at most 8 cycles
+     - ``make latency`` (outlier bursts, hash-only, workload)
+   * - A column with no groups never produces ``result_last``
+     - Serious
+     - Such a column emits one beat with zero data and ``result_last``
+     - ``test=directed`` (empty column)

@@ -1,0 +1,362 @@
+Coriander-GBU specification
+===========================
+
+Coriander-GBU is the group-by aggregation unit that sits behind one column scanner in each query
+slice. It takes four tuples a cycle, each a 32-bit group key and a 64-bit value, folds duplicate
+keys within a beat, and keeps SUM, COUNT and either MIN or MAX for every group in ten banks of
+SRAM. Eight direct banks hold a dense range of 1,024 keys, indexed by the key's offset from a base.
+Two overflow banks hold the keys outside that range in a hashed table with linear probing. When
+the column ends, a drain pass streams every non-empty group out on a 160-bit result port at up to
+one group a cycle.
+
+The unit is built flat in ASAP7 at 1.0 GHz from one top module, ``gbu``, with 22
+``fakeregfile_128x64`` macros. The ports, registers and visible behaviour are defined in the
+Coriander-GBU interface description. This document covers the column sequence, the pipeline and
+its latency, the units, resets, clocking, floorplan and the derived budgets.
+
+Column sequence
+---------------
+
+After reset the unit runs an init sweep that writes zeros to every row of all 22 macros. This
+takes 128 cycles, after which the unit is idle. Software writes the column setup (CONFIG, BASE)
+and then START. Configuration is captured when START is taken and stays fixed for the column.
+
+The states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Action
+     - Ends
+   * - INIT
+     - 0
+     - Zero all macro rows, one row a cycle in every macro
+     - After row 127
+   * - IDLE
+     - 1
+     - Wait for START
+     - START taken
+   * - SAMPLE
+     - 2
+     - Accept beats; present keys go to the sampler and are not aggregated
+     - A beat with ``tuple_last`` is accepted
+   * - DECIDE
+     - 3
+     - Choose the direct base or hash-only mode
+     - At most 100 cycles
+   * - AGGREGATE
+     - 4
+     - Accept beats and aggregate every present tuple
+     - A beat with ``tuple_last`` is accepted
+   * - FLUSH
+     - 5
+     - Wait until every accepted update has been written
+     - Pipeline and crossbar empty
+   * - DRAIN
+     - 6
+     - Emit every non-empty group and clear each row behind the read
+     - The beat with ``result_last`` is taken
+
+After DRAIN the unit sets the DONE status bit and returns to IDLE. With CONFIG.BASE_MODE set to a
+forced base or to hash-only, START goes straight to AGGREGATE and SAMPLE and DECIDE are skipped.
+``tuple_ready`` is low in every state other than SAMPLE and AGGREGATE, and also for the cycle
+after a beat with ``tuple_last`` has been accepted, so that no beat of the next pass is taken
+early.
+
+Base choice
+-----------
+
+The sampler sees every present key of the sampling pass, in acceptance order and in lane order
+within a beat. It keeps the plain minimum and maximum of all sampled keys and the sample count,
+which software can read.
+
+Two majority votes run side by side. Vote 0 works on 2,048-key blocks with index ``key[31:11]``.
+Vote 1 works on blocks offset by 1,024 keys, with index ``(key + 1024)[31:11]`` taken modulo
+2^32. Each vote is a Boyer-Moore majority vote with a candidate block and a 20-bit count: when
+the count is zero the key's block becomes the candidate with count one, a key in the candidate
+block adds one, and any other key subtracts one. A dense range of up to 1,024 keys always lies
+inside a single block of one of the two votes, so that vote keeps a stable candidate even when
+the range crosses a 1,024-key boundary.
+
+Each vote has a window of 4,096 keys that starts 1,024 keys below its candidate block
+(``window_start = block_start - 1024``, modulo 2^32). Within the window it keeps a histogram of
+64 buckets of 64 keys with 16-bit saturating counters, and the minimum and maximum of the keys
+that fell inside the window. Keys outside the window are not counted. When a vote's candidate
+changes, its histogram and window minimum and maximum are cleared before the key that caused the
+change is counted.
+
+In DECIDE the vote with the larger count is chosen (vote 0 on a tie). Let W be its window and S
+the sample count. The base is then chosen as follows:
+
+1. If the window holds at least one key and its maximum minus its minimum is below 1,024, the
+   base is the window minimum. Every sampled key of the window then falls in the direct range.
+2. Otherwise the densest run of 16 adjacent buckets is found (49 positions, the lowest position
+   on a tie). If its total T satisfies ``T * 256 >= SHARE * S``, the base is the start of the
+   lowest non-empty bucket of that run.
+3. Otherwise, and also when S is zero, the column runs in hash-only mode.
+
+The offsets are taken modulo 2^32 throughout, so a window that wraps past the top of the key
+space is handled like any other.
+
+Key classification
+------------------
+
+For a column with base B, the offset of a key is ``(key - B) mod 2^32``. A key is direct when
+its offset is below ``128 * DIRECT_BANKS`` (1,024). Its bank is ``offset mod DIRECT_BANKS`` and
+its row ``offset / DIRECT_BANKS``. Every other key is an outlier, and in hash-only mode every key
+is an outlier.
+
+An outlier is hashed to one overflow bank and a slot pair. The hash is an exclusive-OR fold of
+the key:
+
+``h[6:0] = key[6:0] ^ key[13:7] ^ key[20:14] ^ key[27:21] ^ {3'b000, key[31:28]}``
+
+The overflow bank is ``h[0]`` and the home pair is ``p = h[6:1]``.
+
+Aggregation
+-----------
+
+Each group holds SUM (64 bits), COUNT (32 bits) and MIN or MAX (32 bits). SUM adds the 64-bit
+value modulo 2^64. COUNT adds the number of tuples and saturates at 2^32 - 1, so that a group
+with COUNT zero is always empty. MIN or MAX, chosen per column by CONFIG.AGG_MAX, compares the
+low 32 bits of the value as a signed number. A group's first update sets MIN or MAX to its value.
+
+Within a beat, present lanes with equal keys are folded before classification reaches the
+banks. The first lane of each set of equal keys carries the merged SUM, a count of 1 to 4 and
+the merged MIN or MAX, and the other lanes of the set are dropped. The result is the same as if
+the tuples had been applied one at a time.
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the clock edge at which a beat is accepted (``tuple_valid`` and ``tuple_ready`` both
+high). It loads the capture register C0 at the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Direct bank
+     - Overflow bank
+   * - 0
+     - C0 capture
+     - C0 capture
+   * - 1
+     - Classify and fold into C1
+     - Classify and fold into C1
+   * - 2
+     - Crossbar issue: row to the S and C read address, payload to the bank register
+     - Crossbar issue: key row to the K read address, payload to the probe register
+   * - 3
+     - Accumulate, write S and C
+     - Probe: compare, claim and write K; S and C read
+   * - 4
+     -
+     - Accumulate, write S and C (or the stash entry)
+
+Edge 2 is the earliest issue. Each bank takes one update a cycle, from the oldest pending lane
+first, so an update waits one cycle for every update queued ahead of it at its bank. The
+acceptance-to-write latency is therefore ``3 + wait`` cycles at a direct bank and ``4 + wait``
+at an overflow bank. It does not depend on where the bank sits on the floorplan.
+
+Admission
+~~~~~~~~~
+
+``tuple_ready`` is a flip-flop, so the decision for the beat that may be taken at edge a+1 is
+made in the cycle before edge a, while the beat that edge a may take is still on the pins. The
+admission unit reads that beat from the pins and counts charges:
+
+- a present lane whose key is direct charges one update to its direct bank;
+- every other present lane charges one update to each of the two overflow banks, because its
+  hash cannot be computed in time at the pins;
+- in hash-only mode every present lane charges both overflow banks;
+- folding is ignored, so the charges never undercount.
+
+The admission unit keeps, for each of the ten banks, the number of charged updates that have not
+yet issued, and retires one charge a cycle per bank starting at edge a+2 for a beat accepted at
+edge a. ``tuple_ready`` for edge a+1 is raised only when, at every bank, at most one charge of
+the beats accepted up to edge a is still pending at edge a+3 (the first issue edge of a beat
+taken at a+1). A beat taken at a+1 then has at most one update ahead of it at any bank, and its
+fourth lane at one bank issues by edge a+7. This bounds the latency:
+
+- direct bank: at most 3 + 4 = 7 cycles;
+- overflow bank: at most 4 + 4 = 8 cycles.
+
+Because the hardware folds and routes each outlier to a single overflow bank, a bank's real
+queue is never longer than the charged one. At the first issue edge of a beat, at most one
+update of all older beats is pending at each bank and it issues at that edge, so the crossbar
+never holds lanes of more than two classified beats besides C1.
+
+In direct mode with uniform keys over 1,024 groups and 5% outliers, the rule sustains more than
+3 tuples a cycle. In hash-only mode each lane charges both overflow banks, so the unit takes
+about one tuple a cycle.
+
+Direct bank
+~~~~~~~~~~~
+
+A direct bank has macro S (SUM) and macro C (``{COUNT, MIN or MAX}``, COUNT in the upper half).
+The crossbar output drives the macros' read address directly at edge 2 and the payload is
+registered in the bank. During the next cycle the read data, the payload and the column's
+AGG_MAX setting form the new entry, which is written at edge 3 to the same row.
+
+An update issued at edge e+1 to the row written at edge e+1 reads the old contents, because the
+macros return the old word when a row is read and written at the same edge. The bank therefore
+keeps the last written row and entry, and the accumulate stage takes the forwarded entry in place
+of the read data when the rows match. An update issued two or more cycles later reads the
+written entry from the macro. This is the only forwarding the direct bank needs, so back-to-back
+updates to one group run at one a cycle.
+
+Overflow bank
+~~~~~~~~~~~~~
+
+An overflow bank has 128 slots in 64 pairs; slot ``2q`` and ``2q+1`` form pair q. Each slot has
+a valid bit in a flip-flop. The keys of even pairs are held in macro K, two keys a row (pair q in
+row ``q/2``, slot 2q in the low half). The keys of odd pairs are held in flip-flops. Macros S and
+C hold the aggregate of slot s in row s. A stash of four entries in flip-flops holds key,
+SUM, COUNT and MIN or MAX for keys whose window is full.
+
+The window of a key with home pair p is the four slots of pairs p and p+1 (modulo 64), probed in
+the order 2p, 2p+1, 2p+2, 2p+3. One of the two pairs is even and the other odd, so one read of K
+and the odd-pair flip-flops give all four keys in the same cycle, and every update probes in one
+cycle. The probe, in the cycle after issue, compares the key with the four window slots and the
+four stash entries:
+
+1. a valid window slot with an equal key is a hit;
+2. else a valid stash entry with an equal key is a hit;
+3. else the first invalid window slot in probe order is claimed;
+4. else the first free stash entry is claimed;
+5. else the table is full: the update is dropped, its tuples are added to DROP_COUNT, and the
+   ERROR status bit is set.
+
+Slots are never freed during a column, so a key that reached the stash keeps a full window, and
+the order above finds every key where it was placed. A claim sets the valid bit and writes the
+key at edge 3, into macro K for an even pair or into the flip-flops for an odd pair. The K read
+of the update issued at edge 3 sees the old row, so the claimed key and slot are forwarded into
+the probe of the next update when it reads the same K row. The valid bits and odd-pair keys are
+flip-flops and are current without forwarding.
+
+S and C are read at edge 3 and written at edge 4, with the same one-deep forwarding as a direct
+bank. A newly claimed slot or stash entry starts from an empty entry, whatever the macro holds.
+Stash entries are updated in flip-flops at edge 4.
+
+Because keys are claimed in issue order, the slot a key takes, and so the drain order, follows
+acceptance order and then lane order.
+
+Crossbar
+~~~~~~~~
+
+C1 holds the classified and folded beat: for each lane a valid bit, the bank, the row or home
+pair, the key and the merged SUM, count and MIN or MAX. The crossbar keeps up to two older beats
+with pending lanes. For each bank, every cycle, it issues the pending lane of the oldest beat,
+lowest lane first, and C1's lanes when no older lane is pending. Lanes that do not issue stay
+pending. The update bus to each bank is registered in the bank.
+
+Drain
+~~~~~
+
+The drain reads every entry once: the direct entries in offset order 0 to 1,023 (so it visits
+bank ``offset mod 8`` at row ``offset / 8``), then overflow bank 0 slots 0 to 127 and its stash
+entries 0 to 3, then overflow bank 1 in the same way. The group key of a direct entry is
+``B + offset`` modulo 2^32. Each entry with a non-zero COUNT is emitted as one result beat, and
+each entry read is then cleared: a direct row is written with zeros, an overflow slot's valid
+bit, S and C are cleared, and a stash entry is freed. The last beat emitted carries
+``result_last``. A column with no groups emits one beat with all data bits zero and
+``result_last`` set, which the consumer treats as the end of the column and not as a group.
+
+``result_ready`` drives the load enable of the result register directly. A two-entry buffer
+behind it absorbs the drain's read pipeline, so the stream carries one group a cycle while
+``result_ready`` is held high.
+
+Resets
+------
+
+Each clock domain has one active-low reset input. Both are asserted asynchronously and released
+through ``gbu_reset_sync`` into their own domain, after which every flip-flop of the domain is
+reset synchronously. Each reset is also synchronized into the other domain, where it clears the
+half of the crossing that faces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Other domain
+   * - ``rst_n``
+     - 4 cycles of ``clk``, with ``clk`` running
+     - Column state, tables (by the init sweep that follows), counters, status, result and tuple
+       handshakes
+     - An APB access to a ``clk`` register waits with ``pready`` low until the init sweep has
+       finished, then completes with the values after reset
+   * - ``presetn``
+     - 4 cycles of ``pclk``, with ``pclk`` and ``clk`` running
+     - APB registers to their reset values, the APB access in progress, the crossing
+     - A running column continues; its status stays in the ``clk`` domain
+   * - both
+     - the longer of the two
+     - Everything
+     -
+
+The minimum length covers the two synchronizer stages, one cycle for the clock gates, whose
+enables include the synchronized reset, and one cycle of margin. No port takes a transfer while
+the logic behind it is in reset: ``tuple_ready`` and ``result_valid`` are low from the assertion
+of ``rst_n`` until the init sweep ends, and an APB access is not completed while either domain
+behind it is in reset.
+
+Clocking and crossings
+----------------------
+
+``clk`` (1.0 GHz) clocks everything but the APB registers, which run on ``pclk`` (100 MHz,
+asynchronous). Commands and status cross by a four-phase request and acknowledge handshake. The
+APB side raises a request with the register index and the write data held stable, the ``clk``
+side samples the request through a two-stage synchronizer, acts on it, and returns an
+acknowledge with the read data held stable. The data buses are qualified by the synchronized
+control bit and are bounded in the constraints by a maximum delay. The configuration registers
+are read by the ``clk`` side only when START is taken, while the START access holds the APB bus.
+DONE and ERROR reach ``irq`` through two-stage synchronizers.
+
+Clock gates (``gbu_clock_gate`` on ICGx1) gate each macro's read and write clock by that port's
+access, and the sampler, drain and lane registers when idle. Every gate's enable includes its
+domain's synchronized reset, so gated flip-flops see clock edges during reset. In test mode the
+gates are forced open by ``scan_en`` and the reset synchronizers are bypassed by ``test_mode``.
+
+Full scan uses 16 chains on ``clk`` and one on ``pclk``, stitched by placement in the flow. The
+reset synchronizers are the only flip-flops outside the chains.
+
+Floorplan
+---------
+
+The block is a rectangle, wider east-west, with an aspect ratio near 1.2 and a starting
+utilization of 48%. Macros stand upright. The direct banks 0 to 3 and overflow bank 0 form the
+north band; direct banks 4 to 7 and overflow bank 1 form the south band. The two macros of a
+direct bank face each other across a channel that holds the bank logic, and an overflow bank's
+three macros leave two channels. The capture register and the lane pipelines sit at the west
+edge, the crossbar at the centre, and the drain, result register and APB registers at the east
+edge. ``clk`` and ``rst_n`` enter on the north edge near the centre and the scan ports on the
+south edge.
+
+Because the crossbar issue stage and the accumulate stage are the same for every bank, the
+farthest bank has the same latency as the nearest. Its update bus crosses up to half the block
+inside the crossbar cycle, and its read data must meet the forwarding select and 64-bit add
+inside the accumulate cycle.
+
+Derived budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+   * - Tuple pins to C0
+     - 1,000 - 650 - 30 ps uncertainty, about 300 ps, with no logic in front of the flop
+   * - Tuple pins to the ``tuple_ready`` flop
+     - about 280 ps for the range check, per-bank charge count and limit compare
+   * - ``result_ready`` to the result register enable
+     - 1,000 - 450 - 30 ps, about 500 ps, fanning out to 162 flops
+   * - Crossbar issue
+     - selection, 8:1 mux and up to 130 um of wire to the farthest macro pins
+   * - Accumulate
+     - macro clock-to-output 218 ps plus 10% derate, forwarding mux, 64-bit add, macro setup
