@@ -185,9 +185,9 @@ fourth lane at one bank issues by edge a+7. This bounds the latency:
 - overflow bank: at most 4 + 4 = 8 cycles.
 
 Because the hardware folds and routes each outlier to a single overflow bank, a bank's real
-queue is never longer than the charged one. At the first issue edge of a beat, at most one
-update of all older beats is pending at each bank and it issues at that edge, so the crossbar
-never holds lanes of more than two classified beats besides C1.
+queue is never longer than the charged one. A beat is admitted only when every lane of the
+beats two or more ahead of it has issued by the edge at which it enters C1, so the crossbar
+never holds pending lanes of more than two beats: C1 and the one before it.
 
 In direct mode with uniform keys over 1,024 groups and 5% outliers, the rule sustains more than
 3 tuples a cycle. In hash-only mode each lane charges both overflow banks, so the unit takes
@@ -248,9 +248,9 @@ Crossbar
 ~~~~~~~~
 
 C1 holds the classified and folded beat: for each lane a valid bit, the bank, the row or home
-pair, the key and the merged SUM, count and MIN or MAX. The crossbar keeps up to two older beats
-with pending lanes. For each bank, every cycle, it issues the pending lane of the oldest beat,
-lowest lane first, and C1's lanes when no older lane is pending. Lanes that do not issue stay
+pair, the key and the merged SUM, count and MIN or MAX. The crossbar keeps the one older beat that
+can still have pending lanes. For each bank, every cycle, it issues the pending lane of the older
+beat first, lowest lane first, and C1's lanes when no older lane is pending. Lanes that do not issue stay
 pending. The update bus to each bank is registered in the bank.
 
 Drain

@@ -1,0 +1,19 @@
+include = "signoff/gbu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gbu/results/asap7/gbu/base/1_2_yosys.v"
+odb = "build/gbu/results/asap7/gbu/base/6_final.odb"
+gds = "build/gbu/results/asap7/gbu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.v"]

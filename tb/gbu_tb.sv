@@ -1,0 +1,1709 @@
+`timescale 1ns/1ps
+
+module gbu_tb;
+  import gbu_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real PCLK_SAMPLE = 3.0;
+  localparam int APB_TIMEOUT = 600;
+  localparam int MAX_ERRORS = 20;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic tuple_valid;
+  wire tuple_ready;
+  logic [127:0] tuple_key;
+  logic [255:0] tuple_value;
+  logic [3:0] tuple_mask;
+  logic tuple_last;
+  wire result_valid;
+  logic result_ready;
+  wire [159:0] result_data;
+  wire result_last;
+  logic pclk;
+  logic presetn;
+  logic [11:0] paddr;
+  wire psel;
+  wire penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  logic scan_en;
+  logic test_mode;
+  logic [16:0] scan_in;
+  wire [16:0] scan_out;
+
+  gbu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tuple_valid(tuple_valid),
+    .tuple_ready(tuple_ready),
+    .tuple_key(tuple_key),
+    .tuple_value(tuple_value),
+    .tuple_mask(tuple_mask),
+    .tuple_last(tuple_last),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .result_last(result_last),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // one column as the scanner streams it
+  class column_plan;
+    bit [31:0] config_value;
+    bit [31:0] base_value;
+    beat_t sample_beats[$];
+    beat_t aggregate_beats[$];
+  endclass
+
+  typedef struct packed {
+    group_t group;
+    logic last;
+  } expected_t;
+
+  // BENCH STATE
+  string test_name;
+  int seed;
+  real clk_period;
+  real pclk_phase;
+  int errors;
+  longint cycle;
+  bit bench_running;
+  gbu_model model;
+
+  // source
+  beat_t source_queue[$];
+  bit source_pass[$];
+  bit source_enable;
+  bit source_hold;
+  int source_gap_percent;
+  int source_garbage_percent;
+  bit source_presenting;
+  bit source_take_pending;
+  bit start_open;
+  bit start_uncertain;
+  update_t updates[$];
+  longint sample_last_cycle;
+  bit sample_last_seen;
+  bit decide_measured;
+  int decide_gap_max;
+
+  // figure
+  longint aggregate_first_cycle;
+  longint aggregate_last_cycle;
+  longint aggregate_tuples;
+  bit aggregate_started;
+
+  // sink
+  expected_t expected_queue[$];
+  bit sink_steady;
+  int sink_ready_percent;
+  bit sink_stall;
+  bit sink_take_pending;
+  bit sink_hold_pending;
+  logic [159:0] sink_data;
+  logic sink_last;
+  int columns_expected;
+  int columns_drained;
+  longint result_cycles[$];
+  bit record_result_cycles;
+
+  // clk reset bookkeeping
+  bit clk_flush_request;
+  longint grace_edge;
+  realtime clk_reset_fall_time;
+  realtime clk_reset_rise_time;
+  realtime apb_reset_fall_time;
+
+  // APB master
+  logic apb_psel;
+  logic apb_penable;
+  bit apb_busy;
+  bit apb_abort;
+  int apb_cycle;
+  realtime apb_complete_time;
+  int apb_normal_cycles;
+  int irq_quiet_cycles;
+  bit hold_always;
+
+  assign psel = apb_psel && presetn;
+  assign penable = apb_penable && presetn;
+
+  class gbu_bench;
+
+    // REPORTING
+    function automatic string describe(logic [159:0] data);
+      group_t group;
+      group = data;
+      return $sformatf("key=%08h sum=%016h count=%0d minmax=%08h", group.key, group.sum, group.count, group.minmax);
+    endfunction
+
+    task automatic fail(string message);
+      errors++;
+      $display("ERROR t=%0t cycle=%0d: %s", $time, cycle, message);
+      if (errors >= MAX_ERRORS)
+        finish_bench();
+    endtask
+
+    task automatic finish_bench();
+      $display("SUMMARY test=%s seed=%0d errors=%0d cycles=%0d columns=%0d", test_name, seed, errors, cycle, columns_drained);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // CLOCKS
+    task automatic run_clk();
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+    endtask
+
+    task automatic run_pclk();
+      #(pclk_phase);
+      forever begin
+        pclk = 1'b1;
+        #(PCLK_PERIOD / 2.0);
+        pclk = 1'b0;
+        #(PCLK_PERIOD / 2.0);
+      end
+    endtask
+
+    // TUPLE SOURCE
+    function automatic beat_t random_beat();
+      beat_t beat;
+      beat.key = {$urandom(), $urandom(), $urandom(), $urandom()};
+      beat.value = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      beat.mask = 4'($urandom());
+      beat.last = 1'($urandom());
+      return beat;
+    endfunction
+
+    task automatic drive_beat(beat_t beat, bit valid);
+      tuple_valid = valid;
+      tuple_key = beat.key;
+      tuple_value = beat.value;
+      tuple_mask = beat.mask;
+      tuple_last = beat.last;
+    endtask
+
+    task automatic beat_taken(beat_t beat, bit pass);
+      int present;
+
+      if (!start_open)
+        fail($sformatf("beat taken outside a pass (mask=%h last=%0d)", beat.mask, beat.last));
+      present = $countones(beat.mask);
+
+      if (pass == 1'b0) begin
+        model.sample_beat(beat);
+        if (beat.last) begin
+          sample_last_cycle = cycle;
+          sample_last_seen = source_hold && source_enable && source_queue.size() > 0;
+        end
+      end
+      else begin
+        if (sample_last_seen && !decide_measured) begin
+          decide_measured = 1'b1;
+          if (int'(cycle - sample_last_cycle) > decide_gap_max)
+            decide_gap_max = int'(cycle - sample_last_cycle);
+          if (cycle - sample_last_cycle > 110)
+            fail($sformatf("first aggregation beat taken %0d cycles after the last sample beat", cycle - sample_last_cycle));
+        end
+        if (!aggregate_started) begin
+          aggregate_started = 1'b1;
+          aggregate_first_cycle = cycle;
+        end
+        aggregate_last_cycle = cycle;
+        aggregate_tuples += longint'(present);
+        updates.delete();
+        model.aggregate_beat(beat, updates);
+        if (beat.last) begin
+          expect_drain();
+          start_open = 1'b0;
+        end
+      end
+
+      if (beat.last && tuple_ready)
+        fail("tuple_ready high in the cycle after a beat with tuple_last");
+    endtask
+
+    task automatic expect_drain();
+      group_t groups[$];
+      expected_t entry;
+      model.drain(groups);
+      foreach (groups[i]) begin
+        entry.group = groups[i];
+        entry.last = (i == groups.size() - 1);
+        expected_queue.push_back(entry);
+      end
+      columns_expected++;
+    endtask
+
+    task automatic source_step();
+      beat_t beat;
+      bit pass;
+      bit present;
+
+      if (source_take_pending) begin
+        source_take_pending = 1'b0;
+        if (cycle == grace_edge) begin
+          // taken at the edge where rst_n acts; the column is lost
+        end
+        else if (!source_presenting) begin
+          fail("tuple_ready and tuple_valid high outside a pass");
+        end
+        else begin
+          beat = source_queue.pop_front();
+          pass = source_pass.pop_front();
+          beat_taken(beat, pass);
+        end
+      end
+
+      if (!start_open && !start_uncertain && tuple_ready)
+        fail("tuple_ready high outside SAMPLE and AGGREGATE");
+
+      present = source_enable && source_queue.size() > 0;
+      if (present && !source_hold && $urandom_range(99) < source_gap_percent)
+        present = 1'b0;
+      if (present) begin
+        drive_beat(source_queue[0], 1'b1);
+        source_presenting = 1'b1;
+      end
+      else begin
+        beat = random_beat();
+        drive_beat(beat, !start_open && !start_uncertain && $urandom_range(99) < source_garbage_percent);
+        source_presenting = 1'b0;
+      end
+      source_take_pending = tuple_valid && tuple_ready;
+    endtask
+
+    // RESULT SINK
+    task automatic result_taken(logic [159:0] data, logic last);
+      expected_t entry;
+      if (expected_queue.size() == 0) begin
+        fail($sformatf("result beat with no group expected: %s last=%0d", describe(data), last));
+        return;
+      end
+      entry = expected_queue.pop_front();
+      if (data != entry.group || last != entry.last)
+        fail($sformatf("result beat: expected %s last=%0d, seen %s last=%0d",
+                       describe(entry.group), entry.last, describe(data), last));
+      if (record_result_cycles)
+        result_cycles.push_back(cycle);
+      if (entry.last)
+        columns_drained++;
+    endtask
+
+    task automatic sink_step();
+      if (sink_take_pending) begin
+        sink_take_pending = 1'b0;
+        if (cycle != grace_edge)
+          result_taken(sink_data, sink_last);
+      end
+
+      if (sink_hold_pending && result_valid && (result_data != sink_data || result_last != sink_last))
+        fail($sformatf("result changed while not taken: %s last=%0d, then %s last=%0d",
+                       describe(sink_data), sink_last, describe(result_data), result_last));
+
+      if (result_valid && expected_queue.size() == 0)
+        fail($sformatf("result_valid high with no group expected: %s", describe(result_data)));
+
+      if (sink_stall)
+        result_ready = 1'b0;
+      else if (sink_steady)
+        result_ready = 1'b1;
+      else
+        result_ready = $urandom_range(99) < sink_ready_percent;
+
+      sink_take_pending = result_valid && result_ready;
+      sink_hold_pending = result_valid && !result_ready;
+      sink_data = result_data;
+      sink_last = result_last;
+    endtask
+
+    // clk reset: the column in flight is lost
+    task automatic flush_step();
+      if (!clk_flush_request)
+        return;
+      clk_flush_request = 1'b0;
+      source_queue.delete();
+      source_pass.delete();
+      expected_queue.delete();
+      model.reset_clk();
+      start_open = 1'b0;
+      columns_expected = columns_drained;
+    endtask
+
+    // APB MASTER
+    // Drives one access; completed is 0 when presetn abandoned it. With now set the
+    // setup phase starts at once, else at the next falling edge of pclk.
+    task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                              output bit [31:0] read_data, output bit error, output bit completed,
+                              input bit now = 1'b0);
+      int waits;
+
+      completed = 1'b0;
+      error = 1'b0;
+      read_data = 32'd0;
+      if (!now)
+        @(negedge pclk);
+      apb_abort = !presetn;
+      apb_busy = 1'b1;
+      apb_cycle = 0;
+
+      // setup phase
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = write ? write_data : $urandom();
+      @(posedge pclk);
+      @(negedge pclk);
+
+      // access phase
+      apb_cycle = 1;
+      apb_penable = 1'b1;
+      waits = 0;
+      while (!apb_abort) begin
+        #(PCLK_SAMPLE);
+        if (!apb_abort && pready) begin
+          read_data = prdata;
+          error = pslverr;
+          completed = 1'b1;
+        end
+        @(posedge pclk);
+        if (apb_abort || completed) begin
+          if (apb_abort)
+            completed = 1'b0;
+          else
+            apb_complete_time = $realtime;
+          // irq may follow a new IRQ_ENABLE from this edge on
+          if (completed && write && !error && {address[11:2], 2'b00} == ADDRESS_IRQ_ENABLE)
+            model.irq_enable = write_data;
+          // the bus is released at the falling edge, away from the sampling edge
+          @(negedge pclk);
+          break;
+        end
+        @(negedge pclk);
+        apb_cycle++;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB access to %03h never completed", address));
+          break;
+        end
+      end
+
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      pwrite = 1'($urandom());
+      paddr = 12'($urandom());
+      pwdata = $urandom();
+      apb_busy = 1'b0;
+    endtask
+
+    // pclk registers and addresses outside the map answer in the first access cycle,
+    // except in the first access after presetn, which may wait for the reset synchronizer
+    task automatic check_wait_states(bit [11:0] address, bit after_reset);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      if (after_reset || (word >= ADDRESS_COMMAND && word <= ADDRESS_DROP_COUNT))
+        return;
+      if (apb_cycle != 1)
+        fail($sformatf("access to %03h took %0d access cycles", address, apb_cycle));
+    endtask
+
+    task automatic write_register(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0, bit now = 1'b0);
+      bit [31:0] read_data;
+      bit error;
+      bit completed;
+      apb_access(1'b1, address, data, read_data, error, completed, now);
+      if (!completed) begin
+        fail($sformatf("write of %03h abandoned", address));
+        return;
+      end
+      check_wait_states(address, now);
+      if (error != expect_error)
+        fail($sformatf("write of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+      if (error)
+        return;
+      case (address)
+        ADDRESS_CONFIG: model.config_register = data;
+        ADDRESS_BASE: model.base_register = data;
+        ADDRESS_IRQ_ENABLE: model.irq_enable = data;
+        ADDRESS_STATUS: begin
+          if (data[8])
+            model.done = 1'b0;
+          if (data[9])
+            model.error = 1'b0;
+        end
+        default: ;
+      endcase
+    endtask
+
+    task automatic read_register(bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0, input bit now = 1'b0);
+      bit error;
+      bit completed;
+      apb_access(1'b0, address, 32'd0, data, error, completed, now);
+      if (completed)
+        check_wait_states(address, now);
+      if (!completed)
+        fail($sformatf("read of %03h abandoned", address));
+      else if (error != expect_error)
+        fail($sformatf("read of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+    endtask
+
+    task automatic check_register(bit [11:0] address, bit [31:0] expected, string what);
+      bit [31:0] data;
+      read_register(address, data);
+      if (data != expected)
+        fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    task automatic check_register_bits(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+      bit [31:0] data;
+      read_register(address, data);
+      if ((data & mask) != expected)
+        fail($sformatf("%s: register %03h read %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    endtask
+
+    // Every register whose value the model defines, with the clk side idle.
+    task automatic check_registers(string what);
+      bit [11:0] addresses [$];
+      bit [31:0] expected;
+      bit known;
+      addresses = '{ADDRESS_STATUS, ADDRESS_COLUMN_BASE, ADDRESS_SAMPLE_MIN, ADDRESS_SAMPLE_MAX,
+                    ADDRESS_SAMPLE_COUNT, ADDRESS_TUPLE_COUNT, ADDRESS_GROUP_COUNT, ADDRESS_DROP_COUNT,
+                    ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_BASE, ADDRESS_IRQ_ENABLE};
+      foreach (addresses[i]) begin
+        expected = model.register_value(addresses[i], known);
+        if (known)
+          check_register(addresses[i], expected, what);
+      end
+    endtask
+
+    task automatic check_irq(string what);
+      repeat (3)
+        @(posedge pclk);
+      #(PCLK_SAMPLE);
+      if (irq != model.irq_level())
+        fail($sformatf("%s: irq %0d, expected %0d (STATUS %08h IRQ_ENABLE %0h)", what, irq, model.irq_level(),
+                       model.status_value(), model.irq_enable));
+    endtask
+
+    // irq stays low while both enables are clear
+    task automatic irq_step();
+      string during;
+      if (model.irq_enable[1:0] != 2'b00 || !presetn)
+        irq_quiet_cycles = 0;
+      else if (irq_quiet_cycles < 4)
+        irq_quiet_cycles++;
+      else if (irq) begin
+        during = "";
+        if (apb_busy && pwrite && paddr == ADDRESS_IRQ_ENABLE)
+          during = " (during a write of IRQ_ENABLE)";
+        fail({"irq high with IRQ_ENABLE clear", during});
+      end
+    endtask
+
+    task automatic wait_pclk(int cycles);
+      repeat (cycles)
+        @(negedge pclk);
+    endtask
+
+    task automatic wait_clk(int cycles);
+      repeat (cycles)
+        @(negedge clk);
+    endtask
+
+    // COLUMN SEQUENCE
+    task automatic setup_column(column_plan plan);
+      write_register(ADDRESS_CONFIG, plan.config_value);
+      write_register(ADDRESS_BASE, plan.base_value);
+    endtask
+
+    task automatic queue_beats(beat_t beats[$], bit pass);
+      foreach (beats[i]) begin
+        source_queue.push_back(beats[i]);
+        source_pass.push_back(pass);
+      end
+    endtask
+
+    task automatic queue_column(column_plan plan);
+      if (plan.config_value[2:1] == MODE_SAMPLE)
+        queue_beats(plan.sample_beats, 1'b0);
+      queue_beats(plan.aggregate_beats, 1'b1);
+    endtask
+
+    task automatic open_column();
+      if (!model.start())
+        fail("bench: START with the model busy");
+      start_open = 1'b1;
+      sample_last_seen = 1'b0;
+      decide_measured = 1'b0;
+      aggregate_started = 1'b0;
+      aggregate_tuples = 0;
+    endtask
+
+    task automatic start_column();
+      open_column();
+      write_register(ADDRESS_COMMAND, 32'd1);
+    endtask
+
+    // Polls STATUS until DONE; the state must move forward through the sequence.
+    task automatic wait_done(string what, int poll_gap = 8);
+      bit [31:0] status;
+      int order;
+      int previous_order;
+      longint start_cycle;
+
+      previous_order = 0;
+      start_cycle = cycle;
+      forever begin
+        wait_pclk($urandom_range(1, poll_gap));
+        read_register(ADDRESS_STATUS, status);
+        if (status[8]) begin
+          if (status[3:0] != STATE_IDLE)
+            fail($sformatf("%s: DONE with STATE %0d", what, status[3:0]));
+          if (columns_drained != columns_expected)
+            fail($sformatf("%s: DONE before the last result beat", what));
+          break;
+        end
+        case (status[3:0])
+          STATE_SAMPLE: order = 1;
+          STATE_DECIDE: order = 2;
+          STATE_AGGREGATE: order = 3;
+          STATE_FLUSH: order = 4;
+          STATE_DRAIN: order = 5;
+          default: order = -1;
+        endcase
+        if (order < 0 || order < previous_order)
+          fail($sformatf("%s: STATUS %08h out of sequence", what, status));
+        if (model.base_mode != MODE_SAMPLE && (order == 1 || order == 2))
+          fail($sformatf("%s: STATUS %08h shows sampling with BASE_MODE %0d", what, status, model.base_mode));
+        previous_order = order;
+        if (cycle - start_cycle > 100000) begin
+          fail($sformatf("%s: no DONE", what));
+          finish_bench();
+        end
+      end
+    endtask
+
+    task automatic finish_column(string what);
+      wait_done(what);
+      if (expected_queue.size() != 0 || source_queue.size() != 0)
+        fail($sformatf("%s: column ended with %0d groups and %0d beats outstanding", what, expected_queue.size(),
+                       source_queue.size()));
+      check_registers(what);
+      check_irq(what);
+    endtask
+
+    task automatic run_column(column_plan plan, string what);
+      setup_column(plan);
+      queue_column(plan);
+      start_column();
+      finish_column(what);
+    endtask
+
+    task automatic clear_status();
+      write_register(ADDRESS_STATUS, 32'h0000_0300);
+    endtask
+
+    // STIMULUS
+    function automatic bit [63:0] random_value();
+      case ($urandom_range(4))
+        0: return {$urandom(), $urandom()};
+        1: return 64'($urandom_range(1000));
+        2: return -64'($urandom_range(1000));
+        3: return {$urandom(), ($urandom_range(1) == 1) ? 32'h8000_0000 : 32'h7FFF_FFFF};
+        default: return {32'd0, $urandom()};
+      endcase
+    endfunction
+
+    function automatic beat_t make_beat(bit [31:0] keys [4], bit [3:0] mask, bit last);
+      beat_t beat;
+      beat = random_beat();
+      for (int lane = 0; lane < 4; lane++) begin
+        beat.key[32 * lane +: 32] = keys[lane];
+        beat.value[64 * lane +: 64] = random_value();
+      end
+      beat.mask = mask;
+      beat.last = last;
+      return beat;
+    endfunction
+
+    function automatic bit [3:0] random_mask(int full_percent);
+      if ($urandom_range(99) < full_percent)
+        return 4'hF;
+      return 4'($urandom());
+    endfunction
+
+    // Beats from a list of keys, four a beat in order, the last one marked.
+    function automatic void beats_from_keys(bit [31:0] keys [$], ref beat_t beats[$], input int full_percent = 100);
+      bit [31:0] lane_keys [4];
+      bit [3:0] mask;
+      int index;
+      index = 0;
+      while (index < keys.size()) begin
+        mask = random_mask(full_percent);
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_keys[lane] = $urandom();
+          if (mask[lane]) begin
+            if (index < keys.size())
+              lane_keys[lane] = keys[index];
+            else
+              mask[lane] = 1'b0;
+            index++;
+          end
+        end
+        beats.push_back(make_beat(lane_keys, mask, 1'b0));
+      end
+      if (beats.size() == 0)
+        beats.push_back(make_beat(lane_keys, 4'h0, 1'b0));
+      beats[beats.size() - 1].last = 1'b1;
+    endfunction
+
+    function automatic bit [31:0] key_with_hash(bit [6:0] hash);
+      bit [31:0] key;
+      key = {$urandom()} & 32'hFFFF_FF80;
+      key[6:0] = overflow_hash(key) ^ hash;
+      return key;
+    endfunction
+
+    function automatic void shuffle_keys(ref bit [31:0] keys [$]);
+      bit [31:0] swap;
+      int other;
+      for (int i = keys.size() - 1; i > 0; i--) begin
+        other = $urandom_range(i);
+        swap = keys[i];
+        keys[i] = keys[other];
+        keys[other] = swap;
+      end
+    endfunction
+
+    function automatic bit [31:0] far_key(bit [31:0] anchor);
+      bit [31:0] key;
+      do
+        key = $urandom();
+      while ((key - anchor + 32'd16384) < 32'd36864);
+      return key;
+    endfunction
+
+    // A column drawn from one of several key distributions.
+    function automatic column_plan random_plan(int tuples, int kind);
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] sample_keys [$];
+      bit [31:0] outliers [$];
+      bit [31:0] anchor;
+      bit [31:0] second;
+      int width;
+      int stride;
+      int outlier_percent;
+      int full_percent;
+      bit [1:0] mode;
+      bit [7:0] shares [5];
+
+      plan = new();
+      shares = '{8'h00, 8'h20, 8'h80, 8'hC0, 8'hFF};
+      case ($urandom_range(9))
+        0: anchor = 32'hFFFF_FFFF - $urandom_range(1500);
+        1: anchor = $urandom_range(1500);
+        default: anchor = $urandom();
+      endcase
+      width = $urandom_range(1, 1024);
+      outlier_percent = 0;
+      case ($urandom_range(3))
+        1: outlier_percent = 1;
+        2: outlier_percent = 5;
+        3: outlier_percent = 20;
+        default: ;
+      endcase
+      repeat ($urandom_range(1, 100))
+        outliers.push_back(far_key(anchor));
+      second = anchor + 32'($urandom_range(1024, 5000));
+      stride = 8 << $urandom_range(2);
+
+      for (int n = 0; n < tuples; n++) begin
+        case (kind)
+          // dense range with outliers
+          0: keys.push_back(($urandom_range(99) < outlier_percent) ? outliers[$urandom_range(outliers.size() - 1)]
+                                                                    : anchor + 32'($urandom_range(width - 1)));
+          // two clusters
+          1: keys.push_back(($urandom_range(2) == 0) ? second + 32'($urandom_range(width / 2))
+                                                     : anchor + 32'($urandom_range(width - 1)));
+          // wide range
+          2: keys.push_back(anchor + 32'($urandom_range(5000)));
+          // small key set, many duplicates
+          3: keys.push_back(outliers[$urandom_range(outliers.size() > 8 ? 7 : outliers.size() - 1)] + 32'($urandom_range(1)));
+          // strided keys
+          4: keys.push_back(anchor + 32'(n * stride % 1024));
+          // unrelated keys
+          default: keys.push_back($urandom());
+        endcase
+      end
+
+      mode = 2'($urandom_range(9) < 6 ? 0 : $urandom_range(3));
+      plan.config_value = {16'd0, shares[$urandom_range(4)], 5'd0, mode, 1'($urandom())};
+      plan.base_value = anchor + 32'($urandom_range(64)) - 32'd32;
+      full_percent = ($urandom_range(3) == 0) ? 50 : 95;
+
+      // sample pass: the column, a prefix of it, or a fresh draw in another order
+      case ($urandom_range(2))
+        0: sample_keys = keys;
+        1: for (int n = 0; n < keys.size() / 3 + 1 && n < keys.size(); n++)
+             sample_keys.push_back(keys[n]);
+        default: begin
+          sample_keys = keys;
+          shuffle_keys(sample_keys);
+        end
+      endcase
+      beats_from_keys(sample_keys, plan.sample_beats, full_percent);
+      beats_from_keys(keys, plan.aggregate_beats, full_percent);
+      return plan;
+    endfunction
+
+    function automatic column_plan forced_plan(bit [31:0] keys [$], bit [31:0] base, bit agg_max);
+      column_plan plan;
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_FORCED, agg_max};
+      plan.base_value = base;
+      beats_from_keys(keys, plan.aggregate_beats);
+      return plan;
+    endfunction
+
+    function automatic column_plan sampled_plan(bit [31:0] sample_keys [$], bit [31:0] keys [$], bit [7:0] share, bit agg_max);
+      column_plan plan;
+      plan = new();
+      plan.config_value = {16'd0, share, 5'd0, MODE_SAMPLE, agg_max};
+      plan.base_value = $urandom();
+      beats_from_keys(sample_keys, plan.sample_beats);
+      beats_from_keys(keys, plan.aggregate_beats);
+      return plan;
+    endfunction
+
+    function automatic column_plan hash_plan(bit [31:0] keys [$], bit agg_max, bit [1:0] mode = MODE_HASH);
+      column_plan plan;
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, mode, agg_max};
+      plan.base_value = $urandom();
+      beats_from_keys(keys, plan.aggregate_beats);
+      return plan;
+    endfunction
+
+    task automatic random_traffic();
+      if (hold_always) begin
+        steady_traffic();
+        return;
+      end
+      source_hold = $urandom_range(3) == 0;
+      source_gap_percent = source_hold ? 0 : $urandom_range(60);
+      source_garbage_percent = $urandom_range(100);
+      sink_steady = $urandom_range(2) == 0;
+      sink_ready_percent = $urandom_range(20, 100);
+    endtask
+
+    task automatic steady_traffic();
+      source_hold = 1'b1;
+      source_gap_percent = 0;
+      sink_steady = 1'b1;
+    endtask
+
+    // RESETS
+    task automatic assert_clk_reset();
+      rst_n = 1'b0;
+      clk_reset_fall_time = $realtime;
+      grace_edge = cycle + 1;
+      clk_flush_request = 1'b1;
+    endtask
+
+    task automatic release_clk_reset();
+      rst_n = 1'b1;
+      clk_reset_rise_time = $realtime;
+    endtask
+
+    // rst_n for four clk cycles, asserted away from a rising edge
+    task automatic clk_reset_pulse();
+      @(negedge clk);
+      #(clk_period * (($urandom_range(1) == 1) ? $urandom_range(52, 90) : $urandom_range(5, 45)) / 100.0);
+      assert_clk_reset();
+      #(4.0 * clk_period);
+      release_clk_reset();
+    endtask
+
+    // presetn for four pclk cycles, released between a falling and a rising edge
+    task automatic apb_reset_pulse(bit with_clk_reset = 1'b0);
+      @(negedge pclk);
+      #(PCLK_PERIOD * $urandom_range(1, 80) / 200.0);
+      presetn = 1'b0;
+      apb_reset_fall_time = $realtime;
+      model.reset_apb();
+      if (with_clk_reset)
+        assert_clk_reset();
+      #(4.0 * PCLK_PERIOD);
+      presetn = 1'b1;
+      if (with_clk_reset)
+        release_clk_reset();
+    endtask
+
+    // Waits for the init sweep to end; reads taken during it return INIT.
+    task automatic wait_idle(string what);
+      bit [31:0] status;
+      int polls;
+      polls = 0;
+      forever begin
+        read_register(ADDRESS_STATUS, status);
+        if (status[3:0] == STATE_IDLE)
+          break;
+        if (status != 32'd0)
+          fail($sformatf("%s: STATUS %08h while waiting for the init sweep", what, status));
+        polls++;
+        if (polls > 100) begin
+          fail($sformatf("%s: init sweep never ended", what));
+          break;
+        end
+      end
+    endtask
+
+    // Register values after a clk reset, with the APB registers as the model holds them.
+    task automatic check_after_clk_reset(string what);
+      wait_idle(what);
+      check_registers(what);
+      check_register(ADDRESS_STATUS, STATUS_RESET, what);
+      check_irq(what);
+    endtask
+
+    // TESTS
+    task automatic test_registers();
+      bit [31:0] data;
+      bit [11:0] outside [3];
+      check_register(ADDRESS_ID, ID_VALUE, "reset values");
+      check_register(ADDRESS_CONFIG, CONFIG_RESET, "reset values");
+      check_register(ADDRESS_BASE, 32'd0, "reset values");
+      check_register(ADDRESS_IRQ_ENABLE, 32'd0, "reset values");
+      check_registers("reset values");
+      check_register(ADDRESS_STATUS, STATUS_RESET, "reset values");
+
+      // byte address bits 1:0 are ignored
+      check_register(ADDRESS_ID + 12'd3, ID_VALUE, "address bits 1:0");
+
+      write_register(ADDRESS_CONFIG, 32'h0000_5A07);
+      write_register(ADDRESS_BASE, 32'hDEAD_BEEF);
+      write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0003);
+      check_registers("read back");
+      write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
+
+      // addresses outside the map
+      outside = '{12'h034, 12'h100, 12'hFFC};
+      foreach (outside[i]) begin
+        read_register(outside[i], data, 1'b1);
+        if (data != 32'd0)
+          fail($sformatf("read outside the map returned %08h", data));
+        write_register(outside[i], 32'hFFFF_FFFF, 1'b1);
+      end
+      check_registers("after writes outside the map");
+
+      // STATUS bits other than DONE and ERROR are not written
+      write_register(ADDRESS_STATUS, 32'hFFFF_FCFF);
+      check_register(ADDRESS_STATUS, STATUS_RESET, "STATUS write");
+    endtask
+
+    task automatic test_same_key();
+      bit [31:0] keys [$];
+      column_plan plan;
+      beat_t beat;
+      bit [31:0] lane_keys [4];
+      bit [31:0] outlier;
+
+      // one key in all lanes, beat after beat, direct and outlier
+      outlier = 32'h0BAD_F00D;
+      plan = new();
+      plan.config_value = 32'h0000_8002;
+      plan.base_value = 32'h0001_0000;
+      for (int n = 0; n < 64; n++) begin
+        lane_keys = (n % 16 < 8) ? '{32'h0001_0005, 32'h0001_0005, 32'h0001_0005, 32'h0001_0005}
+                                 : '{outlier, outlier, outlier, outlier};
+        plan.aggregate_beats.push_back(make_beat(lane_keys, (n % 5 == 0) ? 4'hB : 4'hF, n == 63));
+      end
+      run_column(plan, "same key in all lanes, MIN");
+
+      // the same key in consecutive beats, with other keys around it
+      plan = new();
+      plan.config_value = 32'h0000_8003;
+      plan.base_value = 32'h0001_0000;
+      for (int n = 0; n < 200; n++) begin
+        lane_keys[0] = 32'h0001_0123;
+        lane_keys[1] = (n % 2 == 1) ? outlier : 32'h0001_0000 + 32'($urandom_range(1023));
+        lane_keys[2] = (n % 3 != 0) ? outlier + 32'd1 : 32'h0001_0123;
+        lane_keys[3] = 32'h0001_0123 + 32'd8 * 32'(n % 4);
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, n == 199));
+      end
+      run_column(plan, "same key in consecutive beats, MAX");
+
+      // equal keys in masked-off lanes are not folded
+      plan = new();
+      plan.config_value = 32'h0000_8002;
+      plan.base_value = 32'h0;
+      for (int n = 0; n < 40; n++) begin
+        lane_keys = '{32'd7, 32'd7, outlier, outlier};
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'($urandom()), n == 39));
+      end
+      run_column(plan, "equal keys under a partial mask");
+    endtask
+
+    task automatic test_stride();
+      bit [31:0] keys [$];
+      for (int n = 0; n < 512; n++)
+        keys.push_back(32'h0000_4000 + 32'(8 * (n % 128)));
+      run_column(forced_plan(keys, 32'h0000_4000, 1'b1), "stride-8 keys in bank 0");
+      keys.delete();
+      for (int n = 0; n < 512; n++)
+        keys.push_back(32'h0000_4003 + 32'(8 * ($urandom_range(127))));
+      run_column(forced_plan(keys, 32'h0000_4000, 1'b0), "random rows of bank 3");
+    endtask
+
+    task automatic test_base_choice();
+      bit [31:0] keys [$];
+      bit [31:0] sample [$];
+      bit [31:0] base;
+
+      // dense range across a 1,024-key boundary
+      for (int k = 1536; k <= 2559; k++)
+        keys.push_back(32'(k));
+      sample = keys;
+      shuffle_keys(sample);
+      shuffle_keys(keys);
+      run_column(sampled_plan(sample, keys, 8'h80, 1'b0), "range 1536 to 2559");
+      check_register(ADDRESS_COLUMN_BASE, 32'd1536, "range 1536 to 2559");
+
+      // outlier as the first sampled key, range off a 64-key boundary
+      keys.delete();
+      for (int k = 0; k < 1000; k++)
+        keys.push_back(32'h0070_0000 + 32'd37 + 32'(k));
+      sample = keys;
+      shuffle_keys(sample);
+      sample.push_front(32'h9000_0001);
+      keys.push_back(32'h9000_0001);
+      run_column(sampled_plan(sample, keys, 8'h80, 1'b1), "outlier first, range off a 64-key boundary");
+
+      // range off a 64-key boundary, sampled in order
+      keys.delete();
+      for (int k = 0; k < 1024; k++)
+        keys.push_back(32'h0000_2000 + 32'd21 + 32'(k));
+      run_column(sampled_plan(keys, keys, 8'h80, 1'b0), "range at offset 21");
+      check_register(ADDRESS_COLUMN_BASE, 32'h0000_2015, "range at offset 21");
+
+      // range wrapping past the top of the key space
+      keys.delete();
+      for (int k = -400; k < 600; k++)
+        keys.push_back(32'(k));
+      shuffle_keys(keys);
+      run_column(sampled_plan(keys, keys, 8'h80, 1'b1), "range across 2^32");
+      check_register(ADDRESS_COLUMN_BASE, 32'hFFFF_FE70, "range across 2^32");
+
+      // wide spread: densest run when the share allows it, hash-only when not
+      keys.delete();
+      for (int k = 10100; k < 11100; k++)
+        keys.push_back(32'(k));
+      for (int k = 11100; k < 13000; k += 40)
+        keys.push_back(32'(k));
+      run_column(sampled_plan(keys, keys, 8'h40, 1'b0), "densest run");
+      check_register(ADDRESS_COLUMN_BASE, 32'd10112, "densest run");
+      run_column(sampled_plan(keys, keys, 8'hFF, 1'b0), "densest run below the share");
+      check_register_bits(ADDRESS_STATUS, 32'h0000_011F, 32'h0000_0111, "densest run below the share");
+
+      // two clusters with a vote that loses its candidate
+      keys.delete();
+      sample.delete();
+      for (int n = 0; n < 600; n++)
+        sample.push_back(32'h0300_0000 + 32'($urandom_range(700)));
+      for (int n = 0; n < 700; n++)
+        sample.push_back(32'h0300_1800 + 32'($urandom_range(900)));
+      for (int n = 0; n < 200; n++)
+        sample.push_back(32'h0300_0000 + 32'($urandom_range(700)));
+      keys = sample;
+      shuffle_keys(keys);
+      run_column(sampled_plan(sample, keys, 8'h60, 1'b0), "two clusters");
+
+      // two equal runs of buckets: the lower one wins
+      keys.delete();
+      sample.delete();
+      base = 32'h0123_0000 - 32'd1024;
+      for (int n = 0; n < 100; n++)
+        sample.push_back(base + 32'd2880 + 32'(n % 64));
+      for (int n = 0; n < 100; n++)
+        sample.push_back(base + 32'd320 + 32'(n % 64));
+      keys = sample;
+      shuffle_keys(keys);
+      run_column(sampled_plan(sample, keys, 8'h80, 1'b0), "equal runs");
+      check_register(ADDRESS_COLUMN_BASE, base + 32'd320, "equal runs");
+
+      // a bucket past its 16-bit limit: 70,000 keys count as 65,535, below the share
+      keys.delete();
+      sample.delete();
+      for (int n = 0; n < 70000; n++)
+        sample.push_back(32'h0200_0010);
+      for (int n = 0; n < 100; n++)
+        sample.push_back(32'h0200_0A00 + 32'(n));
+      for (int n = 0; n < 200; n++)
+        keys.push_back(sample[69900 + n]);
+      run_column(sampled_plan(sample, keys, 8'd250, 1'b1), "histogram limit");
+      check_register_bits(ADDRESS_STATUS, 32'h0000_001F, 32'h0000_0011, "histogram limit");
+
+      // forced base near the top of the key space, keys on both sides
+      keys.delete();
+      base = 32'hFFFF_FF00;
+      for (int n = 0; n < 800; n++)
+        keys.push_back(base - 32'd100 + 32'($urandom_range(1300)));
+      run_column(forced_plan(keys, base, 1'b1), "forced base across 2^32");
+    endtask
+
+    task automatic test_hash_only();
+      bit [31:0] keys [$];
+      bit [31:0] pool [$];
+      repeat (120)
+        pool.push_back($urandom());
+      for (int n = 0; n < 1200; n++)
+        keys.push_back(pool[$urandom_range(pool.size() - 1)]);
+      run_column(hash_plan(keys, 1'b0, MODE_HASH), "hash-only, BASE_MODE 2");
+      run_column(hash_plan(keys, 1'b1, 2'd3), "hash-only, BASE_MODE 3");
+    endtask
+
+    task automatic test_empty();
+      column_plan plan;
+      bit [31:0] none [$];
+
+      plan = forced_plan(none, 32'd0, 1'b0);
+      run_column(plan, "empty forced column");
+
+      plan = sampled_plan(none, none, 8'h80, 1'b0);
+      run_column(plan, "empty sampled column");
+      check_register(ADDRESS_STATUS, 32'h0000_0111, "empty sampled column");
+
+      // empty beats around a few tuples
+      plan = new();
+      plan.config_value = 32'h0000_8002;
+      plan.base_value = 32'd0;
+      for (int n = 0; n < 30; n++)
+        plan.aggregate_beats.push_back(make_beat('{32'd1, 32'd2, 32'd3, 32'd4}, (n == 10) ? 4'h4 : 4'h0, n == 29));
+      run_column(plan, "empty beats");
+    endtask
+
+    task automatic test_busy_start();
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] status;
+
+      for (int n = 0; n < 1500; n++)
+        keys.push_back(32'h0005_0000 + 32'($urandom_range(1023)));
+      plan = sampled_plan(keys, keys, 8'h80, 1'b0);
+      setup_column(plan);
+      write_register(ADDRESS_IRQ_ENABLE, 32'd1);
+
+      // SAMPLE
+      source_enable = 1'b0;
+      queue_beats(plan.sample_beats, 1'b0);
+      start_column();
+      check_register(ADDRESS_STATUS, 32'h0000_0002, "START while sampling");
+      write_register(ADDRESS_COMMAND, 32'd1, 1'b1);
+      source_enable = 1'b1;
+
+      // AGGREGATE, with a new configuration written for the next column
+      wait (source_queue.size() == 0);
+      wait_pclk(20);
+      check_register(ADDRESS_STATUS, 32'h0000_0004, "START while aggregating");
+      write_register(ADDRESS_COMMAND, 32'd1, 1'b1);
+      write_register(ADDRESS_CONFIG, 32'h0000_2003);
+      write_register(ADDRESS_BASE, 32'h0005_0000);
+      queue_beats(plan.aggregate_beats, 1'b1);
+
+      // DRAIN, stalled by result_ready
+      sink_stall = 1'b1;
+      wait (source_queue.size() == 0);
+      wait (result_valid);
+      wait_pclk(5);
+      check_register(ADDRESS_STATUS, 32'h0000_0006, "START while draining");
+      write_register(ADDRESS_COMMAND, 32'd1, 1'b1);
+      if (irq)
+        fail("irq before DONE");
+      sink_stall = 1'b0;
+      finish_column("START while busy");
+
+      // DONE clears by writing one, and the next column takes the new configuration
+      write_register(ADDRESS_STATUS, 32'h0000_0100);
+      check_irq("DONE cleared");
+      check_register(ADDRESS_STATUS, STATUS_RESET, "DONE cleared");
+      plan = new();
+      plan.config_value = model.config_register;
+      plan.base_value = model.base_register;
+      beats_from_keys(keys, plan.aggregate_beats);
+      queue_column(plan);
+      start_column();
+      finish_column("configuration written while busy");
+      write_register(ADDRESS_IRQ_ENABLE, 32'd0);
+    endtask
+
+    task automatic test_result_rate();
+      bit [31:0] keys [$];
+      int gaps;
+      for (int k = 0; k < 1024; k++)
+        keys.push_back(32'h0002_0000 + 32'(k));
+      shuffle_keys(keys);
+      for (int n = 0; n < 100; n++)
+        keys.push_back(32'h0002_0000 + 32'($urandom_range(1023)));
+      steady_traffic();
+      result_cycles.delete();
+      record_result_cycles = 1'b1;
+      run_column(forced_plan(keys, 32'h0002_0000, 1'b0), "full direct table, result_ready high");
+      record_result_cycles = 1'b0;
+      // the last group may wait while the 264 empty overflow entries behind it are read
+      gaps = 0;
+      for (int i = 1; i < 1023; i++)
+        if (result_cycles[i] != result_cycles[i - 1] + 1)
+          gaps++;
+      if (gaps != 0 || result_cycles[1023] - result_cycles[1022] > 265)
+        fail($sformatf("1,024 direct groups with result_ready high took %0d cycles, %0d gaps",
+                       result_cycles[1023] - result_cycles[0] + 1, gaps));
+    endtask
+
+    task automatic test_hold_across_passes();
+      bit [31:0] keys [$];
+      steady_traffic();
+      sink_steady = 1'b0;
+      sink_ready_percent = 70;
+      for (int n = 0; n < 2000; n++)
+        keys.push_back(32'h0100_0200 + 32'($urandom_range(800)));
+      run_column(sampled_plan(keys, keys, 8'h80, 1'b1), "tuple_valid held across passes");
+      run_column(sampled_plan(keys[0:99], keys, 8'h80, 1'b0), "tuple_valid held, short sample");
+      $display("DECIDE gap %0d cycles", decide_gap_max);
+    endtask
+
+    task automatic test_directed();
+      int failures;
+      failures = model_self_test();
+      if (failures != 0)
+        fail($sformatf("reference model self-test: %0d failures", failures));
+
+      random_traffic();
+      test_registers();
+      random_traffic();
+      test_same_key();
+      random_traffic();
+      test_stride();
+      random_traffic();
+      test_base_choice();
+      random_traffic();
+      test_hash_only();
+      random_traffic();
+      test_empty();
+      random_traffic();
+      test_busy_start();
+      test_result_rate();
+      test_hold_across_passes();
+    endtask
+
+    task automatic test_table_full();
+      bit [31:0] keys [$];
+      bit [31:0] same_hash [$];
+      column_plan plan;
+      bit [31:0] lane_keys [4];
+      int waited;
+
+      // eight keys of one hash fill the window and the stash; three more drop
+      for (int n = 0; n < 11; n++)
+        same_hash.push_back(key_with_hash(7'd6));
+      plan = new();
+      plan.config_value = 32'h0000_8004;
+      plan.base_value = 32'd0;
+      // neighbouring pairs first, so that slots of pair 3 are taken by pair 2
+      for (int lane = 0; lane < 3; lane++)
+        lane_keys[lane] = key_with_hash(7'd4);
+      lane_keys[3] = key_with_hash(7'd9);
+      plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, 1'b0));
+      for (int n = 0; n < 11; n++) begin
+        lane_keys = '{same_hash[n], same_hash[n], same_hash[n / 2], same_hash[(n + 3) % 11]};
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, 1'b0));
+      end
+      for (int n = 0; n < 300; n++) begin
+        for (int lane = 0; lane < 4; lane++)
+          lane_keys[lane] = same_hash[$urandom_range(10)];
+        lane_keys[2] = key_with_hash(7'($urandom_range(127)));
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'($urandom()), n == 299));
+      end
+      write_register(ADDRESS_IRQ_ENABLE, 32'd2);
+      random_traffic();
+      sink_stall = 1'b1;
+      setup_column(plan);
+      queue_column(plan);
+      start_column();
+
+      // ERROR reaches irq while the drain is held
+      waited = 0;
+      while (!irq && waited < 2000) begin
+        @(negedge pclk);
+        waited++;
+      end
+      if (!irq)
+        fail("irq did not follow ERROR");
+      if (model.drop_count == 0)
+        fail("bench: the table-full column dropped nothing");
+      sink_stall = 1'b0;
+      finish_column("table full");
+
+      // clearing ERROR drops irq with DONE still set
+      write_register(ADDRESS_STATUS, 32'h0000_0200);
+      check_irq("ERROR cleared");
+      check_register(ADDRESS_STATUS, 32'h0000_0111, "ERROR cleared");
+      write_register(ADDRESS_IRQ_ENABLE, 32'd3);
+      check_irq("DONE enabled");
+
+      // START clears ERROR and the counters
+      keys.delete();
+      for (int n = 0; n < 40; n++)
+        keys.push_back(same_hash[n % 4]);
+      run_column(hash_plan(keys, 1'b1), "after table full");
+      write_register(ADDRESS_IRQ_ENABLE, 32'd0);
+
+      // outliers of a direct column all in overflow bank 1
+      keys.delete();
+      for (int n = 0; n < 2000; n++)
+        keys.push_back(($urandom_range(3) == 0) ? key_with_hash(7'(2 * $urandom_range(5) + 1))
+                                                : 32'h0040_0000 + 32'($urandom_range(1023)));
+      random_traffic();
+      run_column(forced_plan(keys, 32'h0040_0000, 1'b0), "outliers in one overflow bank");
+
+      // 64 outlier keys around a dense range
+      same_hash.delete();
+      repeat (64)
+        same_hash.push_back(far_key(32'h0600_0000));
+      keys.delete();
+      for (int n = 0; n < 3000; n++)
+        keys.push_back(($urandom_range(19) == 0) ? same_hash[$urandom_range(63)] : 32'h0600_0000 + 32'($urandom_range(1023)));
+      random_traffic();
+      run_column(sampled_plan(keys, keys, 8'h80, 1'b1), "64 outlier keys");
+
+      // many distinct keys in hash-only mode
+      keys.delete();
+      for (int n = 0; n < 1500; n++)
+        keys.push_back(key_with_hash(7'($urandom_range(31))));
+      random_traffic();
+      run_column(hash_plan(keys, 1'b0), "colliding hashes");
+    endtask
+
+    task automatic test_random(int columns, int kind_low, int kind_high, int tuples_max);
+      column_plan plan;
+      for (int n = 0; n < columns; n++) begin
+        random_traffic();
+        plan = random_plan($urandom_range(tuples_max), $urandom_range(kind_high, kind_low));
+        if ($urandom_range(3) == 0)
+          write_register(ADDRESS_IRQ_ENABLE, 32'($urandom_range(3)));
+        run_column(plan, $sformatf("random column %0d", n));
+        if ($urandom_range(1) == 1)
+          clear_status();
+      end
+    endtask
+
+    task automatic test_workload();
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] outliers [$];
+      bit [31:0] anchor;
+      real figure;
+
+      anchor = 32'h0012_3400 + 32'($urandom_range(4096));
+      repeat (64)
+        outliers.push_back(far_key(anchor));
+      for (int n = 0; n < 16000; n++)
+        keys.push_back(($urandom_range(99) < 5) ? outliers[$urandom_range(63)] : anchor + 32'($urandom_range(1023)));
+      plan = sampled_plan(keys, keys, 8'h80, 1'b0);
+      steady_traffic();
+      run_column(plan, "workload");
+      figure = real'(aggregate_tuples) / real'(aggregate_last_cycle - aggregate_first_cycle + 1);
+      $display("workload: %0d tuples in %0d cycles, base %08h, %0d dropped", aggregate_tuples,
+               aggregate_last_cycle - aggregate_first_cycle + 1, model.column_base, model.drop_count);
+      $display("FIGURE tuples_per_cycle %0.2f", figure);
+      if (figure < 3.0)
+        fail($sformatf("sustained rate %0.2f tuples a cycle, below 3.0", figure));
+    endtask
+
+    // Moves the running column to a random point before a reset.
+    task automatic wait_random_point();
+      int point;
+      int target;
+      point = $urandom_range(5);
+      case (point)
+        0: wait_clk($urandom_range(1, 40));
+        1: begin
+          target = $urandom_range(1, 60);
+          while (source_queue.size() > 0 && source_pass[0] == 1'b0 && target > 0) begin
+            @(negedge clk);
+            target--;
+          end
+        end
+        2: wait (source_queue.size() == 0 || source_pass[0] == 1'b1);
+        3: wait (source_queue.size() == 0);
+        4: wait (expected_queue.size() > 0 && result_valid);
+        default: wait (source_queue.size() == 0 && expected_queue.size() == 0 && !start_open);
+      endcase
+      wait_clk($urandom_range(20));
+    endtask
+
+    task automatic test_reset_random(bit clk_side, bit apb_side, int rounds);
+      column_plan plan;
+      bit [31:0] data;
+      string what;
+
+      for (int n = 0; n < rounds; n++) begin
+        what = $sformatf("reset round %0d", n);
+        random_traffic();
+        source_garbage_percent = 100;
+        plan = random_plan($urandom_range(10, 800), $urandom_range(5));
+        if ($urandom_range(1) == 1)
+          write_register(ADDRESS_IRQ_ENABLE, 32'($urandom_range(1, 3)));
+        setup_column(plan);
+        queue_column(plan);
+        start_column();
+        wait_random_point();
+
+        if (clk_side && apb_side) begin
+          apb_reset_pulse(1'b1);
+          // first cycle after both resets: the clk side may still be sweeping
+          read_register(ADDRESS_STATUS, data, 1'b0, 1'b1);
+          if (data != 32'd0 && data != STATUS_RESET)
+            fail($sformatf("%s: STATUS %08h in the first access after both resets", what, data));
+          check_register(ADDRESS_CONFIG, CONFIG_RESET, what);
+          check_after_clk_reset(what);
+        end
+        else if (clk_side) begin
+          clk_reset_pulse();
+          // first pclk cycle after rst_n
+          if (pclk)
+            @(negedge pclk);
+          if ($urandom_range(1) == 1) begin
+            read_register(ADDRESS_STATUS, data, 1'b0, 1'b1);
+            if (data != 32'd0 && data != STATUS_RESET)
+              fail($sformatf("%s: STATUS %08h in the first access after rst_n", what, data));
+            check_register(ADDRESS_CONFIG, model.config_register, what);
+            check_after_clk_reset(what);
+          end
+          else begin
+            // START in the first cycle waits for the init sweep
+            plan = random_plan($urandom_range(10, 300), $urandom_range(5));
+            plan.config_value = model.config_register;
+            plan.base_value = model.base_register;
+            queue_column(plan);
+            open_column();
+            write_register(ADDRESS_COMMAND, 32'd1, 1'b0, 1'b1);
+            if (apb_complete_time < clk_reset_rise_time + 128.0 * clk_period)
+              fail($sformatf("%s: START completed before the init sweep ended", what));
+            finish_column(what);
+          end
+        end
+        else begin
+          apb_reset_pulse();
+          // first cycle after presetn: the column runs on
+          read_register(ADDRESS_CONFIG, data, 1'b0, 1'b1);
+          if (data != CONFIG_RESET)
+            fail($sformatf("%s: CONFIG %08h in the first access after presetn", what, data));
+          check_register(ADDRESS_IRQ_ENABLE, 32'd0, what);
+          check_register(ADDRESS_BASE, 32'd0, what);
+          finish_column(what);
+        end
+
+        // the unit works on from the reset state
+        if ($urandom_range(1) == 1)
+          clear_status();
+        random_traffic();
+        run_column(random_plan($urandom_range(10, 500), $urandom_range(5)), {what, ", next column"});
+      end
+    endtask
+
+    // A reset in one pclk cycle of a clk-domain access: reset kind 0 rst_n, 1 presetn,
+    // 2 both; the access is a STATUS read or START.
+    task automatic reset_in_access(int reset_kind, bit start_access, int reset_cycle);
+      bit [31:0] data;
+      bit [31:0] status;
+      bit [31:0] old_status;
+      bit error;
+      bit completed;
+      bit early;
+      column_plan plan;
+      string what;
+      string reset_name;
+      string access_name;
+
+      reset_name = "both resets";
+      if (reset_kind == 0)
+        reset_name = "rst_n";
+      if (reset_kind == 1)
+        reset_name = "presetn";
+      access_name = start_access ? "START" : "a STATUS read";
+      what = $sformatf("%s in cycle %0d of %s", reset_name, reset_cycle, access_name);
+
+      // a finished column, so that STATUS differs from its reset value
+      plan = forced_plan('{32'd1, 32'd2, 32'd3}, 32'd0, 1'b0);
+      run_column(plan, {what, ", setup"});
+      write_register(ADDRESS_CONFIG, CONFIG_RESET);
+      write_register(ADDRESS_BASE, 32'd0);
+      old_status = model.status_value();
+      start_uncertain = start_access;
+
+      fork
+        apb_access(start_access, start_access ? ADDRESS_COMMAND : ADDRESS_STATUS, 32'd1, data, error, completed);
+        begin
+          wait (apb_busy);
+          while (apb_busy && apb_cycle < reset_cycle)
+            @(negedge pclk);
+          #(PCLK_PERIOD * $urandom_range(999) / 1000.0);
+          case (reset_kind)
+            0: clk_reset_pulse();
+            1: apb_reset_pulse();
+            default: apb_reset_pulse(1'b1);
+          endcase
+        end
+      join
+
+      // a completion this close to rst_n may carry the state from before it
+      early = completed && apb_complete_time < clk_reset_fall_time + 3.0 * PCLK_PERIOD;
+      if (reset_kind == 0) begin
+        if (!completed)
+          fail({what, ": access abandoned"});
+        else if (error)
+          fail({what, ": pslverr"});
+        else if (early) begin
+          if (!start_access && data != old_status && data != STATUS_RESET)
+            fail($sformatf("%s: read %08h", what, data));
+        end
+        else begin
+          if (apb_complete_time < clk_reset_rise_time + 128.0 * clk_period)
+            fail({what, ": completed before the init sweep ended"});
+          if (!start_access && data != STATUS_RESET)
+            fail($sformatf("%s: read %08h, expected %08h", what, data, STATUS_RESET));
+        end
+      end
+      else if (completed && apb_complete_time > apb_reset_fall_time) begin
+        fail({what, ": access completed through presetn"});
+      end
+      else if (completed && error) begin
+        fail({what, ": pslverr"});
+      end
+
+      // first access after the reset
+      read_register(ADDRESS_STATUS, status, 1'b0, reset_kind != 0);
+      if (reset_kind != 0)
+        check_register(ADDRESS_IRQ_ENABLE, 32'd0, what);
+      if (status[3:0] == STATE_INIT)
+        wait_idle(what);
+      read_register(ADDRESS_STATUS, status);
+      start_uncertain = 1'b0;
+
+      if (start_access && status[3:0] == STATE_SAMPLE) begin
+        // START was taken and survived: run the column out
+        if (reset_kind == 2)
+          fail({what, ": START taken through both resets"});
+        if (reset_kind == 0 && completed && apb_complete_time < clk_reset_fall_time)
+          fail({what, ": START taken again after rst_n"});
+        plan = sampled_plan('{32'd5}, '{32'd5, 32'd6}, 8'h80, 1'b0);
+        plan.config_value = CONFIG_RESET;
+        open_column();
+        queue_column(plan);
+        finish_column(what);
+      end
+      else begin
+        if (reset_kind == 0 && start_access && !early)
+          fail($sformatf("%s: START completed after the init sweep but STATUS is %08h", what, status));
+        if (reset_kind == 1 && status != old_status)
+          fail($sformatf("%s: STATUS %08h after presetn, expected %08h", what, status, old_status));
+        check_registers(what);
+      end
+      check_irq(what);
+      clear_status();
+    endtask
+
+    task automatic test_reset_access();
+      bit [31:0] data;
+      bit error;
+      bit completed;
+
+      // length of an undisturbed access
+      apb_access(1'b0, ADDRESS_STATUS, 32'd0, data, error, completed);
+      apb_normal_cycles = apb_cycle;
+      $display("STATUS read: %0d pclk cycles", apb_normal_cycles + 1);
+      steady_traffic();
+      source_garbage_percent = 100;
+      for (int reset_kind = 0; reset_kind < 3; reset_kind++)
+        for (int start_access = 0; start_access < 2; start_access++)
+          for (int reset_cycle = 0; reset_cycle <= apb_normal_cycles + 1; reset_cycle++)
+            reset_in_access(reset_kind, 1'(start_access), reset_cycle);
+    endtask
+
+    // WATCHDOG
+    task automatic run_watchdog(int limit_cycles);
+      #(limit_cycles * clk_period);
+      fail($sformatf("watchdog: %0d clk cycles", limit_cycles));
+      finish_bench();
+    endtask
+
+  endclass
+
+  gbu_bench bench;
+
+  always @(posedge clk)
+    cycle = cycle + 1;
+
+  always @(negedge clk)
+    if (bench_running) begin
+      bench.source_step();
+      bench.sink_step();
+      bench.flush_step();
+    end
+
+  always @(negedge pclk)
+    if (bench_running)
+      bench.irq_step();
+
+  always @(negedge presetn)
+    if (apb_busy)
+      apb_abort = 1'b1;
+
+  // MAIN
+  initial begin
+    int pclk_tenth_ps;
+    int watchdog_cycles;
+    errors = 0;
+    clk = 1'b0;
+    pclk = 1'b0;
+    cycle = 0;
+    bench_running = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    tuple_valid = 1'b0;
+    tuple_key = '0;
+    tuple_value = '0;
+    tuple_mask = '0;
+    tuple_last = 1'b0;
+    result_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    source_enable = 1'b1;
+    source_hold = 1'b0;
+    source_gap_percent = 0;
+    source_garbage_percent = 0;
+    source_presenting = 1'b0;
+    source_take_pending = 1'b0;
+    start_open = 1'b0;
+    start_uncertain = 1'b0;
+    sample_last_cycle = 0;
+    sample_last_seen = 1'b0;
+    decide_measured = 1'b0;
+    decide_gap_max = 0;
+    aggregate_first_cycle = 0;
+    aggregate_last_cycle = 0;
+    aggregate_tuples = 0;
+    aggregate_started = 1'b0;
+    sink_steady = 1'b1;
+    sink_ready_percent = 100;
+    sink_stall = 1'b0;
+    sink_take_pending = 1'b0;
+    sink_hold_pending = 1'b0;
+    sink_data = '0;
+    sink_last = 1'b0;
+    columns_expected = 0;
+    columns_drained = 0;
+    record_result_cycles = 1'b0;
+    clk_flush_request = 1'b0;
+    grace_edge = -1;
+    clk_reset_fall_time = 0;
+    clk_reset_rise_time = 0;
+    apb_reset_fall_time = 0;
+    apb_busy = 1'b0;
+    apb_abort = 1'b0;
+    apb_cycle = 0;
+    apb_complete_time = 0;
+    apb_normal_cycles = 0;
+    irq_quiet_cycles = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+
+    // about three times the length of each run
+    case (test_name)
+      "directed": watchdog_cycles = 300000;
+      "reset_access": watchdog_cycles = 600000;
+      "table_full", "workload": watchdog_cycles = 100000;
+      default: watchdog_cycles = 400000;
+    endcase
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    hold_always = $test$plusargs("hold");
+    void'($urandom(seed));
+    model = new();
+    bench = new();
+
+    // clk from +period_ns; pclk at 10 ns with a phase that avoids clk edges
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    pclk_tenth_ps = $urandom_range(9999);
+    pclk_phase = 2.0 + pclk_tenth_ps / 1000.0;
+    $display("test=%s seed=%0d clk %0.3f ns, pclk 10 ns from %0.3f ns", test_name, seed, clk_period, pclk_phase);
+    fork
+      bench.run_clk();
+      bench.run_pclk();
+      bench.run_watchdog(watchdog_cycles);
+    join_none
+
+    // power-on reset of both domains
+    #(20.0 * PCLK_PERIOD);
+    @(negedge pclk);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    clk_reset_rise_time = $realtime;
+    bench_running = 1'b1;
+    bench.wait_idle("power-on");
+
+    case (test_name)
+      "directed": bench.test_directed();
+      "table_full": bench.test_table_full();
+      "random": bench.test_random(12, 0, 5, 2500);
+      "sampler": bench.test_random(16, 0, 2, 1500);
+      "overflow": bench.test_random(12, 3, 5, 1500);
+      "workload": bench.test_workload();
+      "reset_clk": bench.test_reset_random(1'b1, 1'b0, 8);
+      "reset_apb": bench.test_reset_random(1'b0, 1'b1, 8);
+      "reset_both": bench.test_reset_random(1'b1, 1'b1, 8);
+      "reset_access": bench.test_reset_access();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench.wait_pclk(10);
+    bench.finish_bench();
+  end
+
+endmodule
