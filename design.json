@@ -57,13 +57,15 @@
       "+test=directed",
       "+test=table_full",
       "+test=random +seed=1",
-      "+test=sampler +seed=2",
-      "+test=overflow +seed=3",
+      "+test=random +seed=2",
+      "+test=random +seed=9 +hold",
+      "+test=sampler +seed=3",
+      "+test=overflow +seed=4",
       "+test=workload",
-      "+test=reset_clk +seed=4",
-      "+test=reset_apb +seed=5",
-      "+test=reset_both +seed=6",
-      "+test=reset_access"
+      "+test=reset_clk +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=reset_access +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -230,7 +230,7 @@ Registers
      - ``clk``
      - R
      - 0
-     - Base of the current or last column
+     - Base of the current or last column; zero for a hash-only column
    * - 0x01C
      - SAMPLE_MIN
      - ``clk``
@@ -260,7 +260,7 @@ Registers
      - ``clk``
      - R
      - 0
-     - Groups emitted by the drain
+     - Groups emitted by the drain; final once DONE is set
    * - 0x030
      - DROP_COUNT
      - ``clk``

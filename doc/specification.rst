@@ -85,7 +85,8 @@ Each vote has a window of 4,096 keys that starts 1,024 keys below its candidate 
 64 buckets of 64 keys with 16-bit saturating counters, and the minimum and maximum of the keys
 that fell inside the window. Keys outside the window are not counted. When a vote's candidate
 changes, its histogram and window minimum and maximum are cleared before the key that caused the
-change is counted.
+change is counted. A key that brings the count to zero leaves the candidate as it is and is
+counted in the old window.
 
 In DECIDE the vote with the larger count is chosen (vote 0 on a tie). Let W be its window and S
 the sample count. The base is then chosen as follows:

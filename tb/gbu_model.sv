@@ -104,7 +104,6 @@ package gbu_model_pkg;
     bit done;
     bit error;
     bit [31:0] column_base;
-    bit column_base_known;
     bit [31:0] sample_min;
     bit [31:0] sample_max;
     bit [31:0] sample_count;
@@ -150,7 +149,6 @@ package gbu_model_pkg;
       done = 1'b0;
       error = 1'b0;
       column_base = 32'd0;
-      column_base_known = 1'b1;
       clear_counters();
       clear_sampler();
       clear_tables();
@@ -219,7 +217,6 @@ package gbu_model_pkg;
       error = 1'b0;
       hash_only = 1'b0;
       column_base = 32'd0;
-      column_base_known = 1'b1;
       clear_counters();
       clear_sampler();
       case (base_mode)
@@ -232,7 +229,6 @@ package gbu_model_pkg;
         end
         default: begin
           hash_only = 1'b1;
-          column_base_known = 1'b0;
           state = STATE_AGGREGATE;
         end
       endcase
@@ -317,7 +313,6 @@ package gbu_model_pkg;
       state = STATE_AGGREGATE;
       if (sample_count == 0) begin
         hash_only = 1'b1;
-        column_base_known = 1'b0;
         return;
       end
 
@@ -353,7 +348,6 @@ package gbu_model_pkg;
       end
 
       hash_only = 1'b1;
-      column_base_known = 1'b0;
     endfunction
 
     // AGGREGATION
@@ -560,10 +554,7 @@ package gbu_model_pkg;
         ADDRESS_IRQ_ENABLE: return irq_enable;
         ADDRESS_COMMAND: return 32'd0;
         ADDRESS_STATUS: return status_value();
-        ADDRESS_COLUMN_BASE: begin
-          known = column_base_known;
-          return column_base;
-        end
+        ADDRESS_COLUMN_BASE: return column_base;
         ADDRESS_SAMPLE_MIN: begin
           known = !(base_mode == MODE_SAMPLE && sample_count == 0 && state == STATE_IDLE && done);
           return sample_min;

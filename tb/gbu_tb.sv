@@ -930,9 +930,7 @@ module gbu_tb;
     endtask
 
     task automatic test_same_key();
-      bit [31:0] keys [$];
       column_plan plan;
-      beat_t beat;
       bit [31:0] lane_keys [4];
       bit [31:0] outlier;
 
@@ -1113,7 +1111,6 @@ module gbu_tb;
     task automatic test_busy_start();
       column_plan plan;
       bit [31:0] keys [$];
-      bit [31:0] status;
 
       for (int n = 0; n < 1500; n++)
         keys.push_back(32'h0005_0000 + 32'($urandom_range(1023)));
@@ -1589,7 +1586,7 @@ module gbu_tb;
 
   // MAIN
   initial begin
-    int pclk_tenth_ps;
+    int pclk_offset_ps;
     int watchdog_cycles;
     errors = 0;
     clk = 1'b0;
@@ -1670,8 +1667,9 @@ module gbu_tb;
     // clk from +period_ns; pclk at 10 ns with a phase that avoids clk edges
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
-    pclk_tenth_ps = $urandom_range(9999);
-    pclk_phase = 2.0 + pclk_tenth_ps / 1000.0;
+    // 23 ps off the 50 ps grid on which the bench places its own events
+    pclk_offset_ps = 50 * $urandom_range(199) + 23;
+    pclk_phase = 2.0 + pclk_offset_ps / 1000.0;
     $display("test=%s seed=%0d clk %0.3f ns, pclk 10 ns from %0.3f ns", test_name, seed, clk_period, pclk_phase);
     fork
       bench.run_clk();

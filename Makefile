@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG = signoff/gbu.toml
+SIGNOFF_JOBS ?= 8
+RTL = $(sort $(wildcard rtl/*.v))
+SIM_BUILD = build/sim
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: all lint bench mutants coverage latency early ci signoff clean
+all: bench latency place
+
+include flow/flow.mk
+
+# CELL MODELS
+# The kit ships Verilog for its RVT cells only; the LVT names that the RTL instantiates are made from it here.
+$(SIM_BUILD)/asap7_seq_lvt.v: $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# RTL CHECKS
+lint: $(SIM_BUILD)/asap7_seq_lvt.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module gbu $(RTL) tb/fakeregfile_128x64.v $<
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+# LATENCY BENCH
+# A second top that probes the bank write strobes; it runs outside sign-off because it reaches inside the design.
+LATENCY_RUNS = workload stride outliers hash_only
+$(SIM_BUILD)/latency/Vgbu_latency_tb: $(RTL) tb/fakeregfile_128x64.v tb/gbu_model.sv tb/gbu_latency_tb.sv $(SIM_BUILD)/asap7_seq_lvt.v
+	verilator --binary --timing -j 4 -Wno-fatal --top-module gbu_latency_tb -Mdir $(SIM_BUILD)/latency \
+	  $(RTL) tb/fakeregfile_128x64.v $(SIM_BUILD)/asap7_seq_lvt.v tb/gbu_model.sv tb/gbu_latency_tb.sv > $(SIM_BUILD)/latency.build.log
+
+latency: $(SIM_BUILD)/latency/Vgbu_latency_tb
+	$< +period_ns=1 | tee $(SIM_BUILD)/latency.log
+	grep -q '^LATENCY PASS' $(SIM_BUILD)/latency.log
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early: $(FLOW_BUILD)/global_place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*
