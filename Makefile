@@ -20,7 +20,7 @@ $(SIM_BUILD)/asap7_seq_lvt.v: $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # RTL CHECKS
 lint: $(SIM_BUILD)/asap7_seq_lvt.v
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module gbu $(RTL) tb/fakeregfile_128x64.v $<
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module gbu $(RTL) tb/fakeregfile_128x64.v $<
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)

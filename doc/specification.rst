@@ -301,7 +301,9 @@ half of the crossing that faces it.
      -
 
 The minimum length covers the two synchronizer stages, one cycle for the clock gates, whose
-enables include the synchronized reset, and one cycle of margin. No port takes a transfer while
+enables include the synchronized reset, and one cycle of margin. In test mode the synchronizers
+are bypassed and the APB side samples ``rst_n`` only at ``pclk`` edges, so ``rst_n`` must then
+be held for 4 cycles of ``pclk`` as well. No port takes a transfer while
 the logic behind it is in reset: ``tuple_ready`` and ``result_valid`` are low from the assertion
 of ``rst_n`` until the init sweep ends, and an APB access is not completed while either domain
 behind it is in reset.

@@ -50,20 +50,57 @@ module gbu_admit #(
   wire [3:0]                present;
   wire [3:0]                above;
   wire [7:0]                direct_case;
-  wire [3:0]                direct;
+  (* keep *) wire [3:0]     direct;
   wire [4*DIRECT_BANKS-1:0] low;
 
   genvar i;
   genvar x;
+  genvar k;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_lane
       wire [31:0] key = tuple_key[32*i +: 32];
 
       // Direct when key - base, modulo 2^32, is below 128 * DIRECT_BANKS. direct_case holds the
       // answer for both results of the slower low compare.
-      assign above[i] = key[OFFSET_BITS-1:0] >= base_low;
-      assign direct_case[2*i] = direct_enable & (key[31:OFFSET_BITS] == base_high_next);
-      assign direct_case[2*i + 1] = direct_enable & (key[31:OFFSET_BITS] == base_high);
+      //
+      // Synthesis sees no input delay, so it would rebuild these compares as ripple chains to
+      // save area. The kept group results hold them to a two-level tree.
+      localparam LOW_GROUPS = (OFFSET_BITS + 2) / 3;
+      localparam HIGH_GROUPS = (HIGH_BITS + 3) / 4;
+
+      (* keep *) wire [LOW_GROUPS-1:0]  low_greater;
+      (* keep *) wire [LOW_GROUPS-1:0]  low_equal;
+      (* keep *) wire [HIGH_GROUPS-1:0] high_equal;
+      (* keep *) wire [HIGH_GROUPS-1:0] high_equal_next;
+
+      for (k = 0; k < LOW_GROUPS; k = k + 1) begin : g_low_group
+        localparam TOP = (3*k + 2 < OFFSET_BITS) ? 3*k + 2 : OFFSET_BITS - 1;
+
+        assign low_greater[k] = key[TOP:3*k] > base_low[TOP:3*k];
+        assign low_equal[k] = key[TOP:3*k] == base_low[TOP:3*k];
+      end
+
+      for (k = 0; k < HIGH_GROUPS; k = k + 1) begin : g_high_group
+        localparam TOP = (4*k + 3 < HIGH_BITS) ? 4*k + 3 : HIGH_BITS - 1;
+
+        assign high_equal[k] = key[OFFSET_BITS+TOP:OFFSET_BITS+4*k] == base_high[TOP:4*k];
+        assign high_equal_next[k] = key[OFFSET_BITS+TOP:OFFSET_BITS+4*k] == base_high_next[TOP:4*k];
+      end
+
+      // key[OFFSET_BITS-1:0] >= base_low, from the most significant group down
+      reg above_lane;
+
+      always @(*) begin : p_above
+        integer group;
+
+        above_lane = 1'b1;
+        for (group = 0; group < LOW_GROUPS; group = group + 1)
+          above_lane = low_greater[group] | (low_equal[group] & above_lane);
+      end
+
+      assign above[i] = above_lane;
+      assign direct_case[2*i] = direct_enable & (&high_equal_next);
+      assign direct_case[2*i + 1] = direct_enable & (&high_equal);
 
       assign present[i] = tuple_valid & charging & tuple_mask[i];
       assign direct[i] = above[i] ? direct_case[2*i + 1] : direct_case[2*i];
@@ -132,52 +169,92 @@ module gbu_admit #(
   // LIMIT CHECK
 
   // A beat on the pins is only taken while P <= 2 in every group, so one new charge always fits,
-  // two fit unless the group is tight, and three never do. The low compares come last from the
-  // pins, so every pair and triple of lanes is worked out for each of their results and the
-  // compares only select.
-  wire [5:0] pair_over;
-  wire [3:0] triple_over;
+  // two fit unless the group is tight, and three never do. Whether each lane is direct comes last
+  // from the pins, so the check is worked out for all sixteen direct patterns from the early
+  // signals, and the four direct flags only select among them.
+  (* keep *) wire [15:0] over_pattern;
+
+  // pairs of lanes, in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  wire [5:0] pair_present;
+  wire [5:0] pair_bank_tight;
 
   genvar j;
-  genvar c;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_first
       for (j = i + 1; j < 4; j = j + 1) begin : g_second
         localparam PAIR = (i == 0) ? j - 1 : i + j;
-        wire both_direct_tight = |(low[i*DIRECT_BANKS +: DIRECT_BANKS] & low[j*DIRECT_BANKS +: DIRECT_BANKS] & tight[DIRECT_BANKS-1:0]);
-        wire both_overflow_tight = tight[DIRECT_BANKS];
-        wire [3:0] over_case;
 
-        for (c = 0; c < 4; c = c + 1) begin : g_case
-          wire direct_first = direct_case[2*i + c/2];
-          wire direct_second = direct_case[2*j + c%2];
-
-          assign over_case[c] = direct_first ? direct_second & both_direct_tight : !direct_second & both_overflow_tight;
-        end
-
-        assign pair_over[PAIR] = present[i] & present[j] & over_case[{above[i], above[j]}];
+        assign pair_present[PAIR] = present[i] & present[j];
+        assign pair_bank_tight[PAIR] = |(low[i*DIRECT_BANKS +: DIRECT_BANKS] & low[j*DIRECT_BANKS +: DIRECT_BANKS] & tight[DIRECT_BANKS-1:0]);
       end
     end
+  endgenerate
 
+  // triple t holds every lane but lane t
+  wire [3:0] triple_present;
+  wire [3:0] triple_bank;
+
+  generate
     for (i = 0; i < 4; i = i + 1) begin : g_triple
-      // triple i holds every lane but lane i
       localparam A = (i == 0) ? 1 : 0;
       localparam B = (i <= 1) ? 2 : 1;
       localparam C = (i <= 2) ? 3 : 2;
-      wire same_bank = |(low[A*DIRECT_BANKS +: DIRECT_BANKS] & low[B*DIRECT_BANKS +: DIRECT_BANKS] & low[C*DIRECT_BANKS +: DIRECT_BANKS]);
-      wire [7:0] over_case;
 
-      for (c = 0; c < 8; c = c + 1) begin : g_case
-        wire direct_a = direct_case[2*A + c/4];
-        wire direct_b = direct_case[2*B + (c/2)%2];
-        wire direct_c = direct_case[2*C + c%2];
-
-        assign over_case[c] = (direct_a & direct_b & direct_c & same_bank) | (!direct_a & !direct_b & !direct_c);
-      end
-
-      assign triple_over[i] = present[A] & present[B] & present[C] & over_case[{above[A], above[B], above[C]}];
+      assign triple_present[i] = present[A] & present[B] & present[C];
+      assign triple_bank[i] = |(low[A*DIRECT_BANKS +: DIRECT_BANKS] & low[B*DIRECT_BANKS +: DIRECT_BANKS] & low[C*DIRECT_BANKS +: DIRECT_BANKS]);
     end
   endgenerate
+
+  genvar d;
+  generate
+    for (d = 0; d < 16; d = d + 1) begin : g_pattern
+      wire [5:0] pair_over;
+      wire [3:0] triple_over;
+
+      for (i = 0; i < 4; i = i + 1) begin : g_first
+        for (j = i + 1; j < 4; j = j + 1) begin : g_second
+          localparam PAIR = (i == 0) ? j - 1 : i + j;
+          localparam FIRST_DIRECT = (d >> i) % 2;
+          localparam SECOND_DIRECT = (d >> j) % 2;
+          localparam BOTH_DIRECT = (FIRST_DIRECT == 1) && (SECOND_DIRECT == 1);
+          localparam BOTH_OVERFLOW = (FIRST_DIRECT == 0) && (SECOND_DIRECT == 0);
+
+          if (BOTH_DIRECT) begin : g_direct
+            assign pair_over[PAIR] = pair_present[PAIR] & pair_bank_tight[PAIR];
+          end else if (BOTH_OVERFLOW) begin : g_overflow
+            assign pair_over[PAIR] = pair_present[PAIR] & tight[DIRECT_BANKS];
+          end else begin : g_mixed
+            assign pair_over[PAIR] = 1'b0;
+          end
+        end
+      end
+
+      for (i = 0; i < 4; i = i + 1) begin : g_triple
+        localparam MASK = 15 & ~(1 << i);
+        localparam ALL_DIRECT = (d & MASK) == MASK;
+        localparam NONE_DIRECT = (d & MASK) == 0;
+
+        if (ALL_DIRECT) begin : g_direct
+          assign triple_over[i] = triple_present[i] & triple_bank[i];
+        end else if (NONE_DIRECT) begin : g_overflow
+          assign triple_over[i] = triple_present[i];
+        end else begin : g_mixed
+          assign triple_over[i] = 1'b0;
+        end
+      end
+
+      assign over_pattern[d] = (|pair_over) | (|triple_over);
+    end
+  endgenerate
+
+  // Two levels of four-way selects keep the late flags near the flop
+  (* keep *) wire [3:0] over_quarter;
+
+  for (i = 0; i < 4; i = i + 1) begin : g_quarter
+    assign over_quarter[i] = over_pattern[4*i + direct[1:0]];
+  end
+
+  wire over = over_quarter[direct[3:2]];
 
   // READY
 
@@ -193,6 +270,6 @@ module gbu_admit #(
 
   wire hold = !accept_enable | last_hold | (|full);
 
-  assign ready_next = !hold & !(taken & tuple_last) & !(|pair_over) & !(|triple_over);
+  assign ready_next = !hold & !(taken & tuple_last) & !over;
 
 endmodule

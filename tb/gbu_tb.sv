@@ -145,6 +145,14 @@ module gbu_tb;
   int irq_quiet_cycles;
   bit hold_always;
 
+  // admission: charges per bank of the beats taken at the last three edges, the retirable
+  // backlog, and the tuple_ready expected after the next edge
+  int admit_charges [3][BANKS];
+  int admit_backlog [BANKS];
+  bit admit_expect_valid;
+  bit admit_expected;
+  realtime admit_expect_time;
+
   assign psel = apb_psel && presetn;
   assign penable = apb_penable && presetn;
 
@@ -261,11 +269,68 @@ module gbu_tb;
       columns_expected++;
     endtask
 
+    // Charges of a beat (specification, section Admission): a direct lane charges its bank, any
+    // other present lane both overflow banks; folding is ignored
+    function automatic void beat_charges(beat_t beat, ref int charges [BANKS]);
+      for (int bank = 0; bank < BANKS; bank++)
+        charges[bank] = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (beat.mask[lane]) begin
+          if (model.is_direct(lane_key(beat, lane)))
+            charges[model.bank_of(lane_key(beat, lane))]++;
+          else begin
+            charges[DIRECT_BANKS]++;
+            charges[DIRECT_BANKS + 1]++;
+          end
+        end
+    endfunction
+
+    // one charge retires at every edge where one is retirable
+    function automatic int retire(int backlog);
+      return (backlog > 0) ? backlog - 1 : 0;
+    endfunction
+
+    // Moves the admission state over the edge just passed, at which taken_charges were taken
+    task automatic admission_edge(int taken_charges [BANKS]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        admit_backlog[bank] = retire(admit_backlog[bank] + admit_charges[1][bank]);
+        admit_charges[2][bank] = admit_charges[1][bank];
+        admit_charges[1][bank] = admit_charges[0][bank];
+        admit_charges[0][bank] = taken_charges[bank];
+      end
+    endtask
+
+    // tuple_ready for the edge after next: at most one charge of the beats taken up to the next
+    // edge may still be pending at the first issue edge of a beat taken after it
+    function automatic bit admission_ready(int pins_charges [BANKS]);
+      int backlog;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        backlog = retire(admit_backlog[bank] + admit_charges[1][bank]);
+        backlog = retire(backlog + admit_charges[0][bank]);
+        backlog = retire(backlog + pins_charges[bank]);
+        if (backlog > 1)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    task automatic clear_admission();
+      admit_expect_valid = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        admit_backlog[bank] = 0;
+        for (int edge_index = 0; edge_index < 3; edge_index++)
+          admit_charges[edge_index][bank] = 0;
+      end
+    endtask
+
     task automatic source_step();
       beat_t beat;
       bit pass;
       bit present;
+      int charges [BANKS];
 
+      for (int bank = 0; bank < BANKS; bank++)
+        charges[bank] = 0;
       if (source_take_pending) begin
         source_take_pending = 1'b0;
         if (cycle == grace_edge) begin
@@ -277,9 +342,17 @@ module gbu_tb;
         else begin
           beat = source_queue.pop_front();
           pass = source_pass.pop_front();
+          if (pass)
+            beat_charges(beat, charges);
           beat_taken(beat, pass);
         end
       end
+      admission_edge(charges);
+
+      // tuple_ready in AGGREGATE follows the admission rule exactly
+      if (admit_expect_valid && rst_n && clk_reset_fall_time < admit_expect_time && tuple_ready != admit_expected)
+        fail($sformatf("tuple_ready %0d in AGGREGATE, the admission rule gives %0d", tuple_ready, admit_expected));
+      admit_expect_valid = 1'b0;
 
       if (!start_open && !start_uncertain && tuple_ready)
         fail("tuple_ready high outside SAMPLE and AGGREGATE");
@@ -297,6 +370,17 @@ module gbu_tb;
         source_presenting = 1'b0;
       end
       source_take_pending = tuple_valid && tuple_ready;
+
+      // between the first and the last beat of the aggregation pass
+      if (start_open && aggregate_started && rst_n && !clk_flush_request && !(source_take_pending && tuple_last)) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          charges[bank] = 0;
+        if (source_take_pending && source_presenting)
+          beat_charges(source_queue[0], charges);
+        admit_expected = admission_ready(charges);
+        admit_expect_valid = 1'b1;
+        admit_expect_time = $realtime;
+      end
     endtask
 
     // RESULT SINK
@@ -348,6 +432,7 @@ module gbu_tb;
       if (!clk_flush_request)
         return;
       clk_flush_request = 1'b0;
+      clear_admission();
       source_queue.delete();
       source_pass.delete();
       expected_queue.delete();
@@ -387,7 +472,9 @@ module gbu_tb;
       apb_penable = 1'b1;
       waits = 0;
       while (!apb_abort) begin
-        #(PCLK_SAMPLE);
+        // pready as the rising edge takes it: a reset may drop it late in the cycle, and no bench
+        // event falls closer than 3 ps to a pclk edge
+        #(PCLK_PERIOD / 2.0 - 0.001);
         if (!apb_abort && pready) begin
           read_data = prdata;
           error = pslverr;
@@ -843,19 +930,24 @@ module gbu_tb;
       clk_reset_rise_time = $realtime;
     endtask
 
-    // rst_n for four clk cycles, asserted away from a rising edge
+    // rst_n for four clk cycles, asserted away from a rising edge. In test mode nothing stretches
+    // rst_n for the pclk side, so it is held for four pclk cycles there.
     task automatic clk_reset_pulse();
       @(negedge clk);
       #(clk_period * (($urandom_range(1) == 1) ? $urandom_range(52, 90) : $urandom_range(5, 45)) / 100.0);
       assert_clk_reset();
-      #(4.0 * clk_period);
+      #(test_mode ? 4.0 * PCLK_PERIOD : 4.0 * clk_period);
       release_clk_reset();
     endtask
 
-    // presetn for four pclk cycles, released between a falling and a rising edge
-    task automatic apb_reset_pulse(bit with_clk_reset = 1'b0);
+    // presetn for four pclk cycles, from offset after a falling edge of pclk, or when offset is
+    // negative from a random time between a falling and a rising edge
+    task automatic apb_reset_pulse(bit with_clk_reset = 1'b0, real offset = -1.0);
       @(negedge pclk);
-      #(PCLK_PERIOD * $urandom_range(1, 80) / 200.0);
+      if (offset < 0.0)
+        #(PCLK_PERIOD * $urandom_range(1, 80) / 200.0);
+      else
+        #(offset);
       presetn = 1'b0;
       apb_reset_fall_time = $realtime;
       model.reset_apb();
@@ -1207,6 +1299,10 @@ module gbu_tb;
       random_traffic();
       test_same_key();
       random_traffic();
+      test_fold_compare();
+      random_traffic();
+      test_fold_sets();
+      random_traffic();
       test_stride();
       random_traffic();
       test_base_choice();
@@ -1218,6 +1314,7 @@ module gbu_tb;
       test_busy_start();
       test_result_rate();
       test_hold_across_passes();
+      test_lanes();
     endtask
 
     task automatic test_table_full();
@@ -1437,8 +1534,11 @@ module gbu_tb;
     endtask
 
     // A reset in one pclk cycle of a clk-domain access: reset kind 0 rst_n, 1 presetn,
-    // 2 both; the access is a STATUS read or START.
-    task automatic reset_in_access(int reset_kind, bit start_access, int reset_cycle);
+    // 2 both; the access is a STATUS read or START. A reset_offset of zero or more places presetn
+    // that long after the falling edge of pclk that follows the start of cycle reset_cycle. With
+    // quiet set, the bus stays idle until the init sweep has ended.
+    task automatic reset_in_access(int reset_kind, bit start_access, int reset_cycle, real reset_offset = -1.0,
+                                   bit quiet = 1'b0);
       bit [31:0] data;
       bit [31:0] status;
       bit [31:0] old_status;
@@ -1457,6 +1557,8 @@ module gbu_tb;
         reset_name = "presetn";
       access_name = start_access ? "START" : "a STATUS read";
       what = $sformatf("%s in cycle %0d of %s", reset_name, reset_cycle, access_name);
+      if (reset_offset >= 0.0)
+        what = $sformatf("%s, %0.1f ns after the falling edge", what, reset_offset);
 
       // a finished column, so that STATUS differs from its reset value
       plan = forced_plan('{32'd1, 32'd2, 32'd3}, 32'd0, 1'b0);
@@ -1475,14 +1577,15 @@ module gbu_tb;
           #(PCLK_PERIOD * $urandom_range(999) / 1000.0);
           case (reset_kind)
             0: clk_reset_pulse();
-            1: apb_reset_pulse();
-            default: apb_reset_pulse(1'b1);
+            1: apb_reset_pulse(1'b0, reset_offset);
+            default: apb_reset_pulse(1'b1, reset_offset);
           endcase
         end
       join
 
-      // a completion this close to rst_n may carry the state from before it
-      early = completed && apb_complete_time < clk_reset_fall_time + 3.0 * PCLK_PERIOD;
+      // a completion this close to rst_n may carry the state from before it; in test mode the
+      // pclk side sees rst_n at once, so only a completion before it does
+      early = completed && apb_complete_time < clk_reset_fall_time + (test_mode ? 0.0 : 3.0 * PCLK_PERIOD);
       if (reset_kind == 0) begin
         if (!completed)
           fail({what, ": access abandoned"});
@@ -1507,6 +1610,8 @@ module gbu_tb;
       end
 
       // first access after the reset
+      if (quiet)
+        wait_pclk(30);
       read_register(ADDRESS_STATUS, status, 1'b0, reset_kind != 0);
       if (reset_kind != 0)
         check_register(ADDRESS_IRQ_ENABLE, 32'd0, what);
@@ -1553,6 +1658,952 @@ module gbu_tb;
         for (int start_access = 0; start_access < 2; start_access++)
           for (int reset_cycle = 0; reset_cycle <= apb_normal_cycles + 1; reset_cycle++)
             reset_in_access(reset_kind, 1'(start_access), reset_cycle);
+
+      // both resets in the first nanoseconds after the rising edge at which START leaves for the
+      // clk side, before the clk side can take it, and no access until the init sweep has ended
+      for (int step = 0; step < 4; step++)
+        reset_in_access(2, 1'b1, 0, 0.5 * PCLK_PERIOD + 0.2 + 0.4 * step, 1'b1);
+    endtask
+
+    // TEST MODE
+    // With test_mode high and scan_en low the reset synchronizers are bypassed: each reset acts
+    // at once, and the unit resets and works as in functional use.
+    task automatic test_test_mode();
+      bit [31:0] keys [$];
+      bit [31:0] data;
+      bit error;
+      bit completed;
+      int access_cycles;
+      string names [3];
+      string what;
+
+      names = '{"rst_n", "presetn", "both resets"};
+      steady_traffic();
+      for (int kind = 0; kind < 3; kind++) begin
+        what = {"test mode, ", names[kind]};
+
+        // a finished column and APB registers away from their reset values, so that each reset shows
+        keys.delete();
+        for (int n = 0; n < 40; n++)
+          keys.push_back(32'h0031_0000 + 32'($urandom_range(1500)));
+        run_column(forced_plan(keys, 32'h0031_0100, 1'b1), {what, ", column before"});
+        write_register(ADDRESS_IRQ_ENABLE, 32'd1);
+        write_register(ADDRESS_CONFIG, 32'h0000_3303);
+        write_register(ADDRESS_BASE, 32'h0031_0040);
+        wait_pclk(2);
+        test_mode = 1'b1;
+        wait_pclk(2);
+        check_registers({what, ", test_mode raised"});
+
+        case (kind)
+          0: clk_reset_pulse();
+          1: apb_reset_pulse();
+          default: apb_reset_pulse(1'b1);
+        endcase
+        if (kind != 0) begin
+          // no synchronizer delay: the first access is served in its first access cycle
+          apb_access(1'b0, ADDRESS_CONFIG, 32'd0, data, error, completed, 1'b1);
+          if (!completed || error || data != CONFIG_RESET || apb_cycle != 1)
+            fail($sformatf("%s: first access completed %0d, pslverr %0d, CONFIG %08h, %0d access cycles", what,
+                           completed, error, data, apb_cycle));
+          check_register(ADDRESS_BASE, 32'd0, what);
+          check_register(ADDRESS_IRQ_ENABLE, 32'd0, what);
+        end
+        if (kind != 1)
+          check_after_clk_reset(what);
+        else
+          check_registers(what);
+        check_irq(what);
+
+        // columns in test mode: a forced base and a sampled range
+        keys.delete();
+        for (int n = 0; n < 60; n++)
+          keys.push_back(32'h0052_0000 + 32'($urandom_range(1100)));
+        run_column(forced_plan(keys, 32'h0052_0020, 1'b0), {what, ", forced column"});
+        keys.delete();
+        for (int n = 0; n < 200; n++)
+          keys.push_back(32'h0052_0137 + 32'($urandom_range(900)));
+        run_column(sampled_plan(keys, keys, 8'h80, 1'b1), {what, ", sampled column"});
+        write_register(ADDRESS_STATUS, 32'h0000_0300);
+        check_registers({what, ", DONE cleared"});
+
+        test_mode = 1'b0;
+        wait_pclk(2);
+      end
+
+      // rst_n in each cycle of a clk-register access in test mode
+      test_mode = 1'b1;
+      wait_pclk(2);
+      apb_access(1'b0, ADDRESS_STATUS, 32'd0, data, error, completed);
+      access_cycles = apb_cycle;
+      source_garbage_percent = 100;
+      for (int start_access = 0; start_access < 2; start_access++)
+        for (int reset_cycle = 0; reset_cycle <= access_cycles + 1; reset_cycle++)
+          reset_in_access(0, 1'(start_access), reset_cycle);
+      test_mode = 1'b0;
+      wait_pclk(2);
+
+      // functional use again
+      keys.delete();
+      for (int n = 0; n < 100; n++)
+        keys.push_back(32'h0007_7000 + 32'($urandom_range(3000)));
+      run_column(sampled_plan(keys, keys, 8'h40, 1'b0), "after test mode");
+    endtask
+
+    // A column with only the checks that the sampler tests need: the result stream, STATUS and
+    // COLUMN_BASE.
+    task automatic run_sampler_column(column_plan plan, string what);
+      setup_column(plan);
+      queue_column(plan);
+      start_column();
+      wait_done(what);
+      if (expected_queue.size() != 0 || source_queue.size() != 0)
+        fail($sformatf("%s: column ended with %0d groups and %0d beats outstanding", what, expected_queue.size(),
+                       source_queue.size()));
+      check_register(ADDRESS_STATUS, model.status_value(), what);
+      check_register(ADDRESS_COLUMN_BASE, model.column_base, what);
+      check_register(ADDRESS_SAMPLE_COUNT, model.sample_count, what);
+    endtask
+
+    // SAMPLER COLUMNS
+    // Keys in block far_block of both votes and one neighbouring block. They leave vote v at count
+    // zero with candidate far_block and give the other vote the count 2 * pairs.
+    function automatic void neutral_prefix(int v, bit [20:0] far_block, int pairs, ref bit [31:0] keys [$]);
+      bit [31:0] start;
+      start = {far_block, 11'd0};
+      for (int n = 0; n < pairs; n++)
+        keys.push_back(start + 32'($urandom_range(1023)));
+      for (int n = 0; n < pairs; n++)
+        keys.push_back((v == 0) ? start - 32'd1024 + 32'($urandom_range(1023))
+                                : start + 32'd1024 + 32'($urandom_range(1023)));
+    endfunction
+
+    // Alternating keys of two far blocks, which leave both votes at count zero
+    function automatic void neutral_pairs(bit [20:0] far_block, int pairs, ref bit [31:0] keys [$]);
+      for (int n = 0; n < pairs; n++) begin
+        keys.push_back({far_block, 1'b0, 10'($urandom_range(1023))});
+        keys.push_back({far_block + 21'd2, 1'b0, 10'($urandom_range(1023))});
+      end
+    endfunction
+
+    // Total of the 16 buckets from position in vote v's histogram
+    function automatic int run_total(gbu_model scratch, int v, int position);
+      int total;
+      total = 0;
+      for (int b = position; b < position + 16; b++)
+        total += int'(scratch.histogram[v][b]);
+      return total;
+    endfunction
+
+    // A sampled column whose choice hangs on every bucket of one run of vote v's histogram. The
+    // run of 16 buckets from bucket position holds T keys, from low to high keys a bucket, and the
+    // sample count S is 256 * m. With exact set, T * 256 == SHARE * S and every other run holds
+    // fewer keys: one key less in any bucket of the run gives a hash-only column. Without it, T is
+    // one key short of the share, so one key more in any bucket of the run gives a direct base.
+    // The other vote is held at a count of zero or one by keys far away.
+    task automatic histogram_column(int v, int position, bit exact, int low, int high, string what, int min_samples = 0);
+      column_plan plan;
+      gbu_model scratch;
+      bit [31:0] keys [$];
+      bit [31:0] block_keys [$];
+      bit [31:0] other_keys [$];
+      bit [31:0] aggregate_keys [$];
+      bit [20:0] block;
+      bit [31:0] window_start;
+      bit [31:0] key;
+      int counts [64];
+      int in_sum;
+      int out_sum;
+      int need;
+      int total;
+      int samples;
+      int multiple;
+      int share;
+      int remove;
+      int bucket;
+      int count;
+      int best_other;
+      bit ok;
+
+      ok = 1'b0;
+      for (int attempt = 0; attempt < 40 && !ok; attempt++) begin
+        block = 21'($urandom());
+        window_start = {block, 11'd0} - 32'd1024 - ((v == 1) ? 32'd1024 : 32'd0);
+
+        // the run, a key now and then in the other buckets, and enough keys in the candidate
+        // block to keep the vote on it
+        for (int b = 0; b < 64; b++) begin
+          if (b >= position && b < position + 16)
+            counts[b] = $urandom_range(high, low);
+          else
+            counts[b] = ($urandom_range(3) == 0) ? 1 : 0;
+        end
+        in_sum = 0;
+        out_sum = 0;
+        for (int b = 0; b < 64; b++) begin
+          if (b >= 16 && b < 48)
+            in_sum += counts[b];
+          else
+            out_sum += counts[b];
+        end
+        need = out_sum + 2 - in_sum;
+        bucket = $urandom_range(16, 47);
+        while (need > 0) begin
+          if (bucket < position || bucket >= position + 16) begin
+            counts[bucket]++;
+            need--;
+          end
+          bucket = (bucket == 47) ? 16 : bucket + 1;
+        end
+
+        // S = 256 * m, at least twice the keys of the window
+        total = 0;
+        samples = 0;
+        for (int b = 0; b < 64; b++) begin
+          samples += counts[b];
+          if (b >= position && b < position + 16)
+            total += counts[b];
+        end
+        multiple = (2 * samples + 4 + 255) / 256 + $urandom_range(1);
+        if (multiple < (min_samples + 255) / 256)
+          multiple = (min_samples + 255) / 256;
+        if (exact) begin
+          share = total / multiple;
+          remove = total - share * multiple;
+        end
+        else begin
+          share = (total + 1) / multiple;
+          remove = total + 1 - share * multiple;
+        end
+        while (remove > 0) begin
+          bucket = position + $urandom_range(15);
+          if (counts[bucket] > low) begin
+            counts[bucket]--;
+            remove--;
+          end
+          else if (counts[bucket] > 1 && $urandom_range(7) == 0) begin
+            counts[bucket]--;
+            remove--;
+          end
+        end
+
+        // keep the count of the candidate block above the other keys, with an even number of keys
+        in_sum = 0;
+        out_sum = 0;
+        for (int b = 0; b < 64; b++) begin
+          if (b >= 16 && b < 48)
+            in_sum += counts[b];
+          else
+            out_sum += counts[b];
+        end
+        need = (out_sum + 2 > in_sum) ? out_sum + 2 - in_sum : 0;
+        if ((in_sum + out_sum + need) % 2 == 1)
+          need++;
+        while (need > 0) begin
+          bucket = $urandom_range(16, 47);
+          if (bucket < position || bucket >= position + 16) begin
+            counts[bucket]++;
+            need--;
+          end
+        end
+
+        // keys of the window; the run's first and last keys lie 1,023 apart
+        block_keys.delete();
+        other_keys.delete();
+        for (int b = 0; b < 64; b++) begin
+          for (int n = 0; n < counts[b]; n++) begin
+            if (b == position && n == 0)
+              key = window_start + 32'(64 * b);
+            else if (b == position + 15 && n == 0)
+              key = window_start + 32'(64 * b + 63);
+            else
+              key = window_start + 32'(64 * b + $urandom_range(63));
+            if (b >= 16 && b < 48)
+              block_keys.push_back(key);
+            else
+              other_keys.push_back(key);
+          end
+        end
+        shuffle_keys(block_keys);
+        shuffle_keys(other_keys);
+        samples = block_keys.size() + other_keys.size();
+
+        // far keys first, then the window's keys with the vote's count kept at one or more
+        keys.delete();
+        neutral_pairs(block + 21'h0C_0000, (256 * multiple - 2 * samples) / 2, keys);
+        neutral_prefix(v, block + 21'h08_0000, samples / 2, keys);
+        count = 0;
+        while (block_keys.size() + other_keys.size() > 0) begin
+          if (other_keys.size() > 0 && count >= 2
+              && (block_keys.size() == 0 || $urandom_range(block_keys.size() + other_keys.size() - 1) < other_keys.size())) begin
+            keys.push_back(other_keys.pop_front());
+            count--;
+          end
+          else begin
+            keys.push_back(block_keys.pop_front());
+            count++;
+          end
+        end
+
+        // the reference model must show the intended histogram and choice
+        scratch = new();
+        scratch.config_register = {16'd0, 8'(share), 8'd0};
+        void'(scratch.start());
+        foreach (keys[n])
+          scratch.sample_key(keys[n]);
+        best_other = 0;
+        for (int p = 0; p <= 48; p++)
+          if (p != position && run_total(scratch, v, p) > best_other)
+            best_other = run_total(scratch, v, p);
+        ok = (keys.size() == 256 * multiple) && (share >= 1) && (share <= 255)
+             && ((scratch.vote_count[1] > scratch.vote_count[0]) == (v == 1))
+             && (scratch.window_start(v) == window_start)
+             && (scratch.window_high[v] - scratch.window_low[v] >= 12'd1024);
+        for (int b = 0; b < 64; b++)
+          if (int'(scratch.histogram[v][b]) != counts[b])
+            ok = 1'b0;
+        scratch.decide();
+        if (exact)
+          ok = ok && !scratch.hash_only && scratch.column_base == window_start + 32'(64 * position)
+               && best_other < run_total(scratch, v, position);
+        else
+          ok = ok && scratch.hash_only;
+      end
+      if (!ok) begin
+        fail($sformatf("bench: no key set for %s", what));
+        return;
+      end
+
+      // the aggregation pass sees keys around the run
+      aggregate_keys.delete();
+      aggregate_keys = '{window_start + 32'(64 * position), window_start + 32'(64 * position + 1),
+                         window_start + 32'(64 * position + 1023), window_start + 32'(64 * position + 1024),
+                         window_start + 32'(64 * position - 1), $urandom()};
+      plan = new();
+      plan.config_value = {16'd0, 8'(share), 5'd0, MODE_SAMPLE, 1'($urandom())};
+      plan.base_value = $urandom();
+      beats_from_keys(keys, plan.sample_beats);
+      beats_from_keys(aggregate_keys, plan.aggregate_beats);
+      run_sampler_column(plan, what);
+    endtask
+
+    task automatic test_histogram();
+      int low [5];
+      int high [5];
+      int range;
+      low = '{2, 16, 32, 8, 64};
+      high = '{15, 31, 63, 63, 127};
+      for (int v = 0; v < 2; v++)
+        for (int position = 0; position <= 48; position += 4)
+          for (int exact = 1; exact >= 0; exact--) begin
+            random_traffic();
+            range = $urandom_range(4);
+            histogram_column(v, position, 1'(exact), low[range], high[range],
+                             $sformatf("vote %0d run at bucket %0d, %s share, %0d to %0d keys a bucket", v, position,
+                                       (exact == 1) ? "exact" : "one key below the", low[range], high[range]));
+          end
+
+      // 256 to 511 keys in every bucket of both histograms, and once a sample count past 2^17
+      steady_traffic();
+      for (int v = 0; v < 2; v++)
+        for (int position = 0; position <= 48; position += 16)
+          histogram_column(v, position, 1'b1, 256, 511,
+                           $sformatf("vote %0d run at bucket %0d, exact share, 256 to 511 keys a bucket", v, position),
+                           (v == 1 && position == 16) ? 140000 : 0);
+
+      test_block_zero();
+    endtask
+
+    // Key at an offset from the start of block `block` of vote v; the vote's window on that block
+    // runs from offset -1,024 to 3,071
+    function automatic bit [31:0] block_key(int v, bit [20:0] block, int offset);
+      return {block, 11'd0} - ((v == 1) ? 32'd1024 : 32'd0) + 32'(offset);
+    endfunction
+
+    // Keys four a beat in order, all lanes present but in the last beat
+    function automatic void pack_keys(bit [31:0] keys [$], ref beat_t beats[$]);
+      bit [31:0] lane_keys [4];
+      bit [3:0] mask;
+      for (int index = 0; index < keys.size(); index += 4) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          mask[lane] = index + lane < keys.size();
+          lane_keys[lane] = mask[lane] ? keys[index + lane] : $urandom();
+        end
+        beats.push_back(make_beat(lane_keys, mask, 1'b0));
+      end
+    endfunction
+
+    // Lane categories against the new candidate block B of vote v, by offset from the block start:
+    // 0 from -2,048 and 1 from -1,024 (block below, 1 inside the window), 2 from 0 and 3 from 1,024
+    // (block B), 4 from 2,048 and 5 from 3,072 (block above, 4 inside the window), 6 a far block,
+    // 7 the candidate before the beat, -1 masked.
+    function automatic int category_block(int category, int lane);
+      case (category)
+        0, 1: return -1;
+        2, 3: return 0;
+        4, 5: return 1;
+        6: return 100 + lane;
+        default: return 50;
+      endcase
+    endfunction
+
+    // A sampled column in which vote v's last candidate change falls on lane `first` of one beat.
+    // Lane `target` of that beat is in category target_category. The lowest key of the window sets
+    // the base, and the highest, 1,024 above it in most columns, decides whether the window is a
+    // dense range. The lanes before `first` go into the cleared window, so they lie outside the
+    // keys that decide.
+    task automatic lane_column(int v, int first, int target, int target_category, string what);
+      column_plan plan;
+      gbu_model scratch;
+      bit [31:0] keys [$];
+      bit [31:0] support [$];
+      bit [31:0] aggregate_keys [$];
+      bit [31:0] lane_keys [4];
+      bit [3:0] mask;
+      int category [4];
+      int offset [4];
+      int window_lanes [$];
+      int candidates [$];
+      bit [20:0] block;
+      bit [20:0] old_block;
+      int entry;
+      int candidate;
+      int count;
+      int last_change;
+      int low_category;
+      int high_category;
+      int span;
+      int low_lane;
+      int high_lane;
+      int low_offset;
+      int high_offset;
+      int range_low;
+      int range_high;
+      int support_low;
+      int support_high;
+      int old_present;
+      int new_present;
+      int pairs;
+      int change_index;
+      int index;
+      int tries;
+      bit wide;
+      bit ok;
+      bit placed;
+      bit [19:0] previous_count;
+      bit [20:0] previous_block;
+
+      ok = 1'b0;
+      for (int attempt = 0; attempt < 2000 && !ok; attempt++) begin
+        block = 21'($urandom());
+        old_block = block + 21'h08_0000;
+
+        // lane categories, kept when the vote changes its candidate last at lane first
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane < first)
+            case ($urandom_range(9))
+              0, 1: category[lane] = -1;
+              2, 3: category[lane] = 7;
+              4: category[lane] = 6;
+              default: category[lane] = $urandom_range(5);
+            endcase
+          else if (lane == first)
+            category[lane] = 2 + $urandom_range(1);
+          else if (lane == target)
+            category[lane] = target_category;
+          else
+            category[lane] = ($urandom_range(9) == 0) ? -1 : $urandom_range(6);
+        end
+        entry = $urandom_range(first);
+        candidate = 50;
+        count = entry;
+        last_change = -1;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (category[lane] < 0)
+            continue;
+          if (count == 0) begin
+            if (category_block(category[lane], lane) != candidate)
+              last_change = lane;
+            candidate = category_block(category[lane], lane);
+            count = 1;
+          end
+          else if (category_block(category[lane], lane) == candidate)
+            count++;
+          else
+            count--;
+        end
+        if (last_change != first || candidate != 0)
+          continue;
+
+        // window lanes from lane first on, and the span they may take
+        window_lanes.delete();
+        low_category = 9;
+        high_category = -1;
+        for (int lane = first; lane < 4; lane++)
+          if (category[lane] >= 1 && category[lane] <= 4) begin
+            window_lanes.push_back(lane);
+            if (category[lane] < low_category)
+              low_category = category[lane];
+            if (category[lane] > high_category)
+              high_category = category[lane];
+          end
+        wide = high_category - low_category > 1;
+        span = 1024;
+        case ($urandom_range(9))
+          6, 7: span = 1023;
+          8, 9: span = $urandom_range(1, 1022);
+          default: ;
+        endcase
+        if (low_category == high_category && span > 1023)
+          span = 1023;
+
+        // lowest and highest lanes of the window, the target when it can be
+        candidates.delete();
+        foreach (window_lanes[i])
+          if (category[window_lanes[i]] == low_category)
+            candidates.push_back(window_lanes[i]);
+        low_lane = candidates[$urandom_range(candidates.size() - 1)];
+        foreach (candidates[i])
+          if (candidates[i] == target)
+            low_lane = target;
+        candidates.delete();
+        foreach (window_lanes[i])
+          if (category[window_lanes[i]] == high_category && window_lanes[i] != low_lane)
+            candidates.push_back(window_lanes[i]);
+        high_lane = -1;
+        if (candidates.size() > 0) begin
+          high_lane = candidates[$urandom_range(candidates.size() - 1)];
+          foreach (candidates[i])
+            if (candidates[i] == target)
+              high_lane = target;
+        end
+
+        // offsets from the block start, the lowest off the 64-key grid
+        if (wide || high_lane < 0) begin
+          range_low = -2048 + 1024 * low_category + 1;
+          range_high = -2048 + 1024 * low_category + 1022;
+        end
+        else begin
+          range_low = -2048 + 1024 * low_category;
+          if (-2048 + 1024 * high_category - span > range_low)
+            range_low = -2048 + 1024 * high_category - span;
+          range_low++;
+          range_high = -2048 + 1024 * low_category + 1023;
+          if (-2048 + 1024 * high_category + 1023 - span < range_high)
+            range_high = -2048 + 1024 * high_category + 1023 - span;
+          range_high--;
+        end
+        if (range_low > range_high)
+          continue;
+        low_offset = $urandom_range(range_high, range_low);
+        for (tries = 0; tries < 8 && low_offset % 64 == 0; tries++)
+          low_offset = $urandom_range(range_high, range_low);
+        offset[low_lane] = low_offset;
+        high_offset = low_offset;
+        if (high_lane >= 0 && !wide) begin
+          high_offset = low_offset + span;
+          offset[high_lane] = high_offset;
+        end
+
+        // the other lanes
+        placed = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane == low_lane || (lane == high_lane && !wide) || category[lane] < 0 || category[lane] > 5)
+            continue;
+          range_low = -2048 + 1024 * category[lane];
+          range_high = range_low + 1023;
+          if (lane >= first && category[lane] >= 1 && category[lane] <= 4 && !wide) begin
+            // inside the lowest and highest keys
+            if (low_offset + 1 > range_low)
+              range_low = low_offset + 1;
+            if (high_offset - 1 < range_high)
+              range_high = high_offset - 1;
+            if (high_lane < 0 && low_offset + 1023 < range_high)
+              range_high = low_offset + 1023;
+            if (range_low > range_high)
+              placed = 1'b0;
+            else
+              offset[lane] = $urandom_range(range_high, range_low);
+          end
+          else if (lane < first) begin
+            // cleared lanes, outside the deciding keys where the category allows
+            offset[lane] = $urandom_range(range_high, range_low);
+            for (tries = 0; tries < 8 && offset[lane] >= low_offset && offset[lane] <= high_offset; tries++)
+              offset[lane] = $urandom_range(range_high, range_low);
+          end
+          else
+            offset[lane] = $urandom_range(range_high, range_low);
+        end
+        if (wide) begin
+          low_offset = 4096;
+          high_offset = -4096;
+          foreach (window_lanes[i]) begin
+            if (offset[window_lanes[i]] < low_offset)
+              low_offset = offset[window_lanes[i]];
+            if (offset[window_lanes[i]] > high_offset)
+              high_offset = offset[window_lanes[i]];
+          end
+        end
+        if (!placed)
+          continue;
+
+        // support keys in block B between the deciding keys
+        support_low = (low_offset + 1 > 0) ? low_offset + 1 : 0;
+        support_high = (high_lane >= 0 || wide) ? high_offset - 1 : low_offset + 1023;
+        if (support_high > 2047)
+          support_high = 2047;
+        if (support_low > support_high)
+          continue;
+
+        for (int lane = 0; lane < 4; lane++) begin
+          mask[lane] = category[lane] >= 0;
+          if (category[lane] >= 0 && category[lane] <= 5)
+            lane_keys[lane] = block_key(v, block, offset[lane]);
+          else if (category[lane] == 6)
+            lane_keys[lane] = {block + 21'h04_0000 + 21'(16 * lane), 1'b0, 10'($urandom_range(1023))};
+          else
+            lane_keys[lane] = {old_block, 1'b0, 10'($urandom_range(1023))};
+        end
+
+        // the other vote ends below vote v: far keys give it a count that the beat and the
+        // support keys use up
+        support.delete();
+        for (int extra = 0; extra < 40 && !ok; extra++) begin
+          support.push_back(block_key(v, block, $urandom_range(support_high, support_low)));
+          old_present = entry;
+          new_present = support.size();
+          for (int lane = 0; lane < 4; lane++)
+            if (category[lane] == 7)
+              old_present++;
+            else if (category[lane] >= 0)
+              new_present++;
+          pairs = (new_present + 3) / 2;
+
+          keys.delete();
+          neutral_prefix(v, old_block, pairs, keys);
+          for (int n = 0; n < entry; n++)
+            keys.push_back({old_block, 1'b0, 10'($urandom_range(1023))});
+          plan = new();
+          pack_keys(keys, plan.sample_beats);
+          plan.sample_beats.push_back(make_beat(lane_keys, mask, 1'b0));
+          pack_keys(support, plan.sample_beats);
+          plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
+
+          // the reference model must show the change at lane first and the intended window
+          scratch = new();
+          scratch.config_register = 32'd0;
+          void'(scratch.start());
+          change_index = -1;
+          index = 0;
+          foreach (plan.sample_beats[b])
+            for (int lane = 0; lane < 4; lane++)
+              if (plan.sample_beats[b].mask[lane]) begin
+                previous_count = scratch.vote_count[v];
+                previous_block = scratch.vote_block[v];
+                scratch.sample_key(lane_key(plan.sample_beats[b], lane));
+                if (previous_count == 0 && scratch.vote_block[v] != previous_block)
+                  change_index = index;
+                index++;
+              end
+          ok = change_index == 2 * pairs + entry + $countones(mask & ((4'd1 << first) - 4'd1))
+               && ((scratch.vote_count[1] > scratch.vote_count[0]) == (v == 1))
+               && scratch.vote_block[v] == block
+               && int'(scratch.window_low[v]) == low_offset + 1024
+               && (high_lane < 0 || int'(scratch.window_high[v]) == high_offset + 1024);
+        end
+      end
+      if (!ok) begin
+        fail($sformatf("bench: no key set for %s", what));
+        return;
+      end
+
+      plan.config_value = {16'd0, ($urandom_range(3) == 0) ? 8'($urandom_range(1, 64)) : 8'd0, 5'd0, MODE_SAMPLE,
+                           1'($urandom())};
+      plan.base_value = $urandom();
+      aggregate_keys = support;
+      for (int lane = 0; lane < 4; lane++)
+        if (mask[lane])
+          aggregate_keys.push_back(lane_keys[lane]);
+      shuffle_keys(aggregate_keys);
+      beats_from_keys(aggregate_keys, plan.aggregate_beats, 80);
+      run_sampler_column(plan, what);
+    endtask
+
+    task automatic test_lanes();
+      string names [6];
+      names = '{"block below, outside the window", "block below, inside the window", "lower half of the block",
+                "upper half of the block", "block above, inside the window", "block above, outside the window"};
+      for (int v = 0; v < 2; v++) begin
+        for (int first = 0; first < 3; first++)
+          for (int target = first + 1; target < 4; target++)
+            for (int category = 0; category < 6; category++) begin
+              random_traffic();
+              lane_column(v, first, target, category, $sformatf("vote %0d changes at lane %0d, lane %0d in the %s",
+                                                                  v, first, target, names[category]));
+            end
+        for (int n = 0; n < 4; n++) begin
+          random_traffic();
+          lane_column(v, 3, -1, 0, $sformatf("vote %0d changes at lane 3, draw %0d", v, n));
+        end
+      end
+    endtask
+
+    // Candidate block 0 of vote v from the first key on, so the histogram starts from the values
+    // that the start of the sampling pass gave it. Every bucket holds the count of its place in
+    // the run, so every run holds P keys; one key more each in buckets 16 + edge and 32 + edge
+    // gives P + 1 in the runs from 1 + edge to 32 + edge. A SHARE of 65 makes the column hash-only
+    // and one key more in any of those runs gives a direct base (increase); 64 gives the base of
+    // bucket 1 + edge, which one key less in bucket 1 + edge to 16 + edge moves (decrease).
+    // The keys come in groups of one key a quarter, in an order that keeps both votes on block 0.
+    task automatic block_zero_column(int v, int edge_bucket, bit increase, string what);
+      column_plan plan;
+      gbu_model scratch;
+      bit [31:0] keys [$];
+      bit [31:0] quarter_keys [4][$];
+      bit [31:0] window_start;
+      int order [4];
+      int counts [16];
+      int phase_total;
+
+      window_start = (v == 0) ? 32'hFFFF_FC00 : 32'hFFFF_F800;
+      // vote 0: quarters 1, 2, 0, 3; vote 1: quarters 2, 1, 3, 0
+      order = (v == 0) ? '{1, 2, 0, 3} : '{2, 1, 3, 0};
+      do begin
+        phase_total = 0;
+        for (int j = 0; j < 16; j++) begin
+          counts[j] = $urandom_range(1, 6);
+          phase_total += counts[j];
+        end
+      end while (phase_total < 32 || phase_total > 95);
+
+      for (int q = 0; q < 4; q++) begin
+        quarter_keys[q].delete();
+        for (int j = 0; j < 16; j++)
+          for (int n = 0; n < counts[j]; n++)
+            quarter_keys[q].push_back(window_start + 32'(1024 * q + 64 * j + $urandom_range(63)));
+        shuffle_keys(quarter_keys[q]);
+      end
+      keys.delete();
+      keys.push_back(window_start + 32'(1024 * order[0] + 64 * edge_bucket + $urandom_range(63)));
+      keys.push_back(window_start + 32'(1024 * order[1] + 64 * edge_bucket + $urandom_range(63)));
+      for (int n = 0; n < phase_total; n++)
+        for (int q = 0; q < 4; q++)
+          keys.push_back(quarter_keys[order[q]][n]);
+
+      plan = new();
+      plan.config_value = {16'd0, increase ? 8'd65 : 8'd64, 5'd0, MODE_SAMPLE, 1'($urandom())};
+      plan.base_value = $urandom();
+      beats_from_keys(keys, plan.sample_beats);
+      keys.delete();
+      for (int n = 0; n < 40; n++)
+        keys.push_back(window_start + 32'($urandom_range(4095)));
+      beats_from_keys(keys, plan.aggregate_beats, 80);
+
+      // the reference model must keep both candidates and show the intended choice
+      scratch = new();
+      scratch.config_register = plan.config_value;
+      void'(scratch.start());
+      foreach (plan.sample_beats[b])
+        scratch.sample_beat(plan.sample_beats[b]);
+      if (scratch.vote_block[0] != 21'd0 || scratch.vote_block[1] != 21'd0 || scratch.hash_only != increase
+          || (!increase && scratch.column_base != window_start + 32'(64 * (edge_bucket + 1)))
+          || ((scratch.vote_count[1] > scratch.vote_count[0]) != (v == 1)))
+        fail($sformatf("bench: %s does not give the intended choice", what));
+      run_sampler_column(plan, what);
+    endtask
+
+    // A dense range inside block 0 of vote v, which the votes never leave
+    task automatic block_zero_range(int v, string what);
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] low;
+      low = (v == 0) ? 32'($urandom_range(1000)) : -32'($urandom_range(24, 1000));
+      for (int n = 0; n < 300; n++)
+        keys.push_back(low + 32'($urandom_range(1, 1000)));
+      keys.push_back(low);
+      shuffle_keys(keys);
+      keys.push_front(low + 32'd500);
+      plan = sampled_plan(keys, keys, 8'h80, 1'($urandom()));
+      run_sampler_column(plan, what);
+      if (model.column_base != low)
+        fail($sformatf("bench: %s chose base %08h, not %08h", what, model.column_base, low));
+    endtask
+
+    task automatic test_block_zero();
+      int edges [3];
+      for (int v = 0; v < 2; v++) begin
+        edges = '{0, $urandom_range(1, 14), 15};
+        for (int n = 0; n < 3; n++) begin
+          random_traffic();
+          block_zero_column(v, edges[n], 1'b1, $sformatf("vote %0d on block 0, one key more above bucket %0d", v, edges[n]));
+          random_traffic();
+          block_zero_column(v, edges[n], 1'b0, $sformatf("vote %0d on block 0, one key less from bucket %0d", v, edges[n] + 1));
+        end
+        block_zero_range(v, $sformatf("vote %0d on block 0, dense range", v));
+      end
+    endtask
+
+    // Every set of lanes with one key, in every direct bank and both overflow banks, so that each
+    // bank takes folded updates of one to four tuples and each lane order decides MIN or MAX. The
+    // key of the set is new in every beat; the other lanes take fixed keys of other banks.
+    task automatic test_fold_sets();
+      column_plan plan;
+      bit [31:0] base;
+      bit [31:0] bank_keys [10][2];
+      bit [31:0] lane_keys [4];
+      bit [31:0] key;
+      int other_bank;
+
+      base = 32'h0077_0000 + 32'(1024 * $urandom_range(63));
+      for (int bank = 0; bank < 10; bank++)
+        for (int n = 0; n < 2; n++)
+          if (bank < 8)
+            bank_keys[bank][n] = base + 32'(8 * $urandom_range(64, 127) + bank);
+          else
+            do
+              bank_keys[bank][n] = key_with_hash({6'($urandom()), 1'(bank - 8)});
+            while (bank_keys[bank][n] - base < 32'd1024);
+      for (int agg_max = 0; agg_max < 2; agg_max++) begin
+        plan = new();
+        plan.config_value = {16'd0, 8'h80, 5'd0, MODE_FORCED, 1'(agg_max)};
+        plan.base_value = base;
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++)
+          for (int bank = 0; bank < 10; bank++)
+            for (int set = 1; set < 16; set++) begin
+              if (bank < 8)
+                key = base + 32'(8 * (set + 15 * repeat_index) + bank);
+              else
+                do
+                  key = key_with_hash({6'(set + 15 * repeat_index), 1'(bank - 8)});
+                while (key - base < 32'd1024);
+              for (int lane = 0; lane < 4; lane++) begin
+                if (set[lane])
+                  lane_keys[lane] = key;
+                else begin
+                  // another key of another bank
+                  other_bank = (bank + 1 + lane + $urandom_range(1)) % 10;
+                  lane_keys[lane] = bank_keys[other_bank][$urandom_range(1)];
+                end
+              end
+              plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, 1'b0));
+            end
+        plan.aggregate_beats[plan.aggregate_beats.size() - 1].last = 1'b1;
+        run_column(plan, $sformatf("every set of lanes with one key in every bank, %s", (agg_max == 1) ? "MAX" : "MIN"));
+      end
+    endtask
+
+    // MIN or MAX of two equal keys in one beat whose values first differ at one bit
+    task automatic test_fold_compare();
+      column_plan plan;
+      bit [31:0] lane_keys [4];
+      bit [63:0] values [4];
+      bit [31:0] common;
+      beat_t beat;
+      int pair;
+
+      for (int agg_max = 0; agg_max < 2; agg_max++) begin
+        plan = new();
+        plan.config_value = {16'd0, 8'h80, 5'd0, MODE_FORCED, 1'(agg_max)};
+        plan.base_value = 32'h0044_0000;
+        pair = 0;
+        for (int first = 0; first < 4; first++)
+          for (int second = first + 1; second < 4; second++) begin
+            for (int bit_index = 0; bit_index < 32; bit_index++) begin
+              // keys differ between beats, so that each group holds one beat's fold
+              for (int lane = 0; lane < 4; lane++) begin
+                lane_keys[lane] = 32'h0044_0000 + 32'(4 * (32 * pair + bit_index) + lane);
+                values[lane] = random_value();
+              end
+              lane_keys[second] = lane_keys[first];
+              common = $urandom();
+              values[first][31:0] = common;
+              values[second][31:0] = common;
+              values[first][bit_index] = 1'($urandom());
+              values[second][bit_index] = !values[first][bit_index];
+              for (int low_bit = 0; low_bit < bit_index; low_bit++)
+                values[second][low_bit] = 1'($urandom());
+              beat = make_beat(lane_keys, 4'hF, 1'b0);
+              for (int lane = 0; lane < 4; lane++)
+                beat.value[64 * lane +: 64] = values[lane];
+              plan.aggregate_beats.push_back(beat);
+            end
+            pair++;
+          end
+        plan.aggregate_beats[plan.aggregate_beats.size() - 1].last = 1'b1;
+        run_column(plan, $sformatf("values of equal keys that differ from one bit down, %s", (agg_max == 1) ? "MAX" : "MIN"));
+      end
+    endtask
+
+    // COUNT past 2^14 in every direct bank and in a window slot of each overflow bank, and past
+    // 2^12 in a stash entry of each, with updates both read back from the macros and forwarded
+    task automatic test_large_counts();
+      column_plan plan;
+      bit [31:0] base;
+      bit [31:0] direct_keys [8];
+      bit [31:0] big_keys [4];
+      bit [31:0] lane_keys [4];
+      bit [6:0] hash;
+      int row;
+      int beats;
+      int tuples [8];
+
+      base = 32'h0061_0000 + 32'(1024 * $urandom_range(255));
+      for (int bank = 0; bank < 8; bank++)
+        direct_keys[bank] = base + 32'(8 * $urandom_range(127) + bank);
+
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_FORCED, 1'($urandom())};
+      plan.base_value = base;
+      // three keys fill the window of a hash, the fourth takes its last slot and the fifth the stash
+      for (int bank = 0; bank < 2; bank++) begin
+        hash = {6'($urandom()), 1'(bank)};
+        for (int n = 0; n < 5; n++) begin
+          do
+            lane_keys[n % 4] = key_with_hash(hash);
+          while (lane_keys[n % 4] - base < 32'd1024);
+          if (n == 3)
+            big_keys[bank] = lane_keys[3];
+          if (n == 3)
+            plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, 1'b0));
+          if (n == 4)
+            big_keys[2 + bank] = lane_keys[0];
+        end
+      end
+
+      // Lane 0 an outlier and lanes 1 to 3 three direct banks, so that a beat can be taken every
+      // cycle. Lanes 0 and 1 keep a key for eight beats, so that its updates follow each other
+      // through the forwarding; lanes 2 and 3 take the other direct keys in turn.
+      beats = 43000 + $urandom_range(1000);
+      tuples = '{8{0}};
+      for (int n = 0; n < beats; n++) begin
+        case ((n / 8) % 10)
+          8: lane_keys[0] = big_keys[2];
+          9: lane_keys[0] = big_keys[3];
+          default: lane_keys[0] = big_keys[(n / 8) % 2];
+        endcase
+        row = (n / 8) % 8;
+        lane_keys[1] = direct_keys[row];
+        lane_keys[2] = direct_keys[(row + 1 + n % 7) % 8];
+        lane_keys[3] = direct_keys[(row + 1 + (n + 3) % 7) % 8];
+        tuples[row]++;
+        tuples[(row + 1 + n % 7) % 8]++;
+        tuples[(row + 1 + (n + 3) % 7) % 8]++;
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, 1'b0));
+      end
+      row = 0;
+      for (int n = 0; n < 2400; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_keys[lane] = direct_keys[row % 8];
+          tuples[row % 8]++;
+          row++;
+        end
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, n == 2399));
+      end
+      steady_traffic();
+      run_column(plan, "large counts");
+      for (int n = 0; n < 8; n++)
+        if (tuples[n] < 16384)
+          fail($sformatf("bench: large counts reached only %0d in direct bank %0d", tuples[n], n));
     endtask
 
     // WATCHDOG
@@ -1646,15 +2697,19 @@ module gbu_tb;
     apb_complete_time = 0;
     apb_normal_cycles = 0;
     irq_quiet_cycles = 0;
+    admit_expected = 1'b0;
+    admit_expect_time = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
 
     // about three times the length of each run
     case (test_name)
-      "directed": watchdog_cycles = 300000;
+      "directed": watchdog_cycles = 750000;
+      "sampler": watchdog_cycles = 700000;
       "reset_access": watchdog_cycles = 600000;
-      "table_full", "workload": watchdog_cycles = 100000;
+      "table_full": watchdog_cycles = 250000;
+      "workload": watchdog_cycles = 100000;
       default: watchdog_cycles = 400000;
     endcase
     if (!$value$plusargs("seed=%d", seed))
@@ -1663,6 +2718,7 @@ module gbu_tb;
     void'($urandom(seed));
     model = new();
     bench = new();
+    bench.clear_admission();
 
     // clk from +period_ns; pclk at 10 ns with a phase that avoids clk edges
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1688,14 +2744,23 @@ module gbu_tb;
 
     case (test_name)
       "directed": bench.test_directed();
-      "table_full": bench.test_table_full();
+      "table_full": begin
+        bench.test_table_full();
+        bench.test_large_counts();
+      end
       "random": bench.test_random(12, 0, 5, 2500);
-      "sampler": bench.test_random(16, 0, 2, 1500);
+      "sampler": begin
+        bench.test_histogram();
+        bench.test_random(16, 0, 2, 1500);
+      end
       "overflow": bench.test_random(12, 3, 5, 1500);
       "workload": bench.test_workload();
       "reset_clk": bench.test_reset_random(1'b1, 1'b0, 8);
       "reset_apb": bench.test_reset_random(1'b0, 1'b1, 8);
-      "reset_both": bench.test_reset_random(1'b1, 1'b1, 8);
+      "reset_both": begin
+        bench.test_reset_random(1'b1, 1'b1, 8);
+        bench.test_test_mode();
+      end
       "reset_access": bench.test_reset_access();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
