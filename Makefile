@@ -7,10 +7,11 @@ RTL = $(sort $(wildcard rtl/*.v))
 SIM_BUILD = build/sim
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: all lint bench mutants coverage latency early ci signoff clean
+.PHONY: all lint bench mutants coverage latency early ci signoff clean reset-xsim
 all: bench latency place
 
 include flow/flow.mk
+include tests/reset_xsim.mk
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only; the LVT names that the RTL instantiates are made from it here.

@@ -29,6 +29,7 @@ mkdir -p build/ci
 step bench make bench
 step mutants make mutants
 step latency make latency
+step reset-xsim make reset-xsim
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make ci-place
