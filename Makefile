@@ -21,7 +21,7 @@ $(SIM_BUILD)/asap7_seq_lvt.v: $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # RTL CHECKS
 lint: $(SIM_BUILD)/asap7_seq_lvt.v
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module gbu $(RTL) tb/fakeregfile_128x64.v $<
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module gbu tests/lint.vlt $(RTL) tb/fakeregfile_128x64.v $<
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
@@ -34,7 +34,6 @@ coverage:
 
 # LATENCY BENCH
 # A second top that probes the bank write strobes; it runs outside sign-off because it reaches inside the design.
-LATENCY_RUNS = workload stride outliers hash_only
 $(SIM_BUILD)/latency/Vgbu_latency_tb: $(RTL) tb/fakeregfile_128x64.v tb/gbu_model.sv tb/gbu_latency_tb.sv $(SIM_BUILD)/asap7_seq_lvt.v
 	verilator --binary --timing -j 4 -Wno-fatal --top-module gbu_latency_tb -Mdir $(SIM_BUILD)/latency \
 	  $(RTL) tb/fakeregfile_128x64.v $(SIM_BUILD)/asap7_seq_lvt.v tb/gbu_model.sv tb/gbu_latency_tb.sv > $(SIM_BUILD)/latency.build.log

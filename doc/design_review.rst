@@ -34,7 +34,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        that key is an outlier
      - Serious
      - Majority votes centre the histogram; window minimum and maximum give an exact base
-     - ``test=sampler`` (outlier first, range off a 64-key boundary)
+     - ``test=directed`` (outlier first, range off a 64-key boundary), ``test=sampler``
    * - A second probe of macro K breaks the admission schedule and the two-beat window
      - Serious
      - Odd-pair keys are held in flip-flops, so every probe takes one cycle and no second read
@@ -48,16 +48,18 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
    * - A clock gate latched closed at power-up blocks the synchronous reset of its flip-flops
      - Serious
      - Every gate's enable includes the domain's synchronized reset
-     - Gate-level simulation from random starts (sign-off ``gatesim``); four-state reset simulation
+     - ``make reset-xsim`` (four-state reset simulation); gate-level simulation from random
+       starts (sign-off ``gatesim``, not run yet)
    * - An APB status read hangs when ``rst_n`` falls during its handshake
      - Serious
      - The access holds ``pready`` low through the reset and sends its request again
-     - ``test=resets`` (``rst_n`` in each ``pclk`` cycle of a status read, access right after)
+     - ``test=reset_access`` (each reset in each ``pclk`` cycle of a STATUS read and of a START,
+       access right after)
    * - Macro clock power (1.345 pJ an edge on each clock) was left out of the IR-drop basis
      - Serious
      - Macro clocks are gated by each port's access; the grid is sized from the placed design's
        power
-     - Sign-off ``power`` and ``ir`` at the first full pass
+     - Sign-off ``power`` and ``ir`` at the first full pass (not run yet)
    * - At 4 direct banks the sustained rate falls below the locked 3.0 tuples a cycle
      - Minor
      - 8 direct banks are built
@@ -70,33 +72,39 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
    * - COUNT wraps to zero after 2^32 tuples and the drain skips the group
      - Minor
      - COUNT saturates at 2^32 - 1
-     - Reference model; a bench run with 2^32 tuples is out of reach, so the saturation is
-       checked only in the model and by reading the RTL
+     - The reference model's self-test; ``test=table_full`` pushes COUNT past 2^14. A run of 2^32
+       tuples is out of reach, so the saturation itself is checked only in the model
    * - The wire from C1 to the crossbar was in no timing budget
      - Minor
      - Counted in the crossbar issue budget
-     - Per-bank setup slack report from the placed and routed database
+     - Per-bank setup slack report from the routed database (not routed yet)
    * - A dense range that crosses a 1,024-key boundary splits the vote, and a late candidate
        change sets a base that sends most groups to overflow
      - Serious
      - Two votes on 2,048-key blocks offset by 1,024 keys; the larger count wins
-     - ``test=sampler`` (keys 1,536 to 2,559 must give base 1,536 and no overflow)
+     - ``test=directed`` (base choice and boundary columns: keys 1,536 to 2,559 and 2,560 to
+       3,583, in order, shuffled, and with each vote emptied just before the last key; base must
+       be the low end and no group may go to overflow)
    * - A new overflow key repeated two cycles later reads macro K before the first claim is
        visible and takes a second slot
      - Serious
      - Claim and K write one edge after issue, with the claimed key forwarded to the next probe
-     - ``test=overflow`` (one new key at spacings of 1, 2 and 3 cycles)
+     - ``test=overflow`` (one new key repeated 1 to 4 cycles after its claim at the bank, in
+       direct and hash-only mode, and two new keys of one K row back to back)
    * - A spilled overflow key sent every beat halves the bank's rate
      - Serious
      - One-cycle probe over pairs p and p+1 (odd-pair keys in flip-flops)
-     - ``test=overflow``; ``make latency``
+     - ``test=overflow`` (a key in the second pair of its window, and two such keys alternating,
+       every beat with three direct keys; fails below 3.5 tuples a cycle, measured 4.00)
    * - Overflow writes could take 13 cycles, beyond the 8-cycle bound that all ten banks must
        meet
      - Serious
      - Admission range-checks the keys on the pins and charges each outlier to both overflow
        banks; overflow latency is at most 8 cycles
-     - ``make latency`` (outlier bursts, hash-only, workload)
+     - ``make latency`` (bursts of beats of four outliers of one overflow bank, hash-only,
+       workload; both overflow banks reach exactly 8)
    * - A column with no groups never produces ``result_last``
      - Serious
      - Such a column emits one beat with zero data and ``result_last``
-     - ``test=directed`` (empty column)
+     - ``test=directed`` (empty column in sampled, forced-base and hash-only mode, and after a
+       sampling pass with keys)

@@ -87,18 +87,18 @@ module gbu_admit #(
         assign high_equal_next[k] = key[OFFSET_BITS+TOP:OFFSET_BITS+4*k] == base_high_next[TOP:4*k];
       end
 
-      // key[OFFSET_BITS-1:0] >= base_low, from the most significant group down
-      reg above_lane;
+      // key[OFFSET_BITS-1:0] >= base_low: one term for each group that decides it, and one for all
+      // groups equal
+      (* keep *) wire [LOW_GROUPS:0] above_term;
 
-      always @(*) begin : p_above
-        integer group;
+      for (k = 0; k < LOW_GROUPS; k = k + 1) begin : g_above_term
+        localparam [LOW_GROUPS-1:0] DECIDED_BELOW = (1 << (k + 1)) - 1;
 
-        above_lane = 1'b1;
-        for (group = 0; group < LOW_GROUPS; group = group + 1)
-          above_lane = low_greater[group] | (low_equal[group] & above_lane);
+        assign above_term[k] = low_greater[k] & (&(low_equal | DECIDED_BELOW));
       end
 
-      assign above[i] = above_lane;
+      assign above_term[LOW_GROUPS] = &low_equal;
+      assign above[i] = |above_term;
       assign direct_case[2*i] = direct_enable & (&high_equal_next);
       assign direct_case[2*i + 1] = direct_enable & (&high_equal);
 
@@ -172,7 +172,8 @@ module gbu_admit #(
   // two fit unless the group is tight, and three never do. Whether each lane is direct comes last
   // from the pins, so the check is worked out for all sixteen direct patterns from the early
   // signals, and the four direct flags only select among them.
-  (* keep *) wire [15:0] over_pattern;
+  (* keep *) wire [15:0] ready_pattern;
+  wire        stop;
 
   // pairs of lanes, in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
   wire [5:0] pair_present;
@@ -243,18 +244,18 @@ module gbu_admit #(
         end
       end
 
-      assign over_pattern[d] = (|pair_over) | (|triple_over);
+      assign ready_pattern[d] = !stop & !(|pair_over) & !(|triple_over);
     end
   endgenerate
 
   // Two levels of four-way selects keep the late flags near the flop
-  (* keep *) wire [3:0] over_quarter;
+  (* keep *) wire [3:0] ready_quarter;
 
   for (i = 0; i < 4; i = i + 1) begin : g_quarter
-    assign over_quarter[i] = over_pattern[4*i + direct[1:0]];
+    assign ready_quarter[i] = ready_pattern[4*i + direct[1:0]];
   end
 
-  wire over = over_quarter[direct[3:2]];
+  assign ready_next = ready_quarter[direct[3:2]];
 
   // READY
 
@@ -268,8 +269,6 @@ module gbu_admit #(
       last_hold <= taken & tuple_last;
   end
 
-  wire hold = !accept_enable | last_hold | (|full);
-
-  assign ready_next = !hold & !(taken & tuple_last) & !over;
+  assign stop = !accept_enable | last_hold | (|full) | (taken & tuple_last);
 
 endmodule

@@ -355,11 +355,35 @@ module gbu_latency_tb;
     return key;
   endfunction
 
+  // Four outliers for each value of the low three key bits, all in overflow bank `bank`, far from
+  // base; pool[4 * x + n] has low bits x
+  function automatic void bank_outliers(int bank, bit [31:0] base, ref bit [31:0] pool [32]);
+    bit [31:0] key;
+    bit [6:0] hash;
+    int filled [8];
+    int total;
+    filled = '{8{0}};
+    total = 0;
+    while (total < 32) begin
+      key = far_key(base);
+      hash = overflow_hash(key);
+      if (hash[0] == 1'(bank) && filled[key[2:0]] < 4) begin
+        pool[4 * key[2:0] + filled[key[2:0]]] = key;
+        filled[key[2:0]]++;
+        total++;
+      end
+    end
+  endfunction
+
   // MAIN
   initial begin
     bit [31:0] keys [$];
     bit [31:0] outliers [$];
     bit [31:0] anchor;
+    bit [31:0] pool [32];
+    int low_bits [8];
+    int other;
+    int swap;
     int seed;
 
     errors = 0;
@@ -425,8 +449,33 @@ module gbu_latency_tb;
       keys.push_back(outliers[$urandom_range(149)]);
     run_stream("hash-only", 32'h0000_8004, 32'd0, keys, keys);
 
-    if (columns_drained != 4)
-      fail($sformatf("%0d of 4 columns drained", columns_drained));
+    // Direct mode, bursts of three to five beats of four different outliers of one overflow bank,
+    // whose low key bits would place them in four different direct banks, with two beats of direct
+    // keys between bursts
+    for (int bank = 0; bank < OVERFLOW_BANKS; bank++) begin
+      keys.delete();
+      bank_outliers(bank, 32'h0007_0000, pool);
+      for (int burst = 0; burst < 150; burst++) begin
+        for (int n = 0; n < 3 + burst % 3; n++) begin
+          for (int x = 0; x < 8; x++)
+            low_bits[x] = x;
+          for (int x = 7; x > 0; x--) begin
+            other = $urandom_range(x);
+            swap = low_bits[x];
+            low_bits[x] = low_bits[other];
+            low_bits[other] = swap;
+          end
+          for (int lane = 0; lane < 4; lane++)
+            keys.push_back(pool[4 * low_bits[lane] + $urandom_range(3)]);
+        end
+        repeat (8)
+          keys.push_back(32'h0007_0000 + 32'($urandom_range(1023)));
+      end
+      run_stream($sformatf("overflow%0d bursts", bank), 32'h0000_8002, 32'h0007_0000, keys, keys);
+    end
+
+    if (columns_drained != 6)
+      fail($sformatf("%0d of 6 columns drained", columns_drained));
     finish_bench();
   end
 

@@ -73,12 +73,21 @@ module gbu_tb;
     bit [31:0] base_value;
     beat_t sample_beats[$];
     beat_t aggregate_beats[$];
+    // cycles with tuple_valid low before each aggregation beat, none when empty
+    int aggregate_gaps[$];
   endclass
 
   typedef struct packed {
     group_t group;
     logic last;
   } expected_t;
+
+  // one folded overflow update, issued as the specification's crossbar issues it
+  typedef struct packed {
+    logic [31:0] key;
+    int bank;
+    longint issued;
+  } issue_t;
 
   // BENCH STATE
   string test_name;
@@ -93,6 +102,7 @@ module gbu_tb;
   // source
   beat_t source_queue[$];
   bit source_pass[$];
+  int source_gap[$];
   bit source_enable;
   bit source_hold;
   int source_gap_percent;
@@ -106,6 +116,12 @@ module gbu_tb;
   bit sample_last_seen;
   bit decide_measured;
   int decide_gap_max;
+
+  // issue order: next free issue edge of each bank, the overflow updates and the accepted
+  // aggregation beats of the column
+  longint bank_free [BANKS];
+  issue_t issue_log[$];
+  longint accept_cycles[$];
 
   // figure
   longint aggregate_first_cycle;
@@ -247,6 +263,7 @@ module gbu_tb;
         aggregate_tuples += longint'(present);
         updates.delete();
         model.aggregate_beat(beat, updates);
+        log_issues(beat, updates);
         if (beat.last) begin
           expect_drain();
           start_open = 1'b0;
@@ -255,6 +272,21 @@ module gbu_tb;
 
       if (beat.last && tuple_ready)
         fail("tuple_ready high in the cycle after a beat with tuple_last");
+    endtask
+
+    // Issue edge of each folded update: two edges after acceptance at the earliest, one update a
+    // cycle at each bank, oldest beat and lowest lane first (specification, Pipeline and latency)
+    task automatic log_issues(beat_t beat, update_t beat_updates[$]);
+      issue_t entry;
+      accept_cycles.push_back(cycle);
+      foreach (beat_updates[i]) begin
+        entry.key = lane_key(beat, beat_updates[i].lane);
+        entry.bank = beat_updates[i].bank;
+        entry.issued = (bank_free[entry.bank] > cycle + 2) ? bank_free[entry.bank] : cycle + 2;
+        bank_free[entry.bank] = entry.issued + 1;
+        if (entry.bank >= DIRECT_BANKS)
+          issue_log.push_back(entry);
+      end
     endtask
 
     task automatic expect_drain();
@@ -342,6 +374,7 @@ module gbu_tb;
         else begin
           beat = source_queue.pop_front();
           pass = source_pass.pop_front();
+          void'(source_gap.pop_front());
           if (pass)
             beat_charges(beat, charges);
           beat_taken(beat, pass);
@@ -358,6 +391,10 @@ module gbu_tb;
         fail("tuple_ready high outside SAMPLE and AGGREGATE");
 
       present = source_enable && source_queue.size() > 0;
+      if (present && source_gap[0] > 0) begin
+        source_gap[0]--;
+        present = 1'b0;
+      end
       if (present && !source_hold && $urandom_range(99) < source_gap_percent)
         present = 1'b0;
       if (present) begin
@@ -435,6 +472,7 @@ module gbu_tb;
       clear_admission();
       source_queue.delete();
       source_pass.delete();
+      source_gap.delete();
       expected_queue.delete();
       model.reset_clk();
       start_open = 1'b0;
@@ -630,23 +668,28 @@ module gbu_tb;
       write_register(ADDRESS_BASE, plan.base_value);
     endtask
 
-    task automatic queue_beats(beat_t beats[$], bit pass);
+    task automatic queue_beats(beat_t beats[$], bit pass, int gaps[$] = {});
       foreach (beats[i]) begin
         source_queue.push_back(beats[i]);
         source_pass.push_back(pass);
+        source_gap.push_back((i < gaps.size()) ? gaps[i] : 0);
       end
     endtask
 
     task automatic queue_column(column_plan plan);
       if (plan.config_value[2:1] == MODE_SAMPLE)
         queue_beats(plan.sample_beats, 1'b0);
-      queue_beats(plan.aggregate_beats, 1'b1);
+      queue_beats(plan.aggregate_beats, 1'b1, plan.aggregate_gaps);
     endtask
 
     task automatic open_column();
       if (!model.start())
         fail("bench: START with the model busy");
       start_open = 1'b1;
+      for (int bank = 0; bank < BANKS; bank++)
+        bank_free[bank] = 0;
+      issue_log.delete();
+      accept_cycles.delete();
       sample_last_seen = 1'b0;
       decide_measured = 1'b0;
       aggregate_started = 1'b0;
@@ -1086,6 +1129,12 @@ module gbu_tb;
       shuffle_keys(keys);
       run_column(sampled_plan(sample, keys, 8'h80, 1'b0), "range 1536 to 2559");
       check_register(ADDRESS_COLUMN_BASE, 32'd1536, "range 1536 to 2559");
+      boundary_range(1536, 0, 32'd0, "range 1536 to 2559 sampled in order");
+      boundary_range(1536, 1, 32'd2300, "range 1536 to 2559, vote 0 back to zero on block 0, then key 2300 moves it to block 1");
+      boundary_range(1536, 2, 32'd2300, "range 1536 to 2559, vote 0 back to zero on block 1, then key 2300");
+      boundary_range(2560, 0, 32'd0, "range 2560 to 3583 sampled in order");
+      boundary_range(2560, 1, 32'd3300, "range 2560 to 3583, vote 1 back to zero on block 1, then key 3300 moves it to block 2");
+      boundary_range(2560, 2, 32'd3300, "range 2560 to 3583, vote 1 back to zero on block 2, then key 3300");
 
       // outlier as the first sampled key, range off a 64-key boundary
       keys.delete();
@@ -1169,6 +1218,74 @@ module gbu_tb;
       run_column(forced_plan(keys, base, 1'b1), "forced base across 2^32");
     endtask
 
+    // The dense range low to low + 1,023 crosses a 1,024-key boundary, so one vote splits it
+    // between a lower and an upper block: vote 0 for a low of 1,536, vote 1 for 2,560. The other
+    // vote holds the whole range in one block, so the base must be low and no group may go to
+    // overflow. Orders of the sample: 0 in order, which brings the split vote back to count zero
+    // on the lower block at the last key; 1 and 2 alternate between the halves and end with
+    // last_key, from the upper half, after the split vote is back at count zero. With 1 the lower
+    // half leads, so last_key makes the upper block the candidate and clears the split vote's
+    // window, which then holds last_key alone; with 2 the upper half leads and the upper block
+    // stays the candidate.
+    task automatic boundary_range(int low, int order, bit [31:0] last_key, string what);
+      column_plan plan;
+      gbu_model scratch;
+      bit [31:0] sample [$];
+      bit [31:0] keys [$];
+      bit [31:0] lower [$];
+      bit [31:0] upper [$];
+      bit [20:0] lower_block;
+      bit [20:0] block_before;
+      int v;
+
+      v = (low == 1536) ? 0 : 1;
+      lower_block = 21'((low + 1024 * v) / 2048);
+      for (int k = low; k < low + 1024; k++) begin
+        keys.push_back(32'(k));
+        if (k < low + 512)
+          lower.push_back(32'(k));
+        else
+          upper.push_back(32'(k));
+      end
+      if (order == 0)
+        sample = keys;
+      else begin
+        shuffle_keys(lower);
+        shuffle_keys(upper);
+        for (int n = 0; n < 512; n++) begin
+          sample.push_back((order == 1) ? lower[n] : upper[n]);
+          sample.push_back((order == 1) ? upper[n] : lower[n]);
+        end
+        sample.push_back(last_key);
+      end
+
+      // the reference model must show the split vote at count zero on the intended block before
+      // the last key, and after it the window that the order gives
+      scratch = new();
+      scratch.config_register = 32'h0000_8000;
+      void'(scratch.start());
+      for (int n = 0; n < sample.size() - 1; n++)
+        scratch.sample_key(sample[n]);
+      block_before = (order == 2) ? lower_block + 21'd1 : lower_block;
+      if (order != 0 && (scratch.vote_count[v] != 20'd0 || scratch.vote_block[v] != block_before))
+        fail($sformatf("bench: %s leaves vote %0d at count %0d on block %0d", what, v, scratch.vote_count[v],
+                       scratch.vote_block[v]));
+      scratch.sample_key(sample[sample.size() - 1]);
+      if (order == 0 && (scratch.vote_count[v] != 20'd0 || scratch.vote_block[v] != lower_block))
+        fail($sformatf("bench: %s leaves vote %0d at count %0d on block %0d", what, v, scratch.vote_count[v],
+                       scratch.vote_block[v]));
+      if (order == 1 && (scratch.vote_block[v] != lower_block + 21'd1 || scratch.window_low[v] != scratch.window_high[v]))
+        fail($sformatf("bench: %s does not clear the window of vote %0d at the last key", what, v));
+
+      if ($urandom_range(1) == 1)
+        shuffle_keys(keys);
+      plan = sampled_plan(sample, keys, 8'h80, 1'($urandom()));
+      run_column(plan, what);
+      check_register(ADDRESS_COLUMN_BASE, 32'(low), what);
+      if (model.hash_only || model.column_base != 32'(low))
+        fail($sformatf("bench: %s gives base %08h in the reference model", what, model.column_base));
+    endtask
+
     task automatic test_hash_only();
       bit [31:0] keys [$];
       bit [31:0] pool [$];
@@ -1183,6 +1300,7 @@ module gbu_tb;
     task automatic test_empty();
       column_plan plan;
       bit [31:0] none [$];
+      bit [31:0] keys [$];
 
       plan = forced_plan(none, 32'd0, 1'b0);
       run_column(plan, "empty forced column");
@@ -1190,6 +1308,25 @@ module gbu_tb;
       plan = sampled_plan(none, none, 8'h80, 1'b0);
       run_column(plan, "empty sampled column");
       check_register(ADDRESS_STATUS, 32'h0000_0111, "empty sampled column");
+
+      // hash-only in both codes, a forced base away from zero, and keys sampled but none aggregated
+      plan = hash_plan(none, 1'b1, MODE_HASH);
+      run_column(plan, "empty hash-only column, BASE_MODE 2");
+      check_register(ADDRESS_STATUS, 32'h0000_0111, "empty hash-only column, BASE_MODE 2");
+      plan = hash_plan(none, 1'b0, 2'd3);
+      run_column(plan, "empty hash-only column, BASE_MODE 3");
+      check_register(ADDRESS_STATUS, 32'h0000_0111, "empty hash-only column, BASE_MODE 3");
+      plan = forced_plan(none, 32'hFFFF_FE00, 1'b1);
+      run_column(plan, "empty forced column near 2^32");
+      check_register(ADDRESS_STATUS, 32'h0000_0101, "empty forced column near 2^32");
+      for (int k = 0; k < 300; k++)
+        keys.push_back(32'h0009_0000 + 32'($urandom_range(700)));
+      plan = sampled_plan(keys, none, 8'h80, 1'b0);
+      run_column(plan, "sampled keys, empty aggregation pass");
+      check_register(ADDRESS_STATUS, 32'h0000_0101, "sampled keys, empty aggregation pass");
+      foreach (plan.aggregate_beats[i])
+        if (plan.aggregate_beats[i].mask != 4'h0 || !plan.aggregate_beats[i].last || plan.aggregate_beats.size() != 1)
+          fail("bench: empty aggregation pass is not one beat with mask 0 and tuple_last");
 
       // empty beats around a few tuples
       plan = new();
@@ -1315,6 +1452,387 @@ module gbu_tb;
       test_result_rate();
       test_hold_across_passes();
       test_lanes();
+    endtask
+
+    // OVERFLOW TIMING
+    // A key new to the column with home pair `pair` in overflow bank `bank`, outside the direct
+    // range from base
+    function automatic bit [31:0] new_outlier(int bank, int pair, bit [31:0] base, ref bit [31:0] used [$]);
+      bit [31:0] key;
+      bit fresh;
+      do begin
+        key = key_with_hash({6'(pair % 64), 1'(bank)});
+        fresh = key - base >= 32'd1024;
+        foreach (used[i])
+          if (used[i] == key)
+            fresh = 1'b0;
+      end while (!fresh);
+      used.push_back(key);
+      return key;
+    endfunction
+
+    // A direct key in each of three different direct banks
+    function automatic void direct_triple(bit [31:0] base, ref bit [31:0] keys [3]);
+      int banks [8];
+      int other;
+      int swap;
+      for (int bank = 0; bank < 8; bank++)
+        banks[bank] = bank;
+      for (int i = 7; i > 0; i--) begin
+        other = $urandom_range(i);
+        swap = banks[i];
+        banks[i] = banks[other];
+        banks[other] = swap;
+      end
+      for (int i = 0; i < 3; i++)
+        keys[i] = base + 32'(8 * $urandom_range(127) + banks[i]);
+    endfunction
+
+    // Beats for a timeline of one overflow bank with one entry a cycle: a key issues in that
+    // cycle, -1 leaves the bank idle. Each key gets a beat of its own in a random lane, taken one
+    // cycle after the beat before, with tuple_valid low for each idle entry. In direct mode the
+    // other lanes hold keys of three different direct banks; in hash-only mode every present lane
+    // goes to the overflow banks, so they are masked off. With packed set, up to four different
+    // keys between idle entries share a beat, which the crossbar issues one a cycle in lane order.
+    function automatic void timeline_beats(longint timeline [$], bit hash_mode, bit packed_beats, bit [31:0] base,
+                                           ref beat_t beats [$], ref int gaps [$]);
+      bit [31:0] lane_keys [4];
+      bit [31:0] direct_keys [3];
+      bit [3:0] mask;
+      bit repeated;
+      int gap;
+      int lane;
+      int filled;
+
+      gap = 0;
+      filled = 0;
+      mask = 4'h0;
+      foreach (timeline[i]) begin
+        repeated = 1'b0;
+        for (int n = 0; n < filled; n++)
+          if (timeline[i] >= 0 && lane_keys[n] == 32'(timeline[i]))
+            repeated = 1'b1;
+        if (filled > 0 && (timeline[i] < 0 || filled == 4 || repeated || !packed_beats)) begin
+          beats.push_back(make_beat(lane_keys, mask, 1'b0));
+          gaps.push_back(gap);
+          gap = 0;
+          filled = 0;
+        end
+        if (timeline[i] < 0) begin
+          gap++;
+          continue;
+        end
+        if (packed_beats) begin
+          if (filled == 0) begin
+            mask = 4'h0;
+            for (int n = 0; n < 4; n++)
+              lane_keys[n] = $urandom();
+          end
+          lane_keys[filled] = 32'(timeline[i]);
+          mask[filled] = 1'b1;
+          filled++;
+        end
+        else begin
+          direct_triple(base, direct_keys);
+          lane = $urandom_range(3);
+          for (int n = 0, other = 0; n < 4; n++)
+            if (n != lane) begin
+              lane_keys[n] = direct_keys[other];
+              other++;
+            end
+          lane_keys[lane] = 32'(timeline[i]);
+          mask = hash_mode ? (4'd1 << lane) : 4'hF;
+          filled = 1;
+        end
+      end
+      if (filled > 0) begin
+        beats.push_back(make_beat(lane_keys, mask, 1'b0));
+        gaps.push_back(gap);
+      end
+      beats[beats.size() - 1].last = 1'b1;
+    endfunction
+
+    // The issue edges of the bank's overflow updates against the timeline (exact when each key
+    // had a beat of its own), and the spacings from each key's first issue, which claims its
+    // slot, to its second issue. Every timeline column must repeat a new key 1, 2, 3 and 4 cycles
+    // after its claim.
+    task automatic check_timeline(longint timeline [$], int bank, bit exact, string what);
+      int position [$];
+      issue_t issued [$];
+      bit [7:0] spacings;
+      int first;
+      int seen;
+      longint spacing;
+      string list;
+
+      foreach (timeline[i])
+        if (timeline[i] >= 0)
+          position.push_back(i);
+      foreach (issue_log[i])
+        if (issue_log[i].bank == DIRECT_BANKS + bank)
+          issued.push_back(issue_log[i]);
+      if (issued.size() != position.size()) begin
+        fail($sformatf("bench: %s issued %0d updates at overflow bank %0d, the timeline has %0d", what, issued.size(),
+                       bank, position.size()));
+        return;
+      end
+      spacings = 8'd0;
+      foreach (issued[i]) begin
+        if (issued[i].key != 32'(timeline[position[i]]))
+          fail($sformatf("bench: %s issued key %08h in place of %08h", what, issued[i].key, timeline[position[i]]));
+        if (exact && i > 0 && issued[i].issued - issued[i - 1].issued != longint'(position[i] - position[i - 1]))
+          fail($sformatf("bench: %s issued update %0d %0d cycles after the one before, the timeline gives %0d", what, i,
+                         issued[i].issued - issued[i - 1].issued, position[i] - position[i - 1]));
+        first = -1;
+        seen = 0;
+        for (int j = 0; j < i; j++)
+          if (issued[j].key == issued[i].key) begin
+            if (first < 0)
+              first = j;
+            seen++;
+          end
+        if (seen == 1) begin
+          spacing = issued[i].issued - issued[first].issued;
+          if (spacing < 8)
+            spacings[spacing] = 1'b1;
+        end
+      end
+      if (model.drop_count != 0)
+        fail($sformatf("bench: %s dropped %0d tuples", what, model.drop_count));
+      list = "";
+      for (int s = 1; s < 8; s++)
+        if (spacings[s])
+          list = {list, $sformatf(" %0d", s)};
+      $display("%s: %0d overflow updates, new keys repeated after%s cycles", what, issued.size(), list);
+      if (exact && spacings[4:1] != 4'hF)
+        fail($sformatf("bench: %s does not repeat a new key 1, 2, 3 and 4 cycles after its claim", what));
+    endtask
+
+    // Runs a timeline column on overflow bank `bank`, in hash-only mode or in direct mode with a
+    // forced base
+    task automatic timeline_column(longint timeline [$], int bank, bit hash_mode, bit packed_beats, bit [31:0] base,
+                                   string what);
+      column_plan plan;
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, hash_mode ? MODE_HASH : MODE_FORCED, 1'($urandom())};
+      plan.base_value = base;
+      timeline_beats(timeline, hash_mode, packed_beats, base, plan.aggregate_beats, plan.aggregate_gaps);
+      steady_traffic();
+      run_column(plan, what);
+      check_timeline(timeline, bank, !packed_beats, what);
+    endtask
+
+    // One new key repeated s cycles after its claim for s = 1 to 4, in three settings for each s:
+    // (1) the cycles between hold new keys of the same home pair and of the pair after it, which
+    // take the other slots of the window, and are repeated in turn; (2) the cycles between are
+    // idle; (3) the key lands in the second pair of its window, behind two keys claimed earlier,
+    // with new keys of the pairs after it in between. The home pair of (3) is even for odd s, so
+    // its second pair is in flip-flops for some s and in macro K for the others.
+    function automatic void single_timeline(int bank, bit [31:0] base, ref longint timeline [$]);
+      bit [31:0] used [$];
+      bit [31:0] fillers [3];
+      bit [31:0] key;
+      int pair;
+
+      for (int s = 1; s <= 4; s++) begin
+        pair = 7 * (s - 1);
+
+        // (1)
+        key = new_outlier(bank, pair, base, used);
+        fillers[0] = new_outlier(bank, pair, base, used);
+        fillers[1] = new_outlier(bank, pair + 1, base, used);
+        fillers[2] = new_outlier(bank, pair, base, used);
+        timeline.push_back(key);
+        for (int n = 0; n < s - 1; n++)
+          timeline.push_back(fillers[n]);
+        timeline.push_back(key);
+        for (int n = 0; n < s - 1; n++)
+          timeline.push_back(fillers[n]);
+        repeat (4)
+          timeline.push_back(-1);
+
+        // (2)
+        key = new_outlier(bank, pair + 3, base, used);
+        timeline.push_back(key);
+        repeat (s - 1)
+          timeline.push_back(-1);
+        timeline.push_back(key);
+        repeat (4)
+          timeline.push_back(-1);
+
+        // (3)
+        timeline.push_back(new_outlier(bank, pair + 4, base, used));
+        timeline.push_back(new_outlier(bank, pair + 4, base, used));
+        repeat (3)
+          timeline.push_back(-1);
+        key = new_outlier(bank, pair + 4, base, used);
+        fillers[0] = new_outlier(bank, pair + 5, base, used);
+        fillers[1] = new_outlier(bank, pair + 5, base, used);
+        fillers[2] = new_outlier(bank, pair + 6, base, used);
+        timeline.push_back(key);
+        for (int n = 0; n < s - 1; n++)
+          timeline.push_back(fillers[n]);
+        timeline.push_back(key);
+        for (int n = 0; n < s - 1; n++)
+          timeline.push_back(fillers[n]);
+        repeat (4)
+          timeline.push_back(-1);
+      end
+    endfunction
+
+    // Two new keys A and B claim the two slots of one row of macro K back to back, with s - 1
+    // new keys of the pairs after them in between, then come again as A, B or as B, A, for s = 1
+    // to 4. With an even home pair the row holds the home pair; with an odd home pair two keys
+    // claimed earlier fill the home pair (in flip-flops) and A and B take the even pair after it.
+    function automatic void row_timeline(int bank, bit odd, bit [31:0] base, ref longint timeline [$]);
+      bit [31:0] used [$];
+      bit [31:0] fillers [3];
+      bit [31:0] first_key;
+      bit [31:0] second_key;
+      int pair;
+
+      pair = odd ? 1 : 0;
+      for (int s = 1; s <= 4; s++)
+        for (int order = 0; order < 2; order++) begin
+          if (odd) begin
+            timeline.push_back(new_outlier(bank, pair, base, used));
+            timeline.push_back(new_outlier(bank, pair, base, used));
+            repeat (3)
+              timeline.push_back(-1);
+            fillers[0] = new_outlier(bank, pair + 1, base, used);
+            fillers[1] = new_outlier(bank, pair + 1, base, used);
+            fillers[2] = new_outlier(bank, pair + 2, base, used);
+          end
+          else
+            fillers[0] = new_outlier(bank, pair, base, used);
+            fillers[1] = new_outlier(bank, pair + 1, base, used);
+            fillers[2] = new_outlier(bank, pair + 1, base, used);
+          first_key = new_outlier(bank, pair, base, used);
+          second_key = new_outlier(bank, pair, base, used);
+          timeline.push_back(first_key);
+          timeline.push_back(second_key);
+          for (int n = 0; n < s - 1; n++)
+            timeline.push_back(fillers[n]);
+          timeline.push_back((order == 0) ? first_key : second_key);
+          timeline.push_back((order == 0) ? second_key : first_key);
+          for (int n = 0; n < s - 1; n++)
+            timeline.push_back(fillers[n]);
+          repeat (4)
+            timeline.push_back(-1);
+          pair += 4;
+        end
+    endfunction
+
+    task automatic test_overflow_spacing();
+      longint timeline [$];
+      bit [31:0] base;
+      string mode_name;
+      string beat_name;
+      string parity_name;
+
+      for (int hash_mode = 1; hash_mode >= 0; hash_mode--)
+        for (int packed_beats = 0; packed_beats <= hash_mode; packed_beats++)
+          for (int bank = 0; bank < 2; bank++) begin
+            base = 32'h0035_0000 + 32'(1024 * $urandom_range(255));
+            mode_name = (hash_mode == 1) ? "hash-only" : "direct mode";
+            beat_name = (packed_beats == 1) ? ", keys packed four a beat" : "";
+            timeline.delete();
+            single_timeline(bank, base, timeline);
+            timeline_column(timeline, bank, 1'(hash_mode), 1'(packed_beats), base,
+                            $sformatf("new key repeated, %s, overflow bank %0d%s", mode_name, bank, beat_name));
+            for (int odd = 0; odd < 2; odd++) begin
+              parity_name = (odd == 1) ? "odd" : "even";
+              timeline.delete();
+              row_timeline(bank, 1'(odd), base, timeline);
+              timeline_column(timeline, bank, 1'(hash_mode), 1'(packed_beats), base,
+                              $sformatf("two new keys claim one K row, %s home pair, %s, overflow bank %0d%s",
+                                        parity_name, mode_name, bank, beat_name));
+            end
+          end
+    endtask
+
+    // Keys that live in the second pair of their window (two keys of the same home pair claimed
+    // first), sent in every beat in turn with three direct keys of three different direct banks,
+    // with tuple_valid held high. Every beat charges one update to each overflow bank and to three
+    // direct banks, so the admission rule takes a beat every cycle.
+    task automatic spilled_column(int bank, int pairs [$], string what);
+      column_plan plan;
+      gbu_model scratch;
+      update_t scratch_updates [$];
+      longint timeline [$];
+      bit [31:0] used [$];
+      bit [31:0] spilled [$];
+      bit [31:0] direct_keys [3];
+      bit [31:0] lane_keys [4];
+      bit [31:0] base;
+      int setup_beats;
+      int lane;
+      int stream_beats;
+      longint cycles;
+      real rate;
+
+      base = 32'h0058_0000 + 32'(1024 * $urandom_range(255));
+      foreach (pairs[i]) begin
+        timeline.push_back(new_outlier(bank, pairs[i], base, used));
+        timeline.push_back(new_outlier(bank, pairs[i], base, used));
+        spilled.push_back(new_outlier(bank, pairs[i], base, used));
+        timeline.push_back(spilled[i]);
+      end
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_FORCED, 1'($urandom())};
+      plan.base_value = base;
+      timeline_beats(timeline, 1'b0, 1'b0, base, plan.aggregate_beats, plan.aggregate_gaps);
+      plan.aggregate_beats[plan.aggregate_beats.size() - 1].last = 1'b0;
+      setup_beats = plan.aggregate_beats.size();
+
+      // the reference model must place each spilled key in the first slot of its second pair
+      scratch = new();
+      scratch.config_register = plan.config_value;
+      scratch.base_register = base;
+      void'(scratch.start());
+      foreach (plan.aggregate_beats[i])
+        scratch.aggregate_beat(plan.aggregate_beats[i], scratch_updates);
+      foreach (pairs[i])
+        if (!scratch.slot_valid[bank][2 * ((pairs[i] + 1) % 64)] || scratch.slot_key[bank][2 * ((pairs[i] + 1) % 64)] != spilled[i])
+          fail($sformatf("bench: %s: key %08h is not in the second pair of its window", what, spilled[i]));
+
+      stream_beats = 300;
+      for (int n = 0; n < stream_beats; n++) begin
+        direct_triple(base, direct_keys);
+        lane = $urandom_range(3);
+        for (int m = 0, other = 0; m < 4; m++)
+          if (m != lane) begin
+            lane_keys[m] = direct_keys[other];
+            other++;
+          end
+        lane_keys[lane] = spilled[n % spilled.size()];
+        plan.aggregate_beats.push_back(make_beat(lane_keys, 4'hF, n == stream_beats - 1));
+      end
+      steady_traffic();
+      run_column(plan, what);
+
+      cycles = accept_cycles[accept_cycles.size() - 1] - accept_cycles[setup_beats] + 1;
+      rate = real'(4 * stream_beats) / real'(cycles);
+      $display("%s: %0d tuples in %0d cycles, %0.2f tuples a cycle", what, 4 * stream_beats, cycles, rate);
+      if (accept_cycles.size() != setup_beats + stream_beats)
+        fail($sformatf("bench: %s took %0d beats, not %0d", what, accept_cycles.size(), setup_beats + stream_beats));
+      if (rate < 3.5)
+        fail($sformatf("%s: %0.2f tuples a cycle, below 3.5", what, rate));
+    endtask
+
+    task automatic test_spilled_streams();
+      int even_pair;
+      int odd_pair;
+      string parity_name;
+      for (int bank = 0; bank < 2; bank++) begin
+        even_pair = 2 * $urandom_range(10, 20);
+        odd_pair = 2 * $urandom_range(21, 30) + 1;
+        parity_name = (bank == 0) ? "even" : "odd";
+        spilled_column(bank, '{(bank == 0) ? even_pair : odd_pair},
+                       $sformatf("spilled key every beat, overflow bank %0d, %s home pair", bank, parity_name));
+        spilled_column(bank, '{even_pair, odd_pair},
+                       $sformatf("two spilled keys in turn, overflow bank %0d", bank));
+      end
     endtask
 
     task automatic test_table_full();
@@ -2753,7 +3271,11 @@ module gbu_tb;
         bench.test_histogram();
         bench.test_random(16, 0, 2, 1500);
       end
-      "overflow": bench.test_random(12, 3, 5, 1500);
+      "overflow": begin
+        bench.test_overflow_spacing();
+        bench.test_spilled_streams();
+        bench.test_random(12, 3, 5, 1500);
+      end
       "workload": bench.test_workload();
       "reset_clk": bench.test_reset_random(1'b1, 1'b0, 8);
       "reset_apb": bench.test_reset_random(1'b0, 1'b1, 8);

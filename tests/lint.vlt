@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/asap7_seq_lvt.v"
+lint_off -rule TIMESCALEMOD
