@@ -1,0 +1,48 @@
+export DESIGN_NAME = gbu
+export DESIGN_NICKNAME = gbu
+export PLATFORM = asap7
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/gbu_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# The ABC script that ABC_AREA selects maps for delay on this design: the 64-bit accumulate paths came out about
+# 90 ps shorter at the floorplan than with the default script, for 3% more cell area and less SLVT.
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = flow/pdn.tcl
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+export HOLD_SLACK_MARGIN = 20
+
+export NUM_CORES = 8

@@ -1,0 +1,62 @@
+FLOW_BUILD ?= build/gbu
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/base
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line. DFFHQx4 has no scan twin,
+# SDFL and the negative-edge flops are never wanted, and clock gates come only from the RTL.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* SDFL* ICG*
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(FLOW_RTL)'
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs changes, not their time stamps. The stages run the flow's
+# do- steps, which skip its own time stamp checks.
+FLOW_INPUTS_synth = $(FLOW_RTL) flow/config.mk constraints/gbu_flow.sdc constraints/gbu_func.sdc
+FLOW_INPUTS_floorplan = flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
+FLOW_INPUTS_global_place = flow/connect_supplies.tcl
+FLOW_INPUTS_place = flow/place_repair.tcl
+
+$(FLOW_BUILD)/stamps/%.sha: flow-inputs
+	@mkdir -p $(@D)
+	@(sha256sum $(FLOW_INPUTS_$*) /dev/null; echo '$(FLOW_DONT_USE)') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: flow-inputs
+flow-inputs:
+
+# STAGES
+$(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/stamps/synth.sha
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) synth
+	touch $@
+
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/synth.done $(FLOW_BUILD)/stamps/floorplan.sha
+	$(FLOW_ORFS) clean_floorplan
+	$(FLOW_ORFS) do-floorplan
+	touch $@
+
+$(FLOW_BUILD)/global_place.done: $(FLOW_BUILD)/floorplan.done $(FLOW_BUILD)/stamps/global_place.sha
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_BUILD)/place.done: $(FLOW_BUILD)/global_place.done $(FLOW_BUILD)/stamps/place.sha
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+.PHONY: synth floorplan place ci-place
+synth: $(FLOW_BUILD)/synth.done
+floorplan: $(FLOW_BUILD)/floorplan.done
+place: $(FLOW_BUILD)/place.done
+
+# CHECKS
+# Global placement, then its constraints, macros and supplies, and the floorplan and scan targets.
+ci-place: $(FLOW_BUILD)/global_place.done
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/ci_check.tcl RUN_LOG_NAME_STEM=3_3_ci_check
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_3_check_floorplan
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/place.done
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_check_floorplan
