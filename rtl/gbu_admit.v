@@ -50,7 +50,7 @@ module gbu_admit #(
   wire [3:0]                present;
   wire [3:0]                above;
   wire [7:0]                direct_case;
-  (* keep *) wire [3:0]     direct;
+  wire [3:0]                direct;
   wire [4*DIRECT_BANKS-1:0] low;
 
   genvar i;
@@ -87,18 +87,18 @@ module gbu_admit #(
         assign high_equal_next[k] = key[OFFSET_BITS+TOP:OFFSET_BITS+4*k] == base_high_next[TOP:4*k];
       end
 
-      // key[OFFSET_BITS-1:0] >= base_low: one term for each group that decides it, and one for all
-      // groups equal
-      (* keep *) wire [LOW_GROUPS:0] above_term;
+      // key[OFFSET_BITS-1:0] >= base_low, from the most significant group down
+      reg above_lane;
 
-      for (k = 0; k < LOW_GROUPS; k = k + 1) begin : g_above_term
-        localparam [LOW_GROUPS-1:0] DECIDED_BELOW = (1 << (k + 1)) - 1;
+      always @(*) begin : p_above
+        integer group;
 
-        assign above_term[k] = low_greater[k] & (&(low_equal | DECIDED_BELOW));
+        above_lane = 1'b1;
+        for (group = 0; group < LOW_GROUPS; group = group + 1)
+          above_lane = low_greater[group] | (low_equal[group] & above_lane);
       end
 
-      assign above_term[LOW_GROUPS] = &low_equal;
-      assign above[i] = |above_term;
+      assign above[i] = above_lane;
       assign direct_case[2*i] = direct_enable & (&high_equal_next);
       assign direct_case[2*i + 1] = direct_enable & (&high_equal);
 
@@ -169,93 +169,52 @@ module gbu_admit #(
   // LIMIT CHECK
 
   // A beat on the pins is only taken while P <= 2 in every group, so one new charge always fits,
-  // two fit unless the group is tight, and three never do. Whether each lane is direct comes last
-  // from the pins, so the check is worked out for all sixteen direct patterns from the early
-  // signals, and the four direct flags only select among them.
-  (* keep *) wire [15:0] ready_pattern;
-  wire        stop;
-
-  // pairs of lanes, in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
-  wire [5:0] pair_present;
-  wire [5:0] pair_bank_tight;
+  // two fit unless the group is tight, and three never do. The low compares come last from the
+  // pins, so every pair and triple of lanes is worked out for each of their results and the
+  // compares only select.
+  wire [5:0] pair_over;
+  wire [3:0] triple_over;
 
   genvar j;
+  genvar c;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_first
       for (j = i + 1; j < 4; j = j + 1) begin : g_second
         localparam PAIR = (i == 0) ? j - 1 : i + j;
+        wire both_direct_tight = |(low[i*DIRECT_BANKS +: DIRECT_BANKS] & low[j*DIRECT_BANKS +: DIRECT_BANKS] & tight[DIRECT_BANKS-1:0]);
+        wire both_overflow_tight = tight[DIRECT_BANKS];
+        wire [3:0] over_case;
 
-        assign pair_present[PAIR] = present[i] & present[j];
-        assign pair_bank_tight[PAIR] = |(low[i*DIRECT_BANKS +: DIRECT_BANKS] & low[j*DIRECT_BANKS +: DIRECT_BANKS] & tight[DIRECT_BANKS-1:0]);
+        for (c = 0; c < 4; c = c + 1) begin : g_case
+          wire direct_first = direct_case[2*i + c/2];
+          wire direct_second = direct_case[2*j + c%2];
+
+          assign over_case[c] = direct_first ? direct_second & both_direct_tight : !direct_second & both_overflow_tight;
+        end
+
+        assign pair_over[PAIR] = present[i] & present[j] & over_case[{above[i], above[j]}];
       end
     end
-  endgenerate
 
-  // triple t holds every lane but lane t
-  wire [3:0] triple_present;
-  wire [3:0] triple_bank;
-
-  generate
     for (i = 0; i < 4; i = i + 1) begin : g_triple
+      // triple i holds every lane but lane i
       localparam A = (i == 0) ? 1 : 0;
       localparam B = (i <= 1) ? 2 : 1;
       localparam C = (i <= 2) ? 3 : 2;
+      wire same_bank = |(low[A*DIRECT_BANKS +: DIRECT_BANKS] & low[B*DIRECT_BANKS +: DIRECT_BANKS] & low[C*DIRECT_BANKS +: DIRECT_BANKS]);
+      wire [7:0] over_case;
 
-      assign triple_present[i] = present[A] & present[B] & present[C];
-      assign triple_bank[i] = |(low[A*DIRECT_BANKS +: DIRECT_BANKS] & low[B*DIRECT_BANKS +: DIRECT_BANKS] & low[C*DIRECT_BANKS +: DIRECT_BANKS]);
-    end
-  endgenerate
+      for (c = 0; c < 8; c = c + 1) begin : g_case
+        wire direct_a = direct_case[2*A + c/4];
+        wire direct_b = direct_case[2*B + (c/2)%2];
+        wire direct_c = direct_case[2*C + c%2];
 
-  genvar d;
-  generate
-    for (d = 0; d < 16; d = d + 1) begin : g_pattern
-      wire [5:0] pair_over;
-      wire [3:0] triple_over;
-
-      for (i = 0; i < 4; i = i + 1) begin : g_first
-        for (j = i + 1; j < 4; j = j + 1) begin : g_second
-          localparam PAIR = (i == 0) ? j - 1 : i + j;
-          localparam FIRST_DIRECT = (d >> i) % 2;
-          localparam SECOND_DIRECT = (d >> j) % 2;
-          localparam BOTH_DIRECT = (FIRST_DIRECT == 1) && (SECOND_DIRECT == 1);
-          localparam BOTH_OVERFLOW = (FIRST_DIRECT == 0) && (SECOND_DIRECT == 0);
-
-          if (BOTH_DIRECT) begin : g_direct
-            assign pair_over[PAIR] = pair_present[PAIR] & pair_bank_tight[PAIR];
-          end else if (BOTH_OVERFLOW) begin : g_overflow
-            assign pair_over[PAIR] = pair_present[PAIR] & tight[DIRECT_BANKS];
-          end else begin : g_mixed
-            assign pair_over[PAIR] = 1'b0;
-          end
-        end
+        assign over_case[c] = (direct_a & direct_b & direct_c & same_bank) | (!direct_a & !direct_b & !direct_c);
       end
 
-      for (i = 0; i < 4; i = i + 1) begin : g_triple
-        localparam MASK = 15 & ~(1 << i);
-        localparam ALL_DIRECT = (d & MASK) == MASK;
-        localparam NONE_DIRECT = (d & MASK) == 0;
-
-        if (ALL_DIRECT) begin : g_direct
-          assign triple_over[i] = triple_present[i] & triple_bank[i];
-        end else if (NONE_DIRECT) begin : g_overflow
-          assign triple_over[i] = triple_present[i];
-        end else begin : g_mixed
-          assign triple_over[i] = 1'b0;
-        end
-      end
-
-      assign ready_pattern[d] = !stop & !(|pair_over) & !(|triple_over);
+      assign triple_over[i] = present[A] & present[B] & present[C] & over_case[{above[A], above[B], above[C]}];
     end
   endgenerate
-
-  // Two levels of four-way selects keep the late flags near the flop
-  (* keep *) wire [3:0] ready_quarter;
-
-  for (i = 0; i < 4; i = i + 1) begin : g_quarter
-    assign ready_quarter[i] = ready_pattern[4*i + direct[1:0]];
-  end
-
-  assign ready_next = ready_quarter[direct[3:2]];
 
   // READY
 
@@ -269,6 +228,8 @@ module gbu_admit #(
       last_hold <= taken & tuple_last;
   end
 
-  assign stop = !accept_enable | last_hold | (|full) | (taken & tuple_last);
+  wire hold = !accept_enable | last_hold | (|full);
+
+  assign ready_next = !hold & !(taken & tuple_last) & !(|pair_over) & !(|triple_over);
 
 endmodule

@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run is at full size, slow corner for setup and fast corner for hold, with placement
+parasitics and ideal clocks unless the stage says otherwise. Hold is the number of failing hold
+endpoints before the clock tree. Overflow is the global-route overflow where a global route was
+made. No run has been detail-routed, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
+     - Record
+   * - 01
+     - 33795bd
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,750
+     - ``01_trial_synthesis.rst``
+   * - 02
+     - 33795bd
+     - detailed placement, global route
+     - -293.6
+     - -8,536
+     - 6
+     - 0
+     -
+     - 13,480
+     - ``02_first_placement.rst``
+   * - 03a
+     - admission groups (not committed alone)
+     - detailed placement
+     - -158.0
+     - -57,299
+     - not read
+     -
+     -
+     - not read
+     - ``03_admission_and_abc.rst``
+   * - 03b
+     - admission groups, ``ABC_AREA = 1``
+     - detailed placement, global route
+     - -107.3
+     - -12,796
+     - 4
+     - 0
+     -
+     - 13,420
+     - ``03_admission_and_abc.rst``
+   * - 03c
+     - 07544d6
+     - detailed placement
+     - -149.4
+     - -3,362
+     - 2
+     -
+     -
+     - 13,621
+     - ``03_admission_and_abc.rst``
