@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/gbu_func.sdc"
+      "constraints/gbu_flow.sdc"
     ]
   },
   "goal": {

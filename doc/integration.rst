@@ -56,10 +56,10 @@ admission check as well as the capture flip-flops.
 Pin order
 ---------
 
-The tuple stream is on the west edge, between the two macro bands, ordered from south to north
-as the placement script lists it: lanes 3 and 2 (each value, then key), the control pins
-(``tuple_last``, ``tuple_mask``, ``tuple_ready``, ``tuple_valid``), then lanes 1 and 0. Lane 0 is
-the northernmost. The result stream is on the north half of the east edge and the APB port on
+The tuple stream is on the west edge, between the two macro bands, in lane order with lane 0
+northernmost and the control pins (``tuple_last``, ``tuple_mask``, ``tuple_ready``,
+``tuple_valid``) between lanes 1 and 2. Within each lane the key lies nearer the control pins
+than the value, because every key bit also feeds the admission check beside ``tuple_ready``. The result stream is on the north half of the east edge and the APB port on
 the south half. ``clk`` and ``rst_n`` enter on the north edge in the bank channel nearest the
 middle, and the scan ports are on the south edge, each ``scan_in`` beside its ``scan_out``.
 ``flow/pins.tcl`` places every pin and is the reference for the order.

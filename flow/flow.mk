@@ -60,3 +60,11 @@ ci-place: $(FLOW_BUILD)/global_place.done
 check-floorplan: $(FLOW_BUILD)/place.done
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_check_floorplan
+
+# LAYOUT PICTURE
+# An offscreen GUI draws the placed design, and eight colours keep the committed file small.
+.PHONY: image
+image: $(FLOW_BUILD)/place.done
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl
+	convert $(FLOW_BUILD)/place_full.png -colors 8 runs/gbu_place.png

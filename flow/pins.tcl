@@ -89,8 +89,9 @@ proc bits {name first last} {
 }
 
 # WEST: TUPLE STREAM
-# Lane order from north to south, lane 0 first, with the control pins between lanes 1 and 2. The list runs from
-# south to north, as the tracks do.
+# Lane order from north to south, lane 0 first, with the control pins between lanes 1 and 2. Within a lane the
+# key lies nearer the control pins than the value, since every key bit also feeds the admission check beside
+# tuple_ready. The list runs from south to north, as the tracks do.
 set west {}
 foreach lane {3 2} {
   lappend west {*}[lreverse [bits tuple_value [expr {64 * $lane}] [expr {64 * $lane + 63}]]]
@@ -98,8 +99,8 @@ foreach lane {3 2} {
 }
 lappend west tuple_last {*}[lreverse [bits tuple_mask 0 3]] tuple_ready tuple_valid
 foreach lane {1 0} {
-  lappend west {*}[lreverse [bits tuple_value [expr {64 * $lane}] [expr {64 * $lane + 63}]]]
   lappend west {*}[lreverse [bits tuple_key [expr {32 * $lane}] [expr {32 * $lane + 31}]]]
+  lappend west {*}[lreverse [bits tuple_value [expr {64 * $lane}] [expr {64 * $lane + 63}]]]
 }
 place_edge $west M4 west [free_tracks M4 y [expr {[$core xMin] / double($dbu)}] 0.144]
 

@@ -1,3 +1,28 @@
+# INPUT BUFFERS AT THE TUPLE PINS
+# The tuple inputs arrive 650 ps into the cycle. Global placement pulls their port buffers towards the lanes,
+# which leaves each port driving a long wire. The buffers go back to their pins, so that the port sees a short
+# stub and the buffer drives the wire.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match tuple_* [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation [$core xMin] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  incr moved
+}
+puts "Tuple input buffers moved to their pins: $moved"
+
 # SETUP REPAIR
 # Placement is the first stage with wires, so setup is repaired here, before the cells are legalized. Hold
 # waits for the clock tree.
@@ -5,7 +30,3 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max -digits 1
 report_tns -digits 1
-
-# SUPPLIES
-# Buffers and resized cells of this step join VDD and VSS.
-global_connect

@@ -69,3 +69,13 @@ made. No run has been detail-routed, so there is no DRC count yet.
      -
      - 13,621
      - ``03_admission_and_abc.rst``
+   * - 04
+     - f8a01ae
+     - detailed placement
+     - -102.0
+     - -2,154
+     - 2
+     -
+     -
+     - 13,643
+     - ``04_input_buffers_and_pins.rst``

@@ -17,3 +17,9 @@ sdc = ["constraints/gbu_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains by placement"

@@ -9,52 +9,59 @@ port, and an APB port holds configuration and status. The block is built flat in
 
 ![Placed design](runs/gbu_place.png)
 
-The picture is the placed design of run 03 (macro bands north and south, bank logic coloured
-by unit). The design is not routed and not signed off.
+The picture is the placed design of run 04 (`make image`): register-file macros in a north and
+a south band, standard cells in grey. The design is placed, not routed, and not signed off.
 
 ## Targets and measured results
 
-Figures come from commit 8ad510e unless the run says otherwise. "Placed" figures use placement
-parasitics at the slow corner (SS, 0.63 V, 100 C) with ideal clocks.
+Figures come from commit f8a01ae (RTL) with the flow of the commit that adds run 04, unless the
+row says otherwise. "Placed" figures use placement parasitics at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks, and paths through the register files rest on their typical-only
+Liberty view with a 10% derate, so they are estimates.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS | placed WNS see below | runs/03 |
+| Main clock | 1.0 GHz at SS | placed WNS -102 ps, all of it in the 37 paths from the tuple pins through the admission check; every register-to-register path meets | runs/04 |
 | Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | bench `test=workload` |
 | Acceptance-to-write latency, direct banks | at most 8 cycles, farthest bank equal to nearest | 3 to 7 at every direct bank | `make latency` |
-| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 7 | `make latency` |
+| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | `make latency` |
 | Standard cells | about 50,000 (estimate); locked plan 100,000 | 90,056 after synthesis | runs/01 |
-| Utilization at the floorplan | 48% | 48.6% | runs/02 |
-| Outline aspect ratio | 1.0 to 1.25, wider east-west | 1.21 (219.89 x 181.44 um core) | runs/02 |
-| SLVT share | at most 25% of cells | not measured yet | |
-| Static IR drop | at most 2.5% per rail | not run yet | |
-| Per-bank setup slack, crossbar and accumulate | report from the routed database | not routed yet | |
-| Sign-off | SIGNOFF PASS | functional checks pass (lock, design, bench, mutants, coverage); layout checks not run | |
+| Utilization | 48% at the floorplan | 48.2% at the floorplan check of run 04 | runs/04 |
+| Outline | rectangle, aspect 1.0 to 1.25, wider east-west | 221.18 x 183.60 um core, aspect 1.205 (not frozen) | runs/04 |
+| SLVT share | at most 25% of cells | 5.6% of placed cells (a query on the run 04 database; the project's own check is not written yet) | runs/04 |
+| Static IR drop | at most 2.5% per rail | not run | |
+| Per-bank setup slack, crossbar and accumulate | from the routed database | not routed; at placement in run 03b, crossbar to bank +259 to +452 ps and read to accumulate +79 to +182 ps | runs/03 |
+| Sign-off | SIGNOFF PASS | functional checks pass (lock, design, bench, mutants, coverage) and the early run passes on the placed design; layout, timing, power and deck checks not run | |
 
 ## Status
 
 Closed:
 
-- Specification, interface description and design review table (doc/).
+- Specification, interface description, integration notes and design review table (doc/),
+  including the cases of the second review of the plan, each with a directed test.
 - Full RTL at 8 direct banks, reference model, self-checking bench with twelve runs, latency
   bench and four-state reset simulation.
 - `signoff run --only lock,design,bench,mutants,coverage` passes (mutants 30 of 30 and 20 of 20
-  on the default draw; 99.7% of lines and branches).
-- Floorplan, macro placement, pin order, power grid, scan flip-flop swap and placement scripts.
+  on the default draw; 99.7% of lines and 99.8% of branches).
+- Floorplan, macro placement, pin order, power grid, scan flip-flop swap and placement scripts,
+  with a check of the floorplan and scan targets.
 
 Open:
 
-- Placed setup timing at 1.0 GHz (see runs/).
-- Scan stitching and the scan shift simulation, clock tree, routing, GDS, and the full sign-off
-  run with power and IR. None of these has been run, so the layout, timing, power and deck
-  checks of `signoff` have no result yet.
-- RTL freeze has not been declared.
+- Placed setup at 1.0 GHz: -102 ps on the admission check, against the goal of about -50 ps at
+  placement (runs/04 says what is left to try).
+- Scan stitching and the scan shift simulation, clock tree, hold repair, routing, GDS, the
+  hand-off views and the full sign-off run with power and IR. None of these has been run, so the
+  layout, timing, power and deck checks of `signoff` have no result yet, and `make signoff` does
+  not exist yet.
+- RTL freeze has not been declared, and the outline is not frozen.
 
 ## Building
 
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Icarus
-Verilog. Make `build/` a link to a scratch folder if the checkout should stay small.
+The project needs the installed `signoff` command, which is the project's sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
+Verilator and Icarus Verilog. `make ci` takes about 25 minutes on 15 cores, most of it in global
+placement. Make `build/` a link to a scratch folder if the checkout should stay small.
 
 | Command | What it does |
 |---|---|
@@ -65,6 +72,9 @@ Verilog. Make `build/` a link to a scratch folder if the checkout should stay sm
 | `make reset-xsim` | four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into `build/gbu` |
 | `make ci-place` | the flow through global placement, then the constraint, macro, supply, floorplan and scan checks |
+| `make check-floorplan` | the floorplan and scan checks on the detail-placed database |
+| `make image` | the placement picture `runs/gbu_place.png` (needs ImageMagick's `convert`) |
+| `make lint` | Verilator lint of the RTL |
 | `make early` | `signoff run --early` on the globally placed database |
 
 ## Layout of the repository
