@@ -14,8 +14,8 @@ a south band, standard cells in grey. The design is placed, not routed, and not 
 
 ## Targets and measured results
 
-Figures come from commit f8a01ae (RTL) with the flow of the commit that adds run 04, unless the
-row says otherwise. "Placed" figures use placement parasitics at the slow corner (SS, 0.63 V,
+Figures come from commit 2f1ff91 (the RTL of f8a01ae and the flow of run 04) unless the row
+says otherwise. "Placed" figures use placement parasitics at the slow corner (SS, 0.63 V,
 100 C) with ideal clocks, and paths through the register files rest on their typical-only
 Liberty view with a 10% derate, so they are estimates.
 
@@ -49,7 +49,7 @@ Closed:
 Open:
 
 - Placed setup at 1.0 GHz: -102 ps on the admission check, against the goal of about -50 ps at
-  placement (runs/04 says what is left to try).
+  placement (runs/04 says what is left to try). It stands in `signoff/pending`.
 - Scan stitching and the scan shift simulation, clock tree, hold repair, routing, GDS, the
   hand-off views and the full sign-off run with power and IR. None of these has been run, so the
   layout, timing, power and deck checks of `signoff` have no result yet, and `make signoff` does
