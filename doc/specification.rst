@@ -321,8 +321,10 @@ are read by the ``clk`` side only when START is taken, while the START access ho
 DONE and ERROR reach ``irq`` through two-stage synchronizers.
 
 Clock gates (``gbu_clock_gate`` on ICGx1) gate each macro's read and write clock by that port's
-access, and the sampler, drain and lane registers when idle. Every gate's enable includes its
-domain's synchronized reset, so gated flip-flops see clock edges during reset. In test mode the
+access, and the sampler, drain, crossbar slots and bank registers when idle. The enable of every
+gate that clocks flip-flops includes its domain's synchronized reset, so gated flip-flops see
+clock edges during reset. The macro gates have no reset term, because the macros hold no state
+that a reset clears; the init sweep clears them instead. In test mode the
 gates are forced open by ``scan_en`` and the reset synchronizers are bypassed by ``test_mode``.
 
 Full scan uses 16 chains on ``clk`` and one on ``pclk``, stitched by placement in the flow. The
