@@ -60,7 +60,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Macro clocks are gated by each port's access; the grid is sized from the placed design's
        power
      - Sign-off ``power`` and ``ir`` at the first full pass (not run yet)
-   * - At 4 direct banks the sustained rate falls below the locked 3.0 tuples a cycle
+   * - At 4 direct banks the sustained rate falls below the required 3.0 tuples a cycle
      - Minor
      - 8 direct banks are built
      - Cell count at first synthesis

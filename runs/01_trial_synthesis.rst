@@ -38,8 +38,8 @@ cells each) account for most of the growth over the estimate. Both are fixed by 
 specification (sections Base choice and Overflow bank). At 4 banks the sustained rate falls
 below the 3.0 tuples a cycle that the specification requires.
 
-Decision: ``DIRECT_BANKS`` stays at 8. The planned size in the locked limits is 100,000 cells,
-so the synthesized netlist is within the sign-off size bar of 150,000.
+Decision: ``DIRECT_BANKS`` stays at 8. The planned size in the specification's limits is
+100,000 cells, so the synthesized netlist is within the sign-off size bar of 150,000.
 
 The 8-bank figures come from the flow's ``1_synth`` step (``synth_stat.txt``); the 4-bank run
 used the same settings with two threads. The 4-bank rate comes from a cycle-level check of the

@@ -25,7 +25,7 @@ Liberty view with a 10% derate, so they are estimates.
 | Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | bench `test=workload` |
 | Acceptance-to-write latency, direct banks | at most 8 cycles, farthest bank equal to nearest | 3 to 7 at every direct bank | `make latency` |
 | Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | `make latency` |
-| Standard cells | about 50,000 (estimate); locked plan 100,000 | 90,056 after synthesis | runs/01 |
+| Standard cells | about 50,000 (first estimate); planned size in the specification's limits 100,000 | 90,056 after synthesis | runs/01 |
 | Utilization | 48% at the floorplan | 48.2% at the floorplan check of run 04 | runs/04 |
 | Outline | rectangle, aspect 1.0 to 1.25, wider east-west | 221.18 x 183.60 um core, aspect 1.205 (not frozen) | runs/04 |
 | SLVT share | at most 25% of cells | 5.6% of placed cells (a query on the run 04 database; the project's own check is not written yet) | runs/04 |
@@ -86,6 +86,6 @@ placement. Make `build/` a link to a scratch folder if the checkout should stay 
 | `tests/` | four-state reset simulation |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | flow configuration, floorplan, macro and pin placement, power grid, scan and placement hooks, checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface description, design review |
 | `runs/` | run table and records |
