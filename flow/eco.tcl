@@ -3,13 +3,16 @@
 # parasitics, and the design is routed again. Three steps, each in a session of its own and each saving a
 # database (ECO_STEP):
 #   clock:  port registers whose clock arrives too far from the mean at the slow corner are moved towards it,
-#           with the slow corner alone loaded: 5_eco_clock.odb;
+#           and registers that launch setup misses are clocked one buffer earlier, with the slow corner alone
+#           loaded: 5_eco_clock.odb;
 #   repair: slew, setup and hold are repaired at both corners, and the guides of the nets whose pins changed
 #           or moved are routed again globally: 5_eco_repair.odb;
-#   route:  every signal and clock net is routed afresh from the guides, and the fill put back: 6_1_fill.odb
-#           and 6_1_fill.sdc of this flow variant, which the flow's final report and GDS steps then take.
+#   route:  the nets without wires are routed, and the fill put back: 6_1_fill.odb and 6_1_fill.sdc of this
+#           flow variant, which the flow's final report and GDS steps then take.
 # Settings: ECO_BASE (the base flow's results, from this variant's), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
-# ECO_SKEW_GUARD (ps kept inside the port-register window).
+# ECO_SKEW_GUARD (ps kept inside the port-register window), ECO_SKEW_CAPTURE (ps that the paths into a register
+# keep when its clock is taken one buffer earlier), ECO_NEIGHBOUR_HALO (um around a changed cell whose cells'
+# nets are routed again), ECO_ROUTE_ALL (1: route every net again).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 switch $::env(ECO_STEP) {
@@ -166,8 +169,7 @@ if {$::env(ECO_STEP) eq "clock"} {
       }
     }
   }
-  eco_destroy_wires [lsort -unique $touched]
-  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped, [llength [lsort -unique $touched]] nets to route again"
+  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped"
   set means [eco_clock_means $flop_pins]
   foreach record [eco_port_offsets $flop_pins $port_registers $means] {
     lassign $record clock pin offset
@@ -176,6 +178,88 @@ if {$::env(ECO_STEP) eq "clock"} {
         [get_full_name $pin] $offset]
     }
   }
+
+  # SETUP SKEW
+  # The setup misses at the slow corner start at a few registers whose own inputs have slack to spare: the
+  # overflow banks' pair index, which selects one of 32 stored keys for the compare that decides the key write
+  # and its clock gates. Such a register takes its clock from the input net of its leaf clock buffer, one
+  # buffer earlier, if every path into it keeps ECO_SKEW_CAPTURE ps at that corner before the move. Port
+  # registers keep their clock, which the window above governs; the repair step mends the hold that the move
+  # costs on the paths into and out of the register.
+  proc eco_setup_launchers {margin} {
+    set launchers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 4 \
+        -unique_paths_to_endpoint -slack_max $margin] {
+      set start [get_property $path_end startpoint]
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $start]]
+      set slack [get_property $path_end slack]
+      if {![dict exists $launchers $name] || $slack < [dict get $launchers $name]} {
+        dict set launchers $name $slack
+      }
+    }
+    return $launchers
+  }
+  # The worst setup slack of the paths into a register's data inputs (ps)
+  proc eco_capture_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  set advanced 0
+  set capture_floor $::env(ECO_SKEW_CAPTURE)
+  dict for {name launch} [eco_setup_launchers $::env(ECO_SETUP_MARGIN)] {
+    set cell [get_cells $name]
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $port_registers $name] || [[$db_inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set clock_pin [lindex $clock_pins 0]
+    set capture [eco_capture_slack $cell]
+    set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      puts [format "ECO skew: %s launch %+.1f ps, its clock comes from %s, not a buffer" $name $launch \
+        [[$buffer getMaster] getName]]
+      continue
+    }
+    if {$capture < $capture_floor} {
+      puts [format "ECO skew: %s launch %+.1f ps, capture %+.1f ps: left" $name $launch $capture]
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set before [gbu_mid_arrival $clock_pin]
+    set db_pin [sta::sta_to_db_pin $clock_pin]
+    $db_pin disconnect
+    $db_pin connect $parent
+    lappend touched $leaf $parent
+    incr advanced
+    puts [format "ECO skew: %s launch %+.1f ps, capture %+.1f ps, clock from %s: %+.1f ps" $name $launch $capture \
+      [$parent getName] [expr {[gbu_mid_arrival $clock_pin] - $before}]]
+  }
+  puts "ECO skew: $advanced registers clocked one buffer earlier"
+  report_worst_slack -max -digits 2
+  eco_destroy_wires [lsort -unique $touched]
+  puts "ECO clock: [llength [lsort -unique $touched]] nets to route again"
   global_route -end_incremental
   eco_write 5_eco_clock
   exit
@@ -207,11 +291,112 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   set before [eco_signature]
 
-  # The resizer estimates the nets that it changes; the others keep their extracted values.
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+
+  # SLEW
+  # repair_design judges each net by the resizer's own estimate, which with extracted parasitics loaded is the
+  # wire-load model (EST-0027): it misses the slew of long routed nets. So the driver of each net that the timer,
+  # on the extracted parasitics, finds over its slew limit at either corner is sized up one drive step, in up to
+  # three rounds. Resizing keeps the net's pins, so its extracted parasitics still hold.
+  proc eco_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    return [lsort -unique $pins]
+  }
+  # The next larger drive of a cell's master that may be used, or "" (NOR2x1_ASAP7_75t_L: NOR2x2_ASAP7_75t_L)
+  proc eco_next_drive {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive strong kind]} {
+      return ""
+    }
+    set best ""
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet */${base}x*_$kind] {
+      set name [get_name $cell]
+      if {![regexp "^${base}x(\[0-9\]+)${strong}_$kind\$" $name -> other]} {
+        continue
+      }
+      if {[get_property $cell dont_use]} {
+        continue
+      }
+      if {$other > $drive && $other < $best_drive} {
+        set best $name
+        set best_drive $other
+      }
+    }
+    return $best
+  }
+  proc eco_repair_slew {} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+      set drivers {}
+      foreach pin [eco_slew_pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+          dict set drivers [[$driver getInst] getName] 1
+        }
+      }
+      if {![dict size $drivers]} {
+        puts "ECO slew: round $round, no pin over its limit"
+        return
+      }
+      set sized 0
+      foreach name [dict keys $drivers] {
+        set master [[[$block findInst $name] getMaster] getName]
+        set larger [eco_next_drive $master]
+        if {$larger eq ""} {
+          puts "ECO slew: $name ($master) has no larger drive"
+          continue
+        }
+        replace_cell $name $larger
+        incr sized
+        puts "ECO slew: round $round, $name $master -> $larger"
+      }
+      if {!$sized} {
+        return
+      }
+    }
+    puts "ECO slew: pins still over after three rounds: [llength [eco_slew_pins]]"
+  }
+
+  # The resizer estimates the nets that it adds; the others keep their extracted values.
   repair_design -verbose
+  eco_repair_slew
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_report "after repair, before legalisation"
+
+  # Only new and resized cells and the clock step's buffers are legalised: every other placed cell is locked
+  # around the legaliser and released after it.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_skew_* $name]
+        && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO legalisation: [llength $locked] cells locked"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Each net whose pins changed, moved or were resized is routed again
@@ -226,6 +411,67 @@ if {$::env(ECO_STEP) eq "repair"} {
       lappend changed $net
     }
   }
+  # The router draws the access points of the cells beside a new, moved or resized cell again, and a net that
+  # is left routed on such a cell can then stop it (DRT-1231, a pin without access point, seen in iteration 2
+  # of an earlier run of this step). So the nets on the cells in the same and the adjacent rows within
+  # ECO_NEIGHBOUR_HALO um of a changed cell are routed again too.
+  proc eco_changed_insts {masters places} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[[$inst getMaster] isFiller]} {
+        continue
+      }
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+          || [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+        lappend insts $inst
+      }
+    }
+    return $insts
+  }
+  proc eco_neighbour_nets {changed halo_um} {
+    set block [ord::get_db_block]
+    set halo [ord::microns_to_dbu $halo_um]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    # The cells of each row, by the row's lower edge
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set nets [dict create]
+    foreach inst $changed {
+      set box [$inst getBBox]
+      set xl [expr {[$box xMin] - $halo}]
+      set xh [expr {[$box xMax] + $halo}]
+      foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} {
+          continue
+        }
+        foreach record [dict get $rows $y] {
+          lassign $record left right other
+          if {$right < $xl || $left > $xh} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+    return [dict values $nets]
+  }
+  set changed_insts [eco_changed_insts $masters $places]
+  set neighbour_nets [eco_neighbour_nets $changed_insts $::env(ECO_NEIGHBOUR_HALO)]
+  puts "ECO cells changed: [llength $changed_insts], nets on them and their neighbours: [llength $neighbour_nets]"
+  set changed [lsort -unique [concat $changed $neighbour_nets]]
   eco_destroy_wires $changed
   puts "ECO nets to route again: [llength $changed]"
   utl::metric_int "eco__nets_rerouted" [llength $changed]
@@ -237,17 +483,18 @@ if {$::env(ECO_STEP) eq "repair"} {
 }
 
 # ROUTE
-# The detailed router, run on the routed database with only the changed nets open, did not converge: its first
-# iteration counted over 2.5 million violations where the full route had 8,420 at the same point. So every
-# signal and clock net loses its wires and is routed from the guides, with the flow's settings; then the fill.
+# The nets that the clock and repair steps changed have no wires and new guides; every other net keeps its
+# routed wires, patches included, and the detailed router draws only the open ones. ECO_ROUTE_ALL = 1 opens
+# every signal and clock net and routes them all from the guides instead, as run 07 did after an incremental
+# route that had started from wires without their patches.
 set open_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
+  if {[$net getSigType] ni {POWER GROUND} && ([$net getWire] eq "NULL" || $::env(ECO_ROUTE_ALL))} {
     lappend open_nets $net
   }
 }
 eco_destroy_wires $open_nets
-puts "ECO nets routed afresh: [llength $open_nets]"
+puts "ECO nets to route: [llength $open_nets]"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -111,3 +111,13 @@ routed run are sign-off's, on the extracted layout.
      - 0, 29,316 (patches lost)
      - 15,130 (sign-off's figure)
      - ``07_eco.rst``
+   * - 08
+     - 8bfeb05
+     - ECO on run 06: clock and repair steps; detailed route stopped in iteration 2 (DRT-1231)
+     - +2.6 (resizer's estimate)
+     - 0 (resizer's estimate)
+     - +15.0 ps (resizer's estimate)
+     - not read
+     - 1,456 after iteration 1
+     - not read
+     - ``08_eco_incremental.rst``

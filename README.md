@@ -55,7 +55,7 @@ they are estimates.
 
 ## Status
 
-The figures above come from runs 06 and 07 (RTL of commit 8bfeb05); the status is that of the
+The figures above come from runs 06 to 08 (RTL of commit 8bfeb05); the status is that of the
 commit that carries this file.
 
 Closed:
@@ -78,12 +78,14 @@ Open:
 
 - Setup at SS (-35.2 ps), hold (-13.7 ps at FF), the port-register skew (64.2 ps) and 23 slew
   misses on the signed-off layout, each in `signoff/pending`. The ECO stage (`make eco`,
-  `flow/eco.tcl`) mended hold and the skew and took setup to -28.6 ps in run 07, but its layout
-  lost the router's patches to an extraction made before the database was written, and so broke
-  routing rules, DRC and the GDS. The script is corrected; the ECO has not been run again (a
-  route takes about three hours). The paths left in setup run from the overflow banks' pair
-  index through the key-write decision to the clock gate of the key register file, which the ECO's
-  resizing did not close; the slew misses were not reached by its `repair_design`.
+  `flow/eco.tcl`) mended hold and the skew and took setup to -28.6 ps in run 07, whose layout
+  lost the router's patches to an extraction made before the database was written. Run 08 added
+  useful skew for the registers that launch the setup misses (the overflow banks' pair index,
+  clocked one buffer earlier), sizing of the drivers of the nets over the slew limit, and an
+  incremental route: by the resizer's estimate setup reached +2.6 ps, hold +15.0 ps and no net was
+  over its slew limit, but the detailed router stopped in its third iteration on a pin without an
+  access point (DRT-1231). The step now also reroutes the nets of the changed cells' neighbours;
+  the route has not been run again, so no ECO layout is signed off yet.
 - `runs/signoff.csv` records the figures of the signed-off layout; the `record` check compares
   later runs with it.
 - `make ci` takes about 22 minutes, above the 20-minute aim, most of it in global placement.
@@ -107,7 +109,7 @@ folder if the checkout should stay small.
 | `make latency` | acceptance-to-write latency per bank for all ten banks |
 | `make reset-xsim` | four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into `build/gbu`; a stage runs again when the content of its inputs changes |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`, variant `eco`): port-register skew, slew, setup and hold, a new route, the final report and the GDS; not yet part of `make signoff` |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`, variant `eco`): port-register skew and useful skew, slew, setup and hold, an incremental route, the final report and the GDS; not yet part of `make signoff` |
 | `make views` | hand-off views in `build/gbu/views`: abstract LEF, Liberty for each corner, netlist, SPEF, GDS |
 | `make ci-place` | the flow through global placement, then the constraint, macro, supply, floorplan and scan checks |
 | `make check-floorplan` | the floorplan and scan checks on the detail-placed database |
