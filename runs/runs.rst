@@ -121,3 +121,13 @@ routed run are sign-off's, on the extracted layout.
      - 1,456 after iteration 1
      - not read
      - ``08_eco_incremental.rst``
+   * - 09
+     - 8bfeb05
+     - rebuild of run 06 from a clean checkout of 409b0a1, GDS, full sign-off run
+     - -35.2
+     - -607
+     - -13.7 ps
+     - 0
+     - 0, 0
+     - 15,272
+     - ``09_clean_rebuild.rst``

@@ -24,9 +24,10 @@ review or a failing test.
 
 ## Targets and measured results
 
-Sign-off figures come from the full `signoff run signoff/gbu.toml` on the layout of run 06
-(RTL of commit 8bfeb05, flow of commit 9979f4c), rerun with the configuration of this commit;
-run 07 is the ECO on that layout, whose own sign-off run is in `runs/07_eco.rst`. Timing is at
+Sign-off figures come from the full `signoff run signoff/gbu.toml` in `make signoff` from a
+clean checkout of commit 409b0a1 (run 09), which rebuilt the layout of run 06 (RTL of commit
+8bfeb05) unchanged; the sign-off configuration has not changed since. Runs 07 and 08 are ECOs on
+that layout; run 07's own sign-off run is in `runs/07_eco.rst`, and run 08 has no routed layout. Timing is at
 the slow corner (SS) for setup and the fast corner (FF) for hold, on the extracted layout with
 propagated clocks; paths through the register files rest on their typical-only Liberty view, so
 they are estimates.
@@ -51,11 +52,11 @@ they are estimates.
 | Per-bank setup slack | from the routed database | crossbar to bank +186.7 ps or more, read to accumulate +106.4 ps or more, all ten banks | `make reports` (runs/06) |
 | Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | `make scan-shift` (runs/06) |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical fail and stand in `signoff/pending`; the last full run printed SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical), made before those items were listed as pending | `make signoff` |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN (27 passed; open: slack, clocks and electrical, each in `signoff/pending`) | `make signoff` from a clean checkout (runs/09) |
 
 ## Status
 
-The figures above come from runs 06 to 08 (RTL of commit 8bfeb05); the status is that of the
+The figures above come from runs 06 to 09 (RTL of commit 8bfeb05); the status is that of the
 commit that carries this file.
 
 Closed:
@@ -67,7 +68,9 @@ Closed:
 - The flow from RTL to GDS: scan stitching and reordering after the tree, the project's clock
   tree settings and timing repair after the SDC is read again, routing on M2 to M7 with the grid on
   M8 and M9, fill and GDS. `make signoff` rebuilds it and runs `signoff` in full and the
-  project's own checks (scan shift, reports, latency, reset simulation).
+  project's own checks (scan shift, reports, latency, reset simulation). Run 09 did so from a
+  clean checkout of commit 409b0a1 in 4 h 52 min: the same layout as run 06 (equal stage metrics,
+  netlists, DEF and GDS geometry) and SIGNOFF OPEN with every open item pending.
 - The whole `signoff` run on the routed layout: every check but slack, clocks and electrical
   passes, including routing, DRC, LVS, equivalence, the RTL comparison, gate-level simulation,
   crossings, power and IR.
@@ -88,17 +91,19 @@ Open:
   the route has not been run again, so no ECO layout is signed off yet.
 - `runs/signoff.csv` records the figures of the signed-off layout; the `record` check compares
   later runs with it.
-- `make ci` takes about 22 minutes, above the 20-minute aim, most of it in global placement.
+- `make ci` took 17 minutes on a clean clone with the machine otherwise idle (1044 s), and 23
+  minutes beside a sign-off run (commit bee5cba), above the 20-minute aim; most of it is global
+  placement.
 
 ## Building
 
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 KLayout, Verilator, Icarus Verilog and ImageMagick's `convert` (for the picture). `make ci` took
-22 minutes on 15 cores from a clean clone, most of it in global placement. `make signoff`
-rebuilds the layout from the RTL: in run 06 the stages took about four hours at eight threads,
-2 h 18 min of it in detailed routing with a peak of 39 GB of memory, and the `signoff` run about
-40 minutes more. Make `build/` a link to a scratch
+17 to 23 minutes on 15 cores from a clean clone, most of it in global placement. `make signoff`
+rebuilds the layout from the RTL: from a clean checkout (run 09) the stages took 4 h 13 min at
+eight threads, 2 h 31 min of it in detailed routing with a peak of 39 GB of memory, and the
+checks and the `signoff` run 39 minutes more. Make `build/` a link to a scratch
 folder if the checkout should stay small.
 
 | Command | What it does |
