@@ -80,11 +80,13 @@ FLOW_SETTINGS_eco = $(ECO_REROUTE_SETUP) $(ECO_SLEW_TO_VT) $(ECO_ROUTE_ALL_ABOVE
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/$(ECO_VARIANT)
 # The route step routes every net again from the guides when the clock and repair steps opened more than
-# ECO_ROUTE_ALL_ABOVE nets: routing only the 10,144 changed nets and their neighbours stopped twice in the
-# router's third iteration on a pin of an untouched net without access point (DRT-1231), on a different pin each
-# time (runs 08 and 10), while the full route took 2 h 06 min at 39 GB (run 11). Below that, only the opened
-# nets are routed, with the retries below for such pins.
-ECO_ROUTE_ALL_ABOVE ?= 5000
+# ECO_ROUTE_ALL_ABOVE nets, and otherwise only the opened nets, with the retries below for pins without access
+# point. The incremental route has never finished on this design: with the 10,144 changed nets and their
+# neighbours it stopped twice in the router's third iteration on a pin of an untouched net without access point
+# (DRT-1231), on a different pin each time (runs 08 and 10), and with 2,022 nets it stopped in the first and the
+# third iteration of two attempts, each iteration taking 25 to 35 min over the whole die (run 12), while the full
+# route took 2 h 06 min at 39 GB (run 11) and was clean. So any change is routed in full.
+ECO_ROUTE_ALL_ABOVE ?= 0
 # Setup misses are left to the threshold-voltage step (ECO_REROUTE_SETUP = 0), and so are pins over the slew
 # limit by up to ECO_SLEW_TO_VT ps whose driver has an SLVT twin: in run 11 that step took setup from -32.1 to
 # +5.4 ps and 11 pins over the limit (up to 7.9 ps) to none, without new routing, while the full route that the
@@ -92,9 +94,11 @@ ECO_ROUTE_ALL_ABOVE ?= 5000
 # then change the layout only for a port register outside its window, a hold miss, or a slew or load miss that
 # a swap cannot mend; with no change, no net is routed again.
 ECO_REROUTE_SETUP ?= 0
-# Hold misses get buffers at their own pins up to 5 ps of slack, where the endpoint keeps 10 ps of setup: only
-# the buffers' nets and their neighbours are routed again, and the rest of the layout keeps its wires.
-ECO_HOLD_MARGIN ?= 5
+# Hold misses get buffers at their own pins up to 10 ps of slack, where the endpoint keeps 10 ps of setup. The
+# margin covers the full route that follows, which draws every wire again: in run 11 the worst hold went from
+# the repair's estimate of +15.0 ps to +6.4 ps at the fast corner after that route and the threshold-voltage
+# step. On run 12's base layout 372 endpoints were under 10 ps and 1,690 under 15 ps.
+ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_KEEP ?= 10
 ECO_SLEW_TO_VT ?= 10
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=../base ECO_SETUP_MARGIN=20 \
