@@ -414,9 +414,10 @@ The flow has an ECO on the routed layout. It reads the arrivals at the slow corn
 port registers that stand more than the window less 5 ps from the mean (a clock buffer in front
 of an early register's clock pin, the SLVT twin of the buffer that drives a late one). On the
 extracted layout it repairs hold where an endpoint misses, and slew and load where a pin is over
-its limit by more than 10 ps or its driver has no SLVT twin. If these changed more than 2,000
-nets, it routes every net again from the guides; if fewer, only those nets and the nets of the
-cells beside them; if none, the routing stands. It then swaps the cells on the paths within 10 ps of
+its limit by more than 10 ps or its driver has no SLVT twin; hold misses take buffers at their
+own pins to 10 ps of slack. If these changed any net, it routes every net again from the guides,
+since routing only the changed nets stopped on pins without access point in every run that tried
+it (runs 08, 10 and 12); if none, the routing stands. It then swaps the cells on the paths within 10 ps of
 failing at SS, and the drivers of pins within 25 ps of the slew limit, to their SLVT twins, which
 leaves the routing as it is. Setup is mended by that swap alone: in run 11 a setup repair before
 the route was given away by the full route.
