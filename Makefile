@@ -59,9 +59,11 @@ early: $(FLOW_BUILD)/global_place.done
 # SIGN-OFF
 # The routed design and its ECO, the sign-off command on it, and the checks that the command does not make:
 # scan shift through every chain, the project's reports, the west-edge pin order against the committed table,
-# the latency bench and the four-state reset simulation.
+# the latency bench and the four-state reset simulation. The run writes its figures to runs/signoff.csv
+# (--record), which is committed with the run's record; `signoff run --release` on that commit compares
+# its own figures with them.
 signoff: final eco power-sources scan-shift reports pin-order-check latency reset-xsim
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -141,7 +141,7 @@ GB) and the checks (39 min in run 09). Make `build/` a link to a scratch folder 
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: bench, mutants, coverage, latency, reset simulation, flow through global placement with its checks, and the early sign-off run. This is the test command. |
-| `make signoff` | The layout from the RTL to GDS and its ECO, the scan shift simulation, the project's reports, the pin-order check, the latency bench, the reset simulation, and `signoff run` in full into `build/signoff/full` |
+| `make signoff` | The layout from the RTL to GDS and its ECO, the scan shift simulation, the project's reports, the pin-order check, the latency bench, the reset simulation, and `signoff run --record` in full into `build/signoff/full`, which writes the run's figures to `runs/signoff.csv` |
 | `make bench`, `make mutants`, `make coverage`, `make function` | the sign-off function checks alone |
 | `make latency` | acceptance-to-write latency per bank for all ten banks |
 | `make reset-xsim` | four-state reset simulation (Icarus) |
