@@ -161,3 +161,13 @@ routed run are sign-off's, on the extracted layout.
      - 0 (router)
      - 14,582 (the flow's figure at global route)
      - ``12_main_flow_closure.rst``
+   * - 13
+     - 8bfeb05
+     - ECO of run 12's layout with hold buffers to 10 ps and a full route; stopped by the machine's shut-down in the route's third iteration
+     - -16.9 (the ECO's estimate before the route)
+     - -26.7 (the same)
+     - +9.4 ps (the ECO's estimate before the route)
+     - not read
+     - 5,592 (router, after two iterations)
+     - not read
+     - ``13_eco_full_route.rst``
