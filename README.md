@@ -25,13 +25,12 @@ north and the scan ports on the south. The ruler is 50 um.
 figures recorded in `runs/signoff.csv`. That layout was built stage by stage in one build folder
 by the flow as of commit f046c30. The flow has changed since: the clock step of run 10 (SLVT
 tree, useful skew for the clock-gate enables, scan order within windows), hold mended at its
-causes (buffers on scan links and at load pins, margins), and an ECO that routes again only for
-what a threshold-voltage swap cannot mend (`runs/12_main_flow_closure.rst`). Run 12, a clean
-rebuild with that flow, reached global route with setup -0.4 ps and hold +9.6 ps (the flow's
-estimates) and routed with no violation; its extracted layout had setup -16.9 ps, hold -11.2 ps
-and one net over the slew limit before the ECO. The ECO's route, its threshold-voltage step and
-sign-off had not finished at this commit, so no layout of the current flow is signed off, and no
-release has been made (below).
+causes (buffers on scan links and at load pins, margins), and an ECO that routes every net again
+when its repair changed any (`runs/12_main_flow_closure.rst`, `runs/13_eco_full_route.rst`).
+Run 14 is `make signoff` from a clean checkout of commit 01c7b07 with that flow
+(`runs/14_clean_signoff.rst`); at this commit it had repeated run 12's figures up to global route
+(setup -0.4 ps, hold +9.6 ps, the flow's estimates) and was in detailed routing. No layout of the
+current flow is signed off yet, and no release has been made (below).
 
 ## RTL freeze
 
@@ -101,16 +100,17 @@ Closed:
 
 Open:
 
-- A signed-off layout of the current flow, and a clean-checkout `make signoff` of it: run 12 (a
-  clean checkout of 67d7857, moved to later commits as the clock stage and the ECO were changed)
-  was in the ECO's incremental route at this commit, whose iterations take 20 to 25 minutes each.
-- The run time of `make signoff`, not yet measured end to end. Run 12's base stages took about
-  3 h 10 min (2 h 15 min of it the detailed route at 38 GB). The ECO routes again only when the
-  base layout misses hold, a port-register window, or slew by more than a swap can mend, but run
-  12's incremental route of 2,022 nets took about 25 minutes for its first iteration alone and
-  stopped in its third on a pin without access point (DRT-1231) twice, as in runs 08 and 10; so
-  with new routing the ECO takes an hour or more and may need the full route, and the whole is an
-  estimated 5 hours or more against the aim of 6.
+- A signed-off layout of the current flow, and a clean-checkout `make signoff` of it: run 14 was
+  in detailed routing at this commit. Run 12 (a clean checkout of 67d7857, moved to later commits
+  as the clock stage and the ECO were changed) stopped in the ECO's incremental route on pins
+  without access point, and run 13 (its ECO with a full route) was cut off by the machine's
+  shut-down.
+- The run time of `make signoff`, not yet measured end to end. Run 14's stages up to global route
+  took 50 minutes and run 12's detailed route 2 h 15 min at 38 GB. The ECO routes again when the
+  base layout misses hold, a port-register window, or slew by more than a swap can mend, and it
+  routes every net (the incremental route stopped on pins without access point in runs 08, 10
+  and 12); run 11's full route took 2 h 06 min. With the checks (39 min in run 09) the whole is an
+  estimated 6 h 30 min against the aim of about 6 h.
 - Release 1.0 (below).
 - The figures of `make ir-report` (psm at the timer's default activity) are 3.4% on VDD at typical,
   above sign-off's 1.33% on the workload's activity; its worst VDD point is at the east edge,
@@ -121,8 +121,8 @@ Open:
 ## Release 1.0
 
 Not made. Release 1.0 needs `make signoff` and `make views` from a clean checkout of the release
-commit, and `signoff run signoff/gbu.toml --release` passing on it; run 12 is the first attempt
-at it. The west-edge pin order awaits the scanner owners' acceptance, which the
+commit, and `signoff run signoff/gbu.toml --release` passing on it; run 14 is the attempt at
+it. The west-edge pin order awaits the scanner owners' acceptance, which the
 project cannot give.
 
 ## Building
