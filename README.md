@@ -130,7 +130,8 @@ project cannot give.
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 OpenSTA, KLayout (with its Python module in `$PYTHON_EXE`), Verilator, Icarus Verilog and
-ImageMagick's `convert` (for the picture). `make ci` is the test command: on a clean clone it took 16 min 33 s
+ImageMagick's `convert` (for the picture). `make ci` is the test command: on a clean clone it took 15 min 21 s
+beside the synthesis and placement of another flow run (`.ci/run`, commit 01c7b07), 16 min 33 s
 beside a global route and an ECO route (commit a2ac317) and 12 min 27 s beside the hand-off
 reports (commit 75c9fe3), with the function checks running beside the flow. `make signoff` builds the layout
 from the RTL and runs every check; from a clean checkout that is the base flow (4 h 13 min at
