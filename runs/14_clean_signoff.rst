@@ -27,3 +27,7 @@ and the flow's metrics after global route: setup -0.44 ps (one endpoint), hold +
 Stage times (the flow's logs): synthesis 1 min 45 s, floorplan 1 min 46 s, placement 13 min 34 s
 (global 8 min 7 s), clock stage 13 min 33 s, global route 18 min 40 s: 50 minutes from the
 start to the detailed route.
+
+Detailed route: 1 h 44 min 36 s at eight threads, peak 38.1 GB, with run 12's violations by
+iteration (39,479, 6,372, 4,846, 195, 12, 0); run 12's took 2 h 15 min beside other runs on the
+machine, this one ran alone.
