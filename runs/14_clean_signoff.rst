@@ -31,3 +31,166 @@ start to the detailed route.
 Detailed route: 1 h 44 min 36 s at eight threads, peak 38.1 GB, with run 12's violations by
 iteration (39,479, 6,372, 4,846, 195, 12, 0); run 12's took 2 h 15 min beside other runs on the
 machine, this one ran alone.
+
+Fill, final report and GDS of the base flow took 7 minutes (final report 6 min 59 s). The base
+flow ran from 17:13 to 19:54: 2 h 42 min.
+
+ECO
+---
+
+The clock and repair steps gave run 13's figures (run 12's layout is the same layout)::
+
+   ECO clock: 0 buffers inserted, 0 drivers swapped
+   ECO before repair
+   worst slack max -16.86
+   worst slack min -11.16
+   tns max -26.7
+   ECO slew: 7 pins to repair here
+   Hold at the load pin: 415 buffers
+   ECO cells changed: 416, nets on them and their neighbours: 6336
+   ECO nets to route: 105578
+
+Route step: every net routed again from the guides, detailed route 1 h 45 min 38 s at eight
+threads, peak 38.2 GB; violations by iteration 39,419, 6,277, 4,957, 229, 13, 1, 1, 0; no
+antenna violation. The step's report on the extracted layout (both corners)::
+
+   ECO after repair
+   worst slack max -16.28
+   worst slack min 7.72
+   tns max -69.9
+   _117384_/B                            320.00  330.05  -10.05 (VIOLATED)
+   ... 10 pins over the slew limit, by 0.5 to 10.1 ps
+
+So hold lost 1.7 ps in the full route (from the repair's +9.42 ps), where run 11 had lost 8.6 ps
+from +15.0 ps.
+
+Threshold-voltage step::
+
+   ECO VT round 1: 93 cells swapped to SLVT, worst setup -16.28 ps
+   ECO VT round 2: 7 cells swapped to SLVT, worst setup -16.28 ps
+   ECO VT round 3: 5 cells swapped to SLVT, worst setup -16.28 ps
+   ECO VT round 4: 6 cells swapped to SLVT, worst setup -16.28 ps
+   ECO VT slew round 1: 68 pins within 25 ps of the limit, 0 drivers swapped to SLVT
+   ECO VT: 10 pins over the slew limit after the swaps
+   ECO VT: 111 cells swapped to SLVT, 0 swaps undone for hold
+   ECO VT after the swaps
+   worst slack max -16.28
+   worst slack min 7.72
+   tns max -16.3
+
+The swaps mended every setup miss but one, and neither the last setup miss nor the slew misses
+can be mended by a swap:
+
+- The setup miss is the output ``tuple_ready`` (-16.3 ps at SS). Its launching register
+  ``u_admit.lane_direct_next[1]`` is clocked from ``clkbuf_leaf_23_clk_regs`` at 465.7 ps late
+  and 410.9 ps early (the 5% derates), 438.3 ps midway: 30.8 ps after the mean of the
+  flip-flops (407.5 ps), the latest of the 621 port registers of ``clk`` and inside the 50 ps window, so
+  the ECO's clock step, which moves only registers more than 45 ps from the mean, left it. The
+  budget is counted from the mean register arrival, on the early arrival of the register that
+  the constraints take for it (410.2 ps), and the path is timed from the register's late arrival:
+  the 650 ps output delay and 30 ps of uncertainty leave 320 ps from 410.2 ps, and the launch at
+  465.7 ps takes 55 ps of it before nine gates and 280 ps of logic. Every cell of the path is SLVT
+  already, so the step has nothing left to swap. (At global route the one endpoint below zero was
+  ``u_admit.lane_above[0]``, -0.4 ps; the slack of ``tuple_ready`` there was not read.)
+- The slew misses are the 64 loads of one net, ``net14684``, driven by the SLVT buffer
+  ``place14685`` (BUFx10) from ``g_overflow[0].u_overflow_bank.odd_index[2]``, the pair index of
+  the 32-way key select; the driver has no faster twin, and the repair step leaves misses of up to
+  10 ps to the swap (``ECO_SLEW_TO_VT``), since they did not exist before the route (the repair
+  saw that net within the limit on the base layout's wires).
+
+The ECO ran from 19:54 to 22:00 (2 h 6 min): clock step 1 min, repair 2 min 40 s, route step 1 h
+52 min with its extraction, threshold-voltage step, final report and GDS 9 min 30 s.
+
+The project's checks in ``make signoff``
+----------------------------------------
+
+``make scan-shift``: ``SCAN SHIFT PASS: 17 chains, 15054 scan flops, 1191 cycles``.
+``make reports``: 110,782 standard cells counted (14,612 um2), 51.2% of the core with the
+macros, 10.8% SLVT cells (11,178 of 103,653 logic cells and buffers); clock insertion of ``clk``
+at SS 332.4 to 459.4 ps over the flip-flops, mean 407.5 ps, port registers from -43.8 to +30.8 ps
+about the mean (none outside the 50 ps window). ``make pin-order-check``: ``PIN ORDER CHECK
+PASS`` (the committed west-edge table holds for this layout). ``make latency``: ``LATENCY PASS``,
+3 to 7 cycles at the direct banks and 4 to 8 at the overflow banks. ``make reset-xsim``: four
+passes. The per-bank slack report: crossbar to bank +198.1 ps or more, read to accumulate
++119.9 ps or more.
+
+Sign-off
+--------
+
+``signoff run signoff/gbu.toml --record --out build/signoff/full -j 8`` (signoff 1.6d, from
+``make signoff``, 24 min)::
+
+   PASS  lvs          7 of 7 items passed, 264 s
+   FAIL  electrical   11 of 13 items passed, 331 s
+           fail slew/func/FF: 10 pins over; worst _117384_/B 0.3305 ns (at most 0.32), _117103_/B 0.3303 ns (at most 0.32)
+           fail slew/shift/FF: 10 pins over; worst _117384_/B 0.3305 ns (at most 0.32), _117103_/B 0.3303 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed, 334 s
+           fail setup/func/SS: -0.010663 ns (at least 0), tuple_key[4] to u_admit.lane_above[0]$_DFF_P_/D; 3 of 32073 endpoints miss, by 0.02456 ns in all
+   PASS  power        4 of 4 items passed, 664 s
+   PASS  ir           2 of 2 items passed, 936 s
+   FAIL  clocks       14 of 16 items passed, 1147 s
+           fail slew/func/TT: 88.407 ps (at most 60), u_drain.read_source[3]$_DFF_P_/CLK; 1 of 15062 pins over
+           fail slew/shift/TT: 88.407 ps (at most 60), u_drain.read_source[3]$_DFF_P_/CLK; 1 of 15062 pins over
+   PASS  routing      6 of 6 items passed, 1344 s
+   PASS  drc          3 of 3 items passed, 1417 s
+           note: the deck ran on 88 of the die's 437 windows; --seed draws others
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gbu (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+(an excerpt; every other check passed). ``make signoff`` took 5 h 15 min, from 17:13 to 22:28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 11 (signed off; built stage by stage)
+     - Run 14 (clean checkout)
+   * - Setup, SS / TT / FF
+     - +9.5 / +90.8 / +138.4 ps
+     - -10.7 ps (3 endpoints, -24.6 ps in all, ``tuple_key[4]`` to ``u_admit.lane_above[0]``) / +68.9 / +115.5 ps
+   * - Output ``tuple_ready``, SS
+     - not read
+     - +8.3 ps
+   * - Hold, FF / TT / SS
+     - +6.4 / +15.5 / +27.3 ps
+     - +7.7 / +15.4 / +24.9 ps
+   * - Port-register skew, SS / TT / FF
+     - 45.8 / 32.0 / 25.7 ps
+     - 43.8 / 33.0 / 27.5 ps, none of 617 over
+   * - Clock slew at the registers, TT
+     - 53.4 ps
+     - 88.4 ps at ``u_drain.read_source[3]`` (1 of 15,062 pins over 60 ps)
+   * - Slew
+     - none over
+     - 10 pins over at FF (worst 330.5 ps), all on ``net14684``; none at SS or TT
+   * - Static IR drop, VDD / VSS
+     - 1.33% / 1.32%
+     - 1.38% / 1.10%
+   * - Power on the workload, TT
+     - 97.3 mW
+     - 98.8 mW
+   * - Cell area (sign-off's figure), wire length
+     - 15,131 um2, 868,369 um
+     - 14,446 um2, 819,486 um
+
+What the three misses are:
+
+- Setup. Sign-off's worst is an input path, ``tuple_key[4]`` into the admission register
+  ``u_admit.lane_above[0]``, which the flow's constraints did not show as failing after the
+  threshold-voltage step (one endpoint, ``tuple_ready``, -16.3 ps, above); sign-off in turn has
+  ``tuple_ready`` at +8.3 ps. So the flow and sign-off disagree by 20 ps or more on the port
+  paths, whose budgets both count from the mean register arrival (``at_mean_arrival`` in the
+  functional constraints): sign-off measures that mean on the final layout, while the flow's
+  steps after the tree read constraints that were written out at an earlier stage and read the
+  functional constraints again on top. Which reference each step really used was not traced.
+- Slew at FF. The ten pins of ``net14684`` above, 0.5 to 10.5 ps over at the fast corner; the
+  flow's ECO checks slew on its two corners and did see these ten pins, but leaves misses up to
+  10 ps to the threshold-voltage swap, which has nothing to swap on an SLVT driver.
+- Clock slew at TT. ``u_drain.read_source[3]`` takes its clock from the branch net
+  ``clknet_3_0_0_u_drain.drain_clk`` (eight loads, 32.7 fF of wire, its driver at (136, 94) um
+  and this flip-flop at (124, 138) um) rather than from a leaf buffer: 88.4 ps at typical where
+  the limit is 60 ps. No step of the flow checks clock slew at the registers against that limit,
+  and why the tree put this flip-flop on a branch net was not traced.
+
+``runs/signoff.csv`` now holds this run's figures (written by ``--record``); run 11's are in its
+record above and in the history of that file.

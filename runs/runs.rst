@@ -171,3 +171,13 @@ routed run are sign-off's, on the extracted layout.
      - 5,592 (router, after two iterations)
      - not read
      - ``13_eco_full_route.rst``
+   * - 14
+     - 8bfeb05
+     - clean checkout of 01c7b07: ``make signoff`` in full (base flow, ECO with a full route, threshold-voltage step, the project's checks, sign-off): SIGNOFF FAIL on setup, clock slew and slew
+     - -10.7
+     - -24.6
+     - +7.7 ps
+     - 0 (global route)
+     - 0, 0 (88 of 437 windows)
+     - 14,446 (sign-off's figure)
+     - ``14_clean_signoff.rst``
