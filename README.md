@@ -20,17 +20,25 @@ north and the scan ports on the south. The ruler is 50 um.
 
 ## Status
 
-**Signed off: SIGNOFF PASS at `gbu`** on the layout of run 11 (run 06's layout through the ECO,
-`runs/11_eco_route_and_vt.rst`): 29 checks passed, none open, `signoff/pending` empty, and the
-figures recorded in `runs/signoff.csv`. That layout was built stage by stage in one build folder
-by the flow as of commit f046c30. The flow has changed since: the clock step of run 10 (SLVT
-tree, useful skew for the clock-gate enables, scan order within windows), hold mended at its
-causes (buffers on scan links and at load pins, margins), and an ECO that routes every net again
-when its repair changed any (`runs/12_main_flow_closure.rst`, `runs/13_eco_full_route.rst`).
-Run 14 is `make signoff` from a clean checkout of commit 01c7b07 with that flow
-(`runs/14_clean_signoff.rst`); at this commit it had repeated run 12's figures up to global route
-(setup -0.4 ps, hold +9.6 ps, the flow's estimates) and was in detailed routing. No layout of the
-current flow is signed off yet, and no release has been made (below).
+**Not signed off.** `make signoff` from a clean checkout of commit 01c7b07 (run 14,
+`runs/14_clean_signoff.rst`) ends **SIGNOFF FAIL at `gbu`**: 26 checks passed, and three
+failed, each by one path or one net:
+
+| Check | Item | Figure | Limit |
+|---|---|---|---|
+| `slack` | setup, mode `func`, SS | -10.7 ps, 3 endpoints (-24.6 ps in all), `tuple_key[4]` to `u_admit.lane_above[0]` | 0 |
+| `clocks` | clock slew at the registers, TT | 88.4 ps at `u_drain.read_source[3]`, 1 of 15,062 clock pins | 60 ps |
+| `electrical` | slew, FF | 10 pins over, worst 330.5 ps, all loads of one net (`net14684`) | 320 ps |
+
+Hold, the port-register window, routing, DRC (on the 88 windows drawn of 437), LVS,
+equivalence, the gate-level bench, IR drop and the outline pass. `signoff/pending` is empty, so
+these three are failures, not open items. The causes as far as they were read are in the run's
+record: the flow's own timing of the port paths differs from sign-off's by 20 ps or more, the
+ECO leaves slew misses of up to 10 ps to a threshold-voltage swap that has nothing to swap on
+an SLVT driver, and nothing in the flow checks the clock slew at the registers against the 60 ps
+limit. A layout of an earlier flow (run 11, built stage by stage in one folder, not from a clean
+checkout) passed sign-off; that build no longer exists, and the committed flow does not build it.
+No release has been made (below).
 
 ## RTL freeze
 
@@ -41,37 +49,34 @@ synthesis, and an outline of 48% utilization at an aspect ratio near 1.2, frozen
 
 ## Targets and measured results
 
-Figures marked run 11 come from the full `signoff run signoff/gbu.toml --record` on the layout of
-run 11 (run 06's layout, RTL of commit 8bfeb05, through the ECO as committed with this file:
-`flow/eco.tcl` unchanged since commit 1ca7f5e, and `flow/eco_vt.tcl`), recorded in
-`runs/signoff.csv`; the project's own reports are from `make reports`, `make scan-shift` and
-`make bank-table` on the same layout. That layout was built stage by stage in one build folder,
-not from a clean checkout: the base flow's part was rebuilt from a clean checkout in run 09, the
-ECO's part was not. Timing is at the slow corner (SS) for setup and the fast corner (FF) for
-hold, on the extracted layout with propagated clocks; paths through the register files rest on
-their typical-only Liberty view, so they are estimates.
+Figures marked run 14 come from `make signoff` on a clean checkout of commit 01c7b07 (RTL of
+commit 8bfeb05; the flow as committed with this file), whose full `signoff run signoff/gbu.toml
+--record` wrote `runs/signoff.csv`; the project's own reports are from the same `make signoff`
+(`make reports`, `make scan-shift`, `make latency`). Timing is at the slow corner (SS) for setup
+and the fast corner (FF) for hold, on the extracted layout with propagated clocks; paths through
+the register files rest on their typical-only Liberty view, so they are estimates.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Main clock `clk` | 1.0 GHz, setup slack not negative at every corner | +9.5 ps at SS (worst `tuple_key[100]` to `u_admit.lane_above[3]`), +90.8 ps at TT, +138.4 ps at FF | sign-off `slack`, run 11 |
-| Hold | not negative at every corner | +6.4 ps at FF, +15.5 ps at TT, +27.3 ps at SS, worst on scan links | sign-off `slack`, run 11 |
-| Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | sign-off `bench` (`test=workload`) |
-| Acceptance-to-write latency, direct banks | at most 8 cycles | 3 to 7 at every direct bank | `make latency`, `doc/bank_figures.rst` |
-| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | `make latency` |
-| Standard cells | planned size 100,000 in the specification's limits | 95,246 after synthesis; 120,278 in the routed layout with taps, ties, tree and repair buffers | sign-off `size`, `make reports`, run 11 |
-| Outline | 48% utilization, aspect near 1.2, frozen | die 225.504 x 187.920 um, core 221.184 x 183.600 um; 52.9% of the core in the routed layout | sign-off `goals`, `make reports`, run 11 |
-| SLVT share | at most 25% of cells | 7.0% (670 cells swapped by the ECO's last step) | `make reports`, run 11 |
-| Port-register skew | within 50 ps of the mean clock arrival at every corner | 45.8 ps at SS, 32.0 ps at TT, 25.7 ps at FF; 0 of 618 registers over | sign-off `clocks`, run 11 |
-| Clock insertion at the flip-flops of `clk` | (figure only; the specification aims at 450 ps at SS) | mean 471.9 ps at SS, 271.7 ps at FF; 111.7 ps between earliest and latest at SS | `make reports`, run 11 |
-| Clock slew at the registers | at most 60 ps at typical | 53.4 ps | sign-off `clocks`, run 11 |
-| Slew and capacitance | Liberty's limits (320 ps) | 0 pins over at any corner; worst 315.9 ps at SS | sign-off `electrical`, run 11 |
-| Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.33% (9.3 mV) on VDD, 1.32% on VSS | sign-off `ir`, run 11 |
-| Power on the workload | (figure only) | 97.3 mW at TT | sign-off `power`, run 11 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every wire, via and pin of the database in the GDS | sign-off `routing`, `drc`, `lvs`, run 11 |
-| Per-bank setup slack | from the routed database | crossbar to bank +189.1 ps or more, read to accumulate +108.3 ps or more, all ten banks | `make bank-table`, run 11 |
-| Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | `make scan-shift`, run 11 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) | `signoff run signoff/gbu.toml --record`, run 11 |
+| Target | Requirement | Measured | Met | Source |
+|---|---|---|---|---|
+| Main clock `clk` | 1.0 GHz, setup slack not negative at every corner | -10.7 ps at SS (3 endpoints, `tuple_key[4]` to `u_admit.lane_above[0]`), +68.9 ps at TT, +115.5 ps at FF | no | sign-off `slack`, run 14 |
+| Hold | not negative at every corner | +7.7 ps at FF, +15.4 ps at TT, +24.9 ps at SS | yes | sign-off `slack`, run 14 |
+| Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | yes | sign-off `bench` (`test=workload`), run 14 |
+| Acceptance-to-write latency, direct banks | at most 8 cycles | 3 to 7 at every direct bank | yes | `make latency`, run 14 |
+| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | yes | `make latency`, run 14 |
+| Standard cells | planned size 100,000 in the specification's limits | 95,246 after synthesis; 110,782 in the routed layout with taps, ties, tree and repair buffers | yes | sign-off `size`, `make reports`, run 14 |
+| Outline | 48% utilization, aspect near 1.2, frozen | die 225.504 x 187.920 um, core 221.184 x 183.600 um; 51.2% of the core in the routed layout | yes | sign-off `goals`, `make reports`, run 14 |
+| SLVT share | at most 25% of cells | 10.8% | yes | `make reports`, run 14 |
+| Port-register skew | within 50 ps of the mean clock arrival at every corner | 43.8 ps at SS, 33.0 ps at TT, 27.5 ps at FF; 0 of 617 registers over | yes | sign-off `clocks`, run 14 |
+| Clock insertion at the flip-flops of `clk` | (figure only; the specification aims at 450 ps at SS) | mean 407.5 ps at SS, 251.5 ps at FF; 127.0 ps between earliest and latest at SS | | `make reports`, run 14 |
+| Clock slew at the registers | at most 60 ps at typical | 88.4 ps at one register (`u_drain.read_source[3]`); every other register under 60 ps | no | sign-off `clocks`, run 14 |
+| Slew and capacitance | Liberty's limits (320 ps) | 10 pins over at FF (worst 330.5 ps, one net); none at SS or TT; capacitance within limits | no | sign-off `electrical`, run 14 |
+| Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.38% (9.65 mV) on VDD, 1.10% on VSS | yes | sign-off `ir`, run 14 |
+| Power on the workload | (figure only) | 98.8 mW at TT | | sign-off `power`, run 14 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every pin and port on its net in the GDS | yes | sign-off `routing`, `drc`, `lvs`, run 14 |
+| Per-bank setup slack | from the routed database | crossbar to bank +198.1 ps or more, read to accumulate +119.9 ps or more, all ten banks | yes | `make reports` (bank slack), run 14 |
+| Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | yes | `make scan-shift`, run 14 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | yes | sign-off `coverage`, `mutants`, run 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record) | no | `make signoff`, run 14 |
 
 ## Closed and open
 
@@ -91,39 +96,47 @@ Closed:
   repairs hold misses and slew misses that a swap cannot mend, routes again only what that
   changed, and then swaps the cells on the last setup paths and the drivers near the slew limit
   to their SLVT twins, which keeps the routing. Runs 09 and 11 were made with the flow before
-  these changes.
+  these changes. Run 14 built it end to end from a clean checkout; the stages up to the detailed
+  route repeat run 12's figures exactly at eight threads.
 - Hand-off: `make views` (GDS, routed database, abstract LEF, Liberty at slow, fast and typical,
   each in a session of its own and written without the port driving cell, netlist, SPEF and the
   SDC of each mode), `make views-check` (each view read back by its tool), `make timing-reports`
   (two modes, three corners), `make ir-report`, `make pin-order` with `pin-order-check` (the
-  west-edge table in `doc/pin_order_west.csv`), `make bank-table`.
+  west-edge table in `doc/pin_order_west.csv`, which run 14's `make signoff` found equal to its
+  layout), `make bank-table`.
 
 Open:
 
-- A signed-off layout of the current flow, and a clean-checkout `make signoff` of it: run 14 was
-  in detailed routing at this commit. Run 12 (a clean checkout of 67d7857, moved to later commits
-  as the clock stage and the ECO were changed) stopped in the ECO's incremental route on pins
-  without access point, and run 13 (its ECO with a full route) was cut off by the machine's
-  shut-down.
-- The run time of `make signoff`, not yet measured end to end. Run 14's stages up to global route
-  took 50 minutes and run 12's detailed route 2 h 15 min at 38 GB. The ECO routes again when the
-  base layout misses hold, a port-register window, or slew by more than a swap can mend, and it
-  routes every net (the incremental route stopped on pins without access point in runs 08, 10
-  and 12); run 11's full route took 2 h 06 min. With the checks (39 min in run 09) the whole is an
-  estimated 6 h 30 min against the aim of about 6 h.
+- Sign-off of the current flow's layout: run 14 fails three checks by one path or one net each
+  (Status). What each needs, from its record: the flow's timing of the port budgets made equal
+  to sign-off's (the reference of `at_mean_arrival` as each step after the tree reads it), so
+  that the ECO sees the admission input path that sign-off fails; slew repair in the ECO's
+  repair step for every miss on an SLVT driver, whatever its size, and at the fast corner; a
+  check of the clock slew at the registers after the tree and after the ECO's route, with the
+  flip-flop on the branch net `clknet_3_0_0_u_drain.drain_clk` moved to a leaf. Each of these
+  changes the routing, so each costs a new ECO route of about 2 h.
+- The run time of `make signoff`: 5 h 15 min in run 14 (base flow 2 h 42 min, of it the detailed
+  route 1 h 45 min at 38 GB; ECO 2 h 6 min, of it its full route 1 h 46 min at 38 GB; the
+  project's checks and sign-off 28 min), inside the aim of about 6 h. Two detailed routes make
+  up two thirds of it; the ECO routes every net again whenever its repair changed any (the
+  incremental route stopped on pins without access point in runs 08, 10 and 12).
+- Hold at the chain heads. On the base layout the first flip-flop of each chain misses hold from
+  its `scan_in` pin (-11.2 ps at FF), which the ECO mends with buffers; the flow's constraints
+  after the tree take the tuple inputs 10 ps earlier for hold, but not `scan_in`.
 - Release 1.0 (below).
-- The figures of `make ir-report` (psm at the timer's default activity) are 3.4% on VDD at typical,
-  above sign-off's 1.33% on the workload's activity; its worst VDD point is at the east edge,
-  where the last VDD strap on M9 is 18 um further in than the last VSS strap. Not looked into.
-- The crossbar's registers sit west of the die's centre (centre at x = 53.2 um), where the
-  specification puts the crossbar at the centre; the per-bank slack shows no loss from it.
+- The figures of `make ir-report` (psm at the timer's default activity) were 3.4% on VDD at typical
+  in run 11, above sign-off's figure on the workload's activity; its worst VDD point is at the east
+  edge, where the last VDD strap on M9 is 18 um further in than the last VSS strap. Not looked into.
+- The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in run 11's
+  layout), where the specification puts the crossbar at the centre; the per-bank slack shows no
+  loss from it.
 
 ## Release 1.0
 
-Not made. Release 1.0 needs `make signoff` and `make views` from a clean checkout of the release
-commit, and `signoff run signoff/gbu.toml --release` passing on it; run 14 is the attempt at
-it. The west-edge pin order awaits the scanner owners' acceptance, which the
-project cannot give.
+Not made. Release 1.0 needs SIGNOFF PASS from `make signoff` and `make views` on a clean checkout
+of the release commit, and `signoff run signoff/gbu.toml --release` passing on it; run 14, the
+attempt at it, ended SIGNOFF FAIL, so `--release` was not run. The west-edge pin order awaits the
+scanner owners' acceptance, which the project cannot give.
 
 ## Building
 
