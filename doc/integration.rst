@@ -102,8 +102,8 @@ conditions:
   differs from the block's mean register arrival. The clock tree inside the block delays ``clk``
   from the pin to the registers by the insertion delay below.
 
-In the layout of run 11 the mean insertion delay of ``clk`` from its pin to the flip-flops is
-471.9 ps at SS and 271.7 ps at FF, and of ``pclk`` 111.0 ps and 59.0 ps (``make reports``,
+In the layout of run 14 the mean insertion delay of ``clk`` from its pin to the flip-flops is
+407.5 ps at SS and 251.5 ps at FF, and of ``pclk`` 99.3 ps and 55.6 ps (``make reports``,
 extracted parasitics). The chip's clock must therefore reach the scanner's launching flip-flops
 that much later than the block's ``clk`` pin for the 650 ps budget to hold as stated.
 
@@ -162,7 +162,8 @@ admission compares that decide ``tuple_ready`` as well as the capture flip-flops
 bit goes only to its capture flip-flop.
 
 The table below is generated from the final database by ``make pin-order`` (``flow/pin_order.tcl``),
-and the committed table comes from run 11's layout (the same order as run 06's). For each pin it gives the layer, the offset of the pin's centre from the die's south edge and the
+and the committed table comes from run 11's layout (the same order as run 06's);
+``make pin-order-check`` found it equal to run 14's layout. For each pin it gives the layer, the offset of the pin's centre from the die's south edge and the
 pitch to the pin above it in the table. Each pin is 0.24 um deep from the die's west boundary and
 0.024 um tall. ``make pin-order-check`` fails when the committed table differs from the final
 database, and ``make pin-order-selftest`` shows the script failing on a missing database, a file
@@ -196,7 +197,7 @@ by clock arrival (``flow/scan_reorder.tcl``), so that no link joins distant bran
 so the data inverts at every flip-flop of a chain. The chains exist only in the netlists of the
 layout, and the final netlist is the one to use for test.
 
-``make scan-shift`` shifts through every chain of the final netlist. On run 11's layout it found
+``make scan-shift`` shifts through every chain of the final netlist. On run 14's layout it found
 17 chains and 15,054 scan flip-flops: 934 or 935 in each ``clk`` chain and 97 in the ``pclk``
 chain, with no broken or inverted link.
 
@@ -227,14 +228,20 @@ written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input 
 What was checked and what was not
 ---------------------------------
 
-Checked on the layout of run 11 by the full sign-off run (``runs/11_eco_route_and_vt.rst``):
-setup, hold, slew and capacitance at every corner in both modes, the port budgets, the clocks
-(insertion, port-register window, clock slew), routing rules, the design-rule deck on the
-windows that it draws (88 of 437 in this run, not the whole die), connectivity of the GDS to the
-netlist, equivalence of the netlist with the RTL, the gate-level bench, crossings, power on the
-workload and the static IR drop at the feed points given above. The project's own checks on
-the same layout: scan shift through all 17 chains, the latency bench, the four-state reset
-simulation and the west-edge pin table.
+Checked on the layout of run 14 by the full sign-off run of ``make signoff`` on a clean
+checkout (``runs/14_clean_signoff.rst``): setup, hold, slew and capacitance at every corner in
+both modes, the port budgets, the clocks (insertion, port-register window, clock slew), routing
+rules, the design-rule deck on the windows that it draws (88 of 437 in this run, not the whole
+die), connectivity of the GDS to the netlist, equivalence of the netlist with the RTL, the
+gate-level bench, crossings, power on the workload and the static IR drop at the feed points
+given above. Three of those checks fail on this layout, so the block is not signed off: setup
+at SS misses on three endpoints, the admission registers ``u_admit.lane_above[0]``, ``[3]`` and
+``[1]`` behind the key inputs (-10.7, -10.2 and -3.7 ps, from ``tuple_key[4]``, ``[100]`` and
+``[35]``); one flip-flop (``u_drain.read_source[3]``) has 88.4 ps of clock slew at typical
+against the 60 ps limit; and ten loads of one net are up to 10.5 ps over the 320 ps slew limit
+at FF. The port budgets of the tuple inputs are therefore not met by the block as it stands, by
+up to 10.7 ps at SS. The project's own checks on the same layout: scan shift through all 17
+chains, the latency bench, the four-state reset simulation and the west-edge pin table.
 
 Not checked: timing in the chip's context (only the block's budgets), the register files'
 timing at corners other than typical (they have no other view), dynamic IR drop, electromigration

@@ -175,14 +175,25 @@ Sign-off
 
 What the three misses are:
 
-- Setup. Sign-off's worst is an input path, ``tuple_key[4]`` into the admission register
-  ``u_admit.lane_above[0]``, which the flow's constraints did not show as failing after the
-  threshold-voltage step (one endpoint, ``tuple_ready``, -16.3 ps, above); sign-off in turn has
-  ``tuple_ready`` at +8.3 ps. So the flow and sign-off disagree by 20 ps or more on the port
-  paths, whose budgets both count from the mean register arrival (``at_mean_arrival`` in the
-  functional constraints): sign-off measures that mean on the final layout, while the flow's
-  steps after the tree read constraints that were written out at an earlier stage and read the
-  functional constraints again on top. Which reference each step really used was not traced.
+- Setup. Sign-off's three misses are input paths into the admission registers:
+  ``tuple_key[4]`` to ``u_admit.lane_above[0]`` -10.7 ps, ``tuple_key[100]`` to
+  ``u_admit.lane_above[3]`` -10.2 ps, ``tuple_key[35]`` to ``u_admit.lane_above[1]`` -3.7 ps
+  (``build/signoff/full/timing/func/SS/setup.rpt``). In the worst, the input delay of 650 ps
+  starts from the late arrival of the register that sign-off takes for the mean
+  (``g_overflow[0].u_overflow_bank.g_pair[1].odd_low[2]``, 434.8 ps), the capture register is
+  clocked at 405.3 ps early, and the path from the pin to the register's D is ten cells and 287.7 ps,
+  every cell SLVT already (among them a hold buffer at the D pin, ``hold_load_7720905``, 20.0
+  ps, from the hold repair at global route): 30 ps go to the two arrivals and 30 ps to
+  uncertainty. The
+  flow's constraints did not show these paths as failing after the threshold-voltage step (its
+  one miss was ``tuple_ready``, -16.3 ps, above), and sign-off in turn has ``tuple_ready`` at
+  +8.3 ps, so the flow and sign-off disagree by 20 ps or more on the port paths, whose budgets
+  both count from the mean register arrival (``at_mean_arrival`` in the functional
+  constraints). Sign-off measures that mean on the final layout; the flow's steps after the tree
+  read constraints that were written out at an earlier stage and read the functional
+  constraints again on top, and which reference each step really used was not traced. Since
+  every cell on these paths is SLVT already, a swap cannot mend them in either view; the clock
+  of the admission registers (later, inside their window) or the logic before them must change.
 - Slew at FF. The ten pins of ``net14684`` above, 0.5 to 10.5 ps over at the fast corner; the
   flow's ECO checks slew on its two corners and did see these ten pins, but leaves misses up to
   10 ps to the threshold-voltage swap, which has nothing to swap on an SLVT driver.
