@@ -127,20 +127,44 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        pair-index registers, through a 32-way key select and compare, missed setup at the key
        write gate and the odd-pair key gates by up to 35.2 ps (run 06)
      - Serious
-     - The launch registers are clocked one buffer earlier in the ECO where the paths into them
-       keep 100 ps (specification, Clock tree); a clock step that moves them up to three buffers
-       after the tree was tried (run 10) and is not in the flow
-     - Sign-off setup at SS on the ECO's layout (run 11)
+     - After the tree the launch registers are clocked up to three buffers earlier where the
+       paths into them keep 100 ps (specification, Clock tree; in the flow since run 12)
+     - Sign-off setup at SS: met on the ECO's layout of run 11; in run 14 no gate enable is among
+       the misses (the three are admission inputs, below)
    * - Scan order by clock arrival over a whole chain joins flip-flops across the die; such links
        from overflow bank 0 to overflow bank 1 lost 30 to 40 ps of hold between global route and
        the extracted layout and missed hold at FF by up to 13.7 ps (runs 06 and 10)
      - Minor
-     - Hold repaired on the extracted parasitics in the ECO; an order within windows of 64
-       flip-flops of the stitched order was tried (run 10) and is not in the flow
-     - Sign-off hold at every corner on the ECO's layout (run 11)
+     - Each chain is ordered by clock arrival within windows of 64 flip-flops of the stitched
+       order, links under 10 ps are buffered after the tree (in the flow since run 12), and the
+       ECO buffers the remaining misses at their pins on the extracted layout
+     - Sign-off hold at every corner: +6.4 ps at FF in run 11, +7.7 ps at FF in run 14 (clean
+       checkout)
    * - The Liberty models of the hand-off kept the BUFx2 driving cell of the functional SDC, since
        ``set_drive 0`` does not remove ``set_driving_cell``: setup at ``tuple_key[0]`` read 41 ps
        worse at SS than the block's own
      - Minor
      - The models are written from the functional SDC without its ``set_driving_cell`` line
      - ``make views-check`` reads each model back and records its arcs
+   * - The flow's timing of the port paths and sign-off's differ by 20 ps or more on the
+       extracted layout: after the ECO the flow sees ``tuple_ready`` at -16.3 ps and the
+       admission inputs passing, sign-off sees ``tuple_ready`` at +8.3 ps and three admission
+       inputs at down to -10.7 ps (run 14)
+     - Serious
+     - None yet. The budgets count from the mean register arrival in both; the reference that
+       each flow step uses after the tree is to be made the one that sign-off measures on the
+       final layout, and the admission registers' clock or input logic changed, since every
+       cell on those paths is SLVT already
+     - Sign-off setup at SS (fails in run 14)
+   * - One flip-flop of the drain's gated tree, ``u_drain.read_source[3]``, hangs on a branch net
+       with eight loads and 32.7 fF of wire: 88.4 ps of clock slew at typical against the 60 ps
+       limit (run 14)
+     - Serious
+     - None yet; no step of the flow checks clock slew at the registers against the limit
+     - Sign-off clock slew at TT (fails in run 14)
+   * - The ECO leaves slew misses of up to 10 ps to the threshold-voltage swap, which has nothing
+       to swap on an SLVT driver: ten loads of one net driven by an SLVT BUFx10 stay up to 10.5 ps
+       over at FF after the full route (run 14)
+     - Minor
+     - None yet; the repair step is to split such a net whatever the size of the miss
+     - Sign-off slew at FF (fails in run 14)

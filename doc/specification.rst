@@ -401,14 +401,14 @@ Aims of the tree, and why:
   insertion at SS from 498 to 433 ps and the spread between the 5th and 95th percentile of the
   flip-flops from 76 to 51 ps, as estimated after the tree.
 
-The signed-off layout (run 11, run 06's tree with the ECO below) has 471.9 ps of mean insertion
-and 111.7 ps between the earliest and the latest flip-flop of ``clk`` at SS, port registers
-within 45.8 ps of the mean at SS and 25.7 ps at FF, and 53.4 ps of clock slew at typical: it meets
-the window and the slew limit, but not the aims for insertion and for the port registers'
-margin. The tree builder balances gated and free branches only coarsely: it puts about 160 ps of
-delay buffers in front of the free branches to match the gated ones. A trial with SLVT buffers
-and useful skew for the gate enables (run 10) gave 437 ps and every port register within 36 ps
-after the tree, as estimated there; the flow builds the tree so from run 12 on.
+The layout of run 14, built from a clean checkout with the flow's tree (not signed off), has
+407.5 ps of mean insertion and 127.0 ps between the earliest and the latest flip-flop of ``clk``
+at SS, and port registers within 43.8 ps of the mean at SS, 33.0 ps at TT and 27.5 ps at FF:
+it meets the insertion aim and the window, but not the aim of 35 ps for the port registers at
+SS. Clock slew at typical is under 60 ps at every register but one, ``u_drain.read_source[3]``,
+which hangs on a branch net of the drain's gated tree rather than on a leaf and sees 88.4 ps;
+that misses the limit. The signed-off layout of run 11, with run 06's tree, had 471.9 ps of
+mean insertion and port registers within 45.8 ps at SS.
 
 The flow has an ECO on the routed layout. It reads the arrivals at the slow corner and moves the
 port registers that stand more than the window less 5 ps from the mean (a clock buffer in front
