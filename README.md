@@ -143,14 +143,13 @@ scanner owners' acceptance, which the project cannot give.
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 OpenSTA, KLayout (with its Python module in `$PYTHON_EXE`), Verilator, Icarus Verilog and
-ImageMagick's `convert` (for the picture). `make ci` is the test command: on a clean clone it took 15 min 21 s
-beside the synthesis and placement of another flow run (`.ci/run`, commit 01c7b07), 16 min 33 s
-beside a global route and an ECO route (commit a2ac317) and 12 min 27 s beside the hand-off
-reports (commit 75c9fe3), with the function checks running beside the flow. `make signoff` builds the layout
-from the RTL and runs every check; from a clean checkout that is the base flow (4 h 13 min at
-eight threads in run 09, 2 h 31 min of it in detailed routing at 39 GB), the ECO (minutes when it
-needs no new routing; about 2 h 30 min in run 11, whose full detailed route took 2 h 06 min at 39
-GB) and the checks (39 min in run 09). Make `build/` a link to a scratch folder if the checkout should stay small.
+ImageMagick's `convert` (for the picture). `make ci` is the test command: on a clean clone (`.ci/run`) it took
+15 min 21 s beside the synthesis and placement of another flow run (commit 01c7b07) and 13 min
+41 s beside the final report and the ECO's first steps of run 14 (commit dfa2c56), with the
+function checks running beside the flow. `make signoff` builds the layout from the RTL and runs
+every check; from a clean checkout it took 5 h 15 min at eight threads in run 14: the base flow
+2 h 42 min (its detailed route 1 h 45 min at 38 GB), the ECO 2 h 6 min (its full detailed route
+1 h 46 min at 38 GB) and the checks with sign-off 28 min. Make `build/` a link to a scratch folder if the checkout should stay small.
 
 | Command | What it does |
 |---|---|
