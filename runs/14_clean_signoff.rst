@@ -205,3 +205,46 @@ What the three misses are:
 
 ``runs/signoff.csv`` now holds this run's figures (written by ``--record``); run 11's are in its
 record above and in the history of that file.
+
+Hand-off views and reports
+--------------------------
+
+After ``make signoff``, in the same folder: ``make views views-check timing-reports ir-report
+bank-table pin-order image`` (22:28 to 22:45). ``make views-check`` read each view back, 8 of 8.
+Excerpt of ``readback.log``::
+
+   gbu.v: top gbu linked with the kit's slow Liberty, 676 ports (461 in, 215 out), 105102 instances
+   gbu.spef: 105578 nets, every loaded net annotated; 1373 drivers without a load have no parasitics
+   setup at tuple_key[0] -121.7 ps, hold 242.4 ps; clk to result_valid 504.9 ps late, 491.5 ps early   (slow)
+   setup at tuple_key[0] -93.7 ps, hold 162.2 ps; clk to result_valid 304.6 ps late, 304.0 ps early   (fast)
+   macro gbu, class BLOCK, 225.504 x 187.920 um (die 225.504 x 187.920 um), 13 obstruction shapes
+   block gbu, die 0.000 0.000 225.504 187.920 um; 249735 instances: 105102 with signal pins (22 macros), 144633 taps, fillers and decaps
+   top cell gbu, bounding box 0.000 0.000 225.504 187.920 um (225.504 x 187.920 um), database unit 0.00025 um
+
+``make timing-reports`` (``timing_summary.txt``; one session a mode and corner)::
+
+   func   slow      setup WS   -10.7 ps  TNS     -24.6 ps      3 failing  hold WS    24.9 ps  TNS       0.0 ps      0 failing
+   func   fast      setup WS   115.5 ps  TNS       0.0 ps      0 failing  hold WS     7.7 ps  TNS       0.0 ps      0 failing
+   func   typical   setup WS    68.9 ps  TNS       0.0 ps      0 failing  hold WS    15.4 ps  TNS       0.0 ps      0 failing
+   shift  slow      setup WS   225.4 ps  TNS       0.0 ps      0 failing  hold WS    26.2 ps  TNS       0.0 ps      0 failing
+   shift  fast      setup WS   590.5 ps  TNS       0.0 ps      0 failing  hold WS    10.1 ps  TNS       0.0 ps      0 failing
+   shift  typical   setup WS   459.3 ps  TNS       0.0 ps      0 failing  hold WS    15.4 ps  TNS       0.0 ps      0 failing
+
+The functional figures equal sign-off's. In the shift mode sign-off's worst hold at FF is
+7.7 ps, the same path as in the functional mode, where this report has 10.1 ps; the difference
+was not traced (as in run 11).
+
+``make ir-report`` (psm on the sign-off feed points, cells at the timer's default activity)::
+
+   VDD typical  worst drop  22.10 mV  3.15% of 0.700 V; worst pin 22.06 mV at (219.154, 19.104) um on M1, g_overflow[1].u_overflow_bank.u_sram_count.u_macro/VDD
+   VSS typical  worst drop  16.70 mV  2.38% of 0.700 V; worst pin 16.67 mV at (65.988, 37.800) um on M1, place13984/VSS
+   VDD slow     worst drop  23.90 mV  3.79% of 0.630 V; worst pin 23.87 mV at (219.154, 19.104) um on M1, g_overflow[1].u_overflow_bank.u_sram_count.u_macro/VDD
+
+Sign-off's ir check on the workload's activity gives 1.38% on VDD (9.65 mV at
+``clkbuf_leaf_51_clk``, 66.15, 33.75 um) and 1.10% on VSS, which is the figure judged against the
+2.5% limit.
+
+``make pin-order`` wrote the committed ``doc/pin_order_west.csv`` again unchanged (391 west-edge
+pins); ``make bank-table`` wrote ``doc/bank_figures.rst`` and ``make image`` the layout picture,
+both committed from this run. These views come from a layout that fails sign-off, so they are
+not a release.

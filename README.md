@@ -9,7 +9,7 @@ port, and an APB port holds configuration and status. The block is built flat in
 
 ![Layout](runs/gbu_layout.png)
 
-The routed layout of run 11 (`make image`, drawn from `build/gbu/results/asap7/gbu/eco/6_final.odb`)
+The routed layout of run 14 (`make image`, drawn from `build/gbu/results/asap7/gbu/eco/6_final.odb`)
 with its wiring hidden: a die of 225.5 x 187.9 um with the 22 register files in a north and a
 south band, direct banks 0 to 3 and 4 to 7 from west to east, and each overflow bank's three
 macros at the east end of its band. Colours show where each unit's registers are placed: capture
@@ -73,7 +73,7 @@ the register files rest on their typical-only Liberty view, so they are estimate
 | Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.38% (9.65 mV) on VDD, 1.10% on VSS | yes | sign-off `ir`, run 14 |
 | Power on the workload | (figure only) | 98.8 mW at TT | | sign-off `power`, run 14 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every pin and port on its net in the GDS | yes | sign-off `routing`, `drc`, `lvs`, run 14 |
-| Per-bank setup slack | from the routed database | crossbar to bank +198.1 ps or more, read to accumulate +119.9 ps or more, all ten banks | yes | `make reports` (bank slack), run 14 |
+| Per-bank setup slack | from the routed database | crossbar to bank +198.1 ps or more, read to accumulate +119.9 ps or more, all ten banks | yes | `make bank-table` (`doc/bank_figures.rst`), run 14 |
 | Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | yes | `make scan-shift`, run 14 |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | yes | sign-off `coverage`, `mutants`, run 14 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record) | no | `make signoff`, run 14 |
@@ -124,11 +124,12 @@ Open:
   its `scan_in` pin (-11.2 ps at FF), which the ECO mends with buffers; the flow's constraints
   after the tree take the tuple inputs 10 ps earlier for hold, but not `scan_in`.
 - Release 1.0 (below).
-- The figures of `make ir-report` (psm at the timer's default activity) were 3.4% on VDD at typical
-  in run 11, above sign-off's figure on the workload's activity; its worst VDD point is at the east
-  edge, where the last VDD strap on M9 is 18 um further in than the last VSS strap. Not looked into.
-- The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in run 11's
-  layout), where the specification puts the crossbar at the centre; the per-bank slack shows no
+- The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
+  typical in run 14 (3.4% in run 11), above sign-off's 1.38% on the workload's activity; its worst
+  VDD point is at the east edge (219.2, 19.1 um, a register file of overflow bank 1), where the
+  last VDD strap on M9 is 18 um further in than the last VSS strap. Not looked into.
+- The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
+  layouts of runs 11 and 14), where the specification puts the crossbar at the centre; the per-bank slack shows no
   loss from it.
 
 ## Release 1.0
