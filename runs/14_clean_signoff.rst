@@ -189,9 +189,17 @@ What the three misses are:
   one miss was ``tuple_ready``, -16.3 ps, above), and sign-off in turn has ``tuple_ready`` at
   +8.3 ps, so the flow and sign-off disagree by 20 ps or more on the port paths, whose budgets
   both count from the mean register arrival (``at_mean_arrival`` in the functional
-  constraints). Sign-off measures that mean on the final layout; the flow's steps after the tree
-  read constraints that were written out at an earlier stage and read the functional
-  constraints again on top, and which reference each step really used was not traced. Since
+  constraints). The cause is the order in which the flow reads them: ``flow/eco_vt.tcl`` (and
+  the ECO's other steps in ``flow/eco.tcl``) read the functional constraints before the SPEF,
+  so ``at_mean_arrival`` measures the mean on arrivals without the layout's parasitics and takes
+  ``g_overflow[0].u_overflow_bank.forward_sum[15]`` (410.2 ps early) for it, where sign-off,
+  with the SPEF loaded, takes ``g_overflow[0].u_overflow_bank.g_pair[1].odd_low[2]`` (434.8 ps
+  late). Three sessions on the final database and SPEF (slow corner only) show it: with the SPEF
+  read first and then the functional constraints, alone or on top of the stage's own
+  constraints, ``tuple_key[4]`` to ``u_admit.lane_above[0]`` is -10.7 ps and ``tuple_ready``
+  +8.3 ps, as in sign-off; with the functional constraints read before the SPEF, +13.9 ps and
+  -16.3 ps, as in the ECO. So the threshold-voltage step never saw the admission inputs as
+  failing. Since
   every cell on these paths is SLVT already, a swap cannot mend them in either view; the clock
   of the admission registers (later, inside their window) or the logic before them must change.
 - Slew at FF. The ten pins of ``net14684`` above, 0.5 to 10.5 ps over at the fast corner; the
