@@ -35,9 +35,9 @@ equivalence, the gate-level bench, IR drop and the outline pass. `signoff/pendin
 these three are failures, not open items. The causes as far as they were read are in the run's
 record: the ECO reads the functional constraints before the parasitics, so its port budgets
 count from another reference register than sign-off's and it timed the failing admission inputs
-at +13.9 ps; the
-ECO leaves slew misses of up to 10 ps to a threshold-voltage swap that has nothing to swap on
-an SLVT driver, and nothing in the flow checks the clock slew at the registers against the 60 ps
+at +13.9 ps (every cell on those paths is SLVT already, so a swap could not have mended them
+anyway); the ECO leaves slew misses of up to 10 ps to a threshold-voltage swap that has nothing
+to swap on an SLVT driver; and nothing in the flow checks the clock slew at the registers against the 60 ps
 limit. A layout of an earlier flow (run 11, built stage by stage in one folder, not from a clean
 checkout) passed sign-off; that build no longer exists, and the committed flow does not build it.
 No release has been made (below).
