@@ -5,14 +5,14 @@ A clean clone of commit 01c7b07 (RTL of commit 8bfeb05, unchanged) in a build fo
 built with ``make signoff`` at eight threads from 17:13 (UTC, 2026-12-25) on a new machine: no
 earlier build folder or database was used. Two earlier starts on the same day were stopped in
 their first minutes, one for the change of ``make signoff`` to ``--record`` and one because a
-second ``make`` had been started in the same folder by mistake; their folders were deleted and
+follow-up script had started a second ``make`` in the same folder; their folders were deleted and
 nothing of them was used.
 
 Base flow
 ---------
 
-Every stage up to global route gave run 12's figures exactly (the same inputs at the same
-thread count), for example global route's log::
+Global route gave run 12's figures exactly (the same inputs at the same thread count; the
+stages before it were not compared one by one), for example its log::
 
    Hold at the load pin, round 1: 282 endpoints under 10 ps (worst -24.5 ps), 300 buffers
    Hold at the load pin, round 2: 8 endpoints under 10 ps (worst 5.4 ps), 8 buffers
@@ -29,8 +29,8 @@ Stage times (the flow's logs): synthesis 1 min 45 s, floorplan 1 min 46 s, place
 start to the detailed route.
 
 Detailed route: 1 h 44 min 36 s at eight threads, peak 38.1 GB, with run 12's violations by
-iteration (39,479, 6,372, 4,846, 195, 12, 0); run 12's took 2 h 15 min beside other runs on the
-machine, this one ran alone.
+iteration (39,479, 6,372, 4,846, 195, 12, 0); run 12's took 2 h 15 min, and nothing else ran on
+the machine during this one.
 
 Fill, final report and GDS of the base flow took 7 minutes (final report 6 min 59 s). The base
 flow ran from 17:13 to 19:54: 2 h 42 min.

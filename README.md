@@ -98,7 +98,7 @@ Closed:
   repairs hold misses and slew misses that a swap cannot mend, routes again only what that
   changed, and then swaps the cells on the last setup paths and the drivers near the slew limit
   to their SLVT twins, which keeps the routing. Runs 09 and 11 were made with the flow before
-  these changes. Run 14 built it end to end from a clean checkout; the stages up to the detailed
+  these changes. Run 14 built it end to end from a clean checkout; its global route and detailed
   route repeat run 12's figures exactly at eight threads.
 - Hand-off: `make views` (GDS, routed database, abstract LEF, Liberty at slow, fast and typical,
   each in a session of its own and written without the port driving cell, netlist, SPEF and the
