@@ -81,7 +81,8 @@ Threshold-voltage step::
 The swaps mended every setup miss but one, and neither the last setup miss nor the slew misses
 can be mended by a swap:
 
-- The setup miss is the output ``tuple_ready`` (-16.3 ps at SS). Its launching register
+- The setup miss, as the ECO timed it, is the output ``tuple_ready`` (-16.3 ps at SS; sign-off
+  has it at +8.3 ps, since it counts the budget from another register, below). Its launching register
   ``u_admit.lane_direct_next[1]`` is clocked from ``clkbuf_leaf_23_clk_regs`` at 465.7 ps late
   and 410.9 ps early (the 5% derates), 438.3 ps midway: 30.8 ps after the mean of the
   flip-flops (407.5 ps), the latest of the 621 port registers of ``clk`` and inside the 50 ps window, so
@@ -89,7 +90,7 @@ can be mended by a swap:
   budget is counted from the mean register arrival, on the early arrival of the register that
   the constraints take for it (410.2 ps), and the path is timed from the register's late arrival:
   the 650 ps output delay and 30 ps of uncertainty leave 320 ps from 410.2 ps, and the launch at
-  465.7 ps takes 55 ps of it before nine gates and 280 ps of logic. Every cell of the path is SLVT
+  465.7 ps takes 55 ps of it before the register's own delay and eight cells, 280.7 ps in all. Every cell of the path is SLVT
   already, so the step has nothing left to swap. (At global route the one endpoint below zero was
   ``u_admit.lane_above[0]``, -0.4 ps; the slack of ``tuple_ready`` there was not read.)
 - The slew misses are the 64 loads of one net, ``net14684``, driven by the SLVT buffer
