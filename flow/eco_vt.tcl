@@ -13,7 +13,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_eco_route.odb 5_eco_route.sdc
 set ::clock_tree_built 1
-read_sdc constraints/gbu_func.sdc
+# The SPEF is read before the functional constraints: their port budgets count from the mean register arrival
+# (at_mean_arrival), which is measured when they are read, and without the layout's parasitics it takes another
+# reference register than sign-off does (run 14: the admission inputs timed at +13.9 ps here, -10.7 ps in
+# sign-off).
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/eco_end.spef
 if {![file readable $spef]} {
@@ -22,6 +25,8 @@ if {![file readable $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+read_sdc constraints/gbu_func.sdc
+set_propagated_clock [all_clocks]
 set margin $::env(ECO_VT_MARGIN)
 
 proc eco_vt_report {label} {

@@ -257,3 +257,31 @@ Sign-off's ir check on the workload's activity gives 1.38% on VDD (9.65 mV at
 pins); ``make bank-table`` wrote ``doc/bank_figures.rst`` and ``make image`` the layout picture,
 both committed from this run. These views come from a layout that fails sign-off, so they are
 not a release.
+
+After the record: the threshold-voltage step with the SPEF read first
+---------------------------------------------------------------------
+
+``flow/eco_vt.tcl`` now reads the route step's SPEF before the functional constraints. With
+that change pulled into the same folder, ``make eco`` ran the threshold-voltage step again on
+run 14's route database (its inputs alone had changed) at 23:02::
+
+   ECO VT before the swaps
+   worst slack max -15.10
+   worst slack min 7.72
+   tns max -83.3
+   ECO VT round 1: 101 cells swapped to SLVT, worst setup -11.01 ps
+   ...
+   ECO VT round 4: 6 cells swapped to SLVT, worst setup -11.01 ps
+   ECO VT: 10 pins over the slew limit after the swaps
+   ECO VT: 119 cells swapped to SLVT, 0 swaps undone for hold
+   ECO VT after the swaps
+   worst slack max -11.01
+   worst slack min 7.72
+   tns max -13.9
+
+So the step now sees the admission inputs that sign-off fails (-11.0 ps here against sign-off's
+-10.7 ps on the layout above, with two corners loaded in one session here and one a session in
+sign-off), and its swaps cannot mend them, as read above. The layout that this run left in the
+folder is this variant, which no sign-off run has judged; every figure of run 14 above is from
+the layout before it. ``flow/eco.tcl`` reads the constraints before the SPEF too, and is not
+changed yet.
