@@ -154,8 +154,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - None yet. The ECO reads the functional constraints before the SPEF, so
        ``at_mean_arrival`` takes its reference register from arrivals without the layout's
        parasitics (another register than sign-off's); the constraints are to be read after the
-       SPEF, and the admission registers' clock or input logic changed, since every cell on
-       those paths is SLVT already
+       SPEF (the threshold-voltage step does so), and the admission registers' clock or input
+       logic changed, since every cell on the worst path is SLVT already
      - Sign-off setup at SS (fails in run 14)
    * - One flip-flop of the drain's gated tree, ``u_drain.read_source[3]``, hangs on a branch net
        with eight loads and 32.7 fF of wire: 88.4 ps of clock slew at typical against the 60 ps

@@ -200,9 +200,9 @@ What the three misses are:
   constraints, ``tuple_key[4]`` to ``u_admit.lane_above[0]`` is -10.7 ps and ``tuple_ready``
   +8.3 ps, as in sign-off; with the functional constraints read before the SPEF, +13.9 ps and
   -16.3 ps, as in the ECO. So the threshold-voltage step never saw the admission inputs as
-  failing. Since
-  every cell on these paths is SLVT already, a swap cannot mend them in either view; the clock
-  of the admission registers (later, inside their window) or the logic before them must change.
+  failing. Every cell on the worst path is SLVT already, so a swap cannot mend that one in
+  either view; the clock of the admission registers (later, inside their window) or the logic
+  before them must change.
 - Slew at FF. The ten pins of ``net14684`` above, 0.5 to 10.5 ps over at the fast corner; the
   flow's ECO checks slew on its two corners and did see these ten pins, but leaves misses up to
   10 ps to the threshold-voltage swap, which has nothing to swap on an SLVT driver.
@@ -281,7 +281,10 @@ run 14's route database (its inputs alone had changed) at 23:02::
 
 So the step now sees the admission inputs that sign-off fails (-11.0 ps here against sign-off's
 -10.7 ps on the layout above, with two corners loaded in one session here and one a session in
-sign-off), and its swaps cannot mend them, as read above. The layout that this run left in the
+sign-off). A session on the new final database and SPEF (slow corner, SPEF read first) gives
+``u_admit.lane_above[0]`` -10.66 ps (unchanged: its path is all SLVT), ``u_admit.lane_above[3]``
+-2.53 ps (from -10.2 ps) and ``u_admit.lane_above[1]`` +0.31 ps (from -3.7 ps), and ``tuple_ready``
++8.33 ps: the swaps mended part of the two paths that still had LVT cells. The layout that this run left in the
 folder is this variant, which no sign-off run has judged; every figure of run 14 above is from
 the layout before it. ``flow/eco.tcl`` reads the constraints before the SPEF too, and is not
 changed yet.

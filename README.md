@@ -35,8 +35,7 @@ equivalence, the gate-level bench, IR drop and the outline pass. `signoff/pendin
 these three are failures, not open items. The causes as far as they were read are in the run's
 record: the ECO reads the functional constraints before the parasitics, so its port budgets
 count from another reference register than sign-off's and it timed the failing admission inputs
-at +13.9 ps (every cell on those paths is SLVT already, so a swap could not have mended them
-anyway); the ECO leaves slew misses of up to 10 ps to a threshold-voltage swap that has nothing
+at +13.9 ps (every cell on the worst of them is SLVT already, so a swap cannot mend that one); the ECO leaves slew misses of up to 10 ps to a threshold-voltage swap that has nothing
 to swap on an SLVT driver; and nothing in the flow checks the clock slew at the registers against the 60 ps
 limit. A layout of an earlier flow (run 11, built stage by stage in one folder, not from a clean
 checkout) passed sign-off; that build no longer exists, and the committed flow does not build it.
@@ -110,11 +109,13 @@ Closed:
 Open:
 
 - Sign-off of the current flow's layout: run 14 fails three checks by one path or one net each
-  (Status). What each needs, from its record: the ECO's steps to read the functional
-  constraints after the SPEF, so that `at_mean_arrival` takes the reference register that
-  sign-off takes (read before the SPEF, it takes another one, and the ECO saw the admission
-  inputs at +13.9 ps where sign-off has -10.7 ps), and the admission registers' clock or input
-  logic changed, since every cell on those paths is SLVT already; slew repair in the ECO's
+  (Status). What each needs, from its record: every ECO step to read the functional constraints
+  after the SPEF, so that `at_mean_arrival` takes the reference register that sign-off takes
+  (read before the SPEF, it takes another one, and the ECO saw the admission inputs at +13.9 ps
+  where sign-off has -10.7 ps; the threshold-voltage step does so from commit 8d3abb9, and on
+  run 14's route database it then mended two of the three paths in part, to -2.5 and +0.3 ps in
+  a probe, but not the worst, whose cells are all SLVT; `flow/eco.tcl` does not yet), and the
+  admission registers' clock or input logic changed; slew repair in the ECO's
   repair step for every miss on an SLVT driver, whatever its size, and at the fast corner; a
   check of the clock slew at the registers after the tree and after the ECO's route, with the
   flip-flop on the branch net `clknet_3_0_0_u_drain.drain_clk` moved to a leaf. Each of these
