@@ -94,8 +94,8 @@ Closed:
   three buffers earlier, orders each scan chain by clock arrival within windows of 64 flops and
   buffers the scan links under 10 ps of hold; global route's repair is preceded by hold buffers at
   the load pins that the resizer leaves. The ECO moves port registers outside their window,
-  repairs hold misses and slew misses that a swap cannot mend, routes again only what that
-  changed, and then swaps the cells on the last setup paths and the drivers near the slew limit
+  repairs hold misses and slew misses that a swap cannot mend, routes every net again when that
+  changed any, and then swaps the cells on the last setup paths and the drivers near the slew limit
   to their SLVT twins, which keeps the routing. Runs 09 and 11 were made with the flow before
   these changes. Run 14 built it end to end from a clean checkout; its global route and detailed
   route repeat run 12's figures exactly at eight threads.
@@ -104,7 +104,12 @@ Closed:
   SDC of each mode), `make views-check` (each view read back by its tool), `make timing-reports`
   (two modes, three corners), `make ir-report`, `make pin-order` with `pin-order-check` (the
   west-edge table in `doc/pin_order_west.csv`, which run 14's `make signoff` found equal to its
-  layout), `make bank-table`.
+  layout), `make bank-table`. Run 14's views read back 8 of 8.
+- The run time of `make signoff` from a clean checkout: 5 h 15 min in run 14 (base flow 2 h 42
+  min, of it the detailed route 1 h 45 min at 38 GB; ECO 2 h 6 min, of it its full route 1 h 46 min at 38 GB; the
+  project's checks and sign-off 28 min), inside the aim of about 6 h. Two detailed routes make
+  up two thirds of it; the ECO routes every net again whenever its repair changed any (the
+  incremental route stopped on pins without access point in runs 08, 10 and 12).
 
 Open:
 
@@ -118,13 +123,8 @@ Open:
   admission registers' clock or input logic changed; slew repair in the ECO's
   repair step for every miss on an SLVT driver, whatever its size, and at the fast corner; a
   check of the clock slew at the registers after the tree and after the ECO's route, with the
-  flip-flop on the branch net `clknet_3_0_0_u_drain.drain_clk` moved to a leaf. Each of these
-  changes the routing, so each costs a new ECO route of about 2 h.
-- The run time of `make signoff`: 5 h 15 min in run 14 (base flow 2 h 42 min, of it the detailed
-  route 1 h 45 min at 38 GB; ECO 2 h 6 min, of it its full route 1 h 46 min at 38 GB; the
-  project's checks and sign-off 28 min), inside the aim of about 6 h. Two detailed routes make
-  up two thirds of it; the ECO routes every net again whenever its repair changed any (the
-  incremental route stopped on pins without access point in runs 08, 10 and 12).
+  flip-flop on the branch net `clknet_3_0_0_u_drain.drain_clk` moved to a leaf. All but the
+  first change the routing, so together they cost a new ECO route of about 2 h.
 - Hold at the chain heads. On the base layout the first flip-flop of each chain misses hold from
   its `scan_in` pin (-11.2 ps at FF), which the ECO mends with buffers; the flow's constraints
   after the tree take the tuple inputs 10 ps earlier for hold, but not `scan_in`.
