@@ -3,10 +3,10 @@
 # parasitics, and the design is routed again. Three steps, each in a session of its own and each saving a
 # database (ECO_STEP):
 #   clock:  port registers whose clock arrives too far from the mean at the slow corner are moved towards it,
-#           and registers that launch setup misses are clocked one buffer earlier, with the slow corner alone
-#           loaded: 5_eco_clock.odb;
-#   repair: slew, setup and hold are repaired at both corners, and the guides of the nets whose pins changed
-#           or moved are routed again globally: 5_eco_repair.odb;
+#           flip-flops whose clock slew is too long get a clock buffer of their own, and registers that launch
+#           setup misses are clocked one buffer earlier, with the slow corner alone loaded: 5_eco_clock.odb;
+#   repair: slew, setup and hold are repaired at both corners, nets near the slew limit are split, and the
+#           guides of the nets whose pins changed or moved are routed again globally: 5_eco_repair.odb;
 #   route:  the nets without wires are routed, and the fill put back: 6_1_fill.odb and 6_1_fill.sdc of this
 #           flow variant, which the flow's final report and GDS steps then take.
 # A step that finds nothing to mend changes nothing, and when neither the clock nor the repair step has changed a
@@ -20,7 +20,9 @@
 # inside the port-register window), ECO_SKEW_CAPTURE (ps that the paths into a register
 # keep when its clock is taken one buffer earlier), ECO_NEIGHBOUR_HALO (um around a changed cell whose cells'
 # nets are routed again), ECO_ROUTE_ALL_ABOVE (every net is routed again when the clock and repair steps opened
-# more nets than this).
+# more nets than this), ECO_CLOCK_SLEW (ps at the slow corner above which a flip-flop's clock pin is buffered),
+# ECO_SLEW_LIMIT (the kit's slew limit, ps), ECO_SPLIT_MARGIN and ECO_SPLIT_LOADS (a net with this many loads
+# or more whose slowest load comes within the margin of the limit is split).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 switch $::env(ECO_STEP) {
@@ -38,13 +40,21 @@ switch $::env(ECO_STEP) {
   }
 }
 
-# The port budgets count from the mean clock arrival at the registers (as after the tree). The clock step
-# measures the port registers of the functional mode, where scan_en is held low, so it reads that mode's SDC.
+# The port budgets count from the mean clock arrival at the registers (as after the tree), which
+# at_mean_arrival measures when the constraints are read; so each step reads them again after the layout's
+# parasitics (eco_constraints), as sign-off does. Read before the SPEF, they took another reference register
+# than sign-off's (run 14: the hold repair then saw the admission inputs' hold 25 ps too short and buffered
+# u_admit.lane_above[0], whose setup sign-off then found 10.7 ps short). The clock step measures the port
+# registers of the functional mode, where scan_en is held low, so it reads that mode's constraints; the
+# others read the flow's, which leave scan_en free so that the shift paths get hold repair.
 set ::clock_tree_built 1
-if {$::env(ECO_STEP) eq "clock"} {
-  read_sdc constraints/gbu_func.sdc
-} else {
-  source $::env(GBU_FLOW_SDC)
+proc eco_constraints {} {
+  if {$::env(ECO_STEP) eq "clock"} {
+    read_sdc constraints/gbu_func.sdc
+  } else {
+    source $::env(GBU_FLOW_SDC)
+  }
+  set_propagated_clock [all_clocks]
 }
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -60,6 +70,7 @@ proc eco_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  eco_constraints
 }
 
 proc eco_extract {name} {
@@ -152,6 +163,7 @@ if {$::env(ECO_STEP) eq "clock"} {
     utl::error FLW 991 "The ECO clock step reads one corner; CORNERS is '$::env(CORNERS)'."
   }
   read_spef $::env(RESULTS_DIR)/$::env(ECO_BASE)/6_final.spef
+  eco_constraints
   source flow/clock_sinks.tcl
   lassign [gbu_clock_sink_pins] flop_pins macro_pins
   set port_registers [gbu_port_registers]
@@ -199,7 +211,7 @@ if {$::env(ECO_STEP) eq "clock"} {
       set start $offset
       for {set count 0} {$count < 3 && $offset < -$limit} {incr count} {
         lappend touched [$db_pin getNet]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name] -location [list $x $y] \
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
           -buffer_name eco_skew_$inserted -net_name eco_skew_net_$inserted
         lappend touched [$db_pin getNet]
         incr inserted
@@ -227,6 +239,36 @@ if {$::env(ECO_STEP) eq "clock"} {
     }
   }
   puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped"
+
+  # CLOCK SLEW AT THE REGISTERS
+  # The specification holds the clock slew at each register under 60 ps at the typical corner. A flip-flop whose
+  # clock pin sees more than ECO_CLOCK_SLEW ps at the slow corner, where slews are longest, gets a clock buffer
+  # at its own location, which drives it over a short wire of its own (run 14: the tree hung
+  # u_drain.read_source[3] on a branch net with 32.7 fF of wire, 100 ps at the slow corner and 88.4 ps at the
+  # typical in sign-off, where every other register stayed under 50 ps at the slow corner). The buffer moves the
+  # register's clock about one buffer later, to the level of the leaves around it; the repair step then mends
+  # the hold that this costs.
+  set sharpened 0
+  foreach pin $flop_pins {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set db_pin [sta::sta_to_db_pin $pin]
+    set location [[$db_pin getInst] getLocation]
+    set x [ord::dbu_to_microns [lindex $location 0]]
+    set y [ord::dbu_to_microns [lindex $location 1]]
+    set before [gbu_mid_arrival $pin]
+    lappend touched [$db_pin getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_skew_slew_$sharpened -net_name eco_skew_slew_net_$sharpened
+    lappend touched [$db_pin getNet]
+    incr sharpened
+    puts [format "ECO clock slew: %s %.1f ps at the slow corner, buffered: %.1f ps, clock %+.1f ps" $name $slew \
+      [get_property $pin slew_max_rise] [expr {[gbu_mid_arrival $pin] - $before}]]
+  }
+  puts "ECO clock slew: $sharpened registers over $::env(ECO_CLOCK_SLEW) ps buffered"
   set means [eco_clock_means $flop_pins]
   foreach record [eco_port_offsets $flop_pins $port_registers $means] {
     lassign $record clock pin offset
@@ -491,6 +533,92 @@ if {$::env(ECO_STEP) eq "repair"} {
   } else {
     puts "ECO slew: no pin to repair here"
   }
+
+  # NETS NEAR THE SLEW LIMIT
+  # The route step draws every wire again, and the slew at the far loads of a net that spreads over tens of
+  # microns moves with its wire: run 14's route took the 64 loads of net14684 (an SLVT BUFx10 off overflow bank
+  # 0's pair index, input slew 26 ps, 29 fF of wire) from 285 ps at the fast corner on the base layout to 330.5
+  # ps, over the kit's 320 ps. That slew comes from the wire, so neither a larger drive nor an SLVT twin mends
+  # it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN
+  # ps of the limit at either corner is split: the half of its loads farthest from the driver is driven by a
+  # new buffer at their centre (the driver's own master when it is a buffer, else a BUFx4), and the near half
+  # and that buffer stay on the driver.
+  proc eco_net_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    return $worst
+  }
+  set split_limit [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SPLIT_MARGIN)}]
+  set split_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $::env(ECO_SPLIT_LOADS)} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [eco_net_slew $net]
+    if {$slew >= $split_limit} {
+      lappend split_nets [list $net $driver $slew]
+    }
+  }
+  set split 0
+  foreach record $split_nets {
+    lassign $record net driver slew
+    set name [$net getName]
+    set origin [[$driver getInst] getLocation]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set location [[$iterm getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+      lappend loads [list $distance [get_pins [$iterm getName]] $location]
+    }
+    if {[llength $loads] < $::env(ECO_SPLIT_LOADS)} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $far {
+      lassign $load distance pin location
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+      lappend pins $pin
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      set master BUFx4_ASAP7_75t_SL
+    }
+    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts [format "ECO split: %s (%d loads, %.1f ps): %d far loads to a %s at (%.1f, %.1f) um, now %.1f ps" $name \
+      [llength $loads] $slew [llength $far] $master $x $y [eco_net_slew $net]]
+    incr split
+  }
+  puts "ECO split: $split nets within $::env(ECO_SPLIT_MARGIN) ps of the slew limit split"
+
   if {$::env(ECO_REROUTE_SETUP)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   } else {

@@ -74,9 +74,10 @@ $(FLOW_BUILD)/final.done: $(FLOW_BUILD)/route.done $(FLOW_BUILD)/stamps/final.sh
 # ECO
 # The last port-register skew, setup, hold and slew misses are mended on the routed database (flow/eco.tcl) in a
 # flow variant of its own, with its own final report and GDS. Each step saves a database.
-FLOW_INPUTS_eco = flow/eco.tcl flow/clock_sinks.tcl constraints/gbu_func.sdc
+FLOW_INPUTS_eco = flow/eco.tcl flow/clock_sinks.tcl flow/hold_load.tcl constraints/gbu_func.sdc constraints/gbu_flow.sdc
 # The ECO's settings count as its inputs too (the other stages take theirs from files).
-FLOW_SETTINGS_eco = $(ECO_REROUTE_SETUP) $(ECO_SLEW_TO_VT) $(ECO_ROUTE_ALL_ABOVE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_KEEP)
+FLOW_SETTINGS_eco = $(ECO_REROUTE_SETUP) $(ECO_SLEW_TO_VT) $(ECO_ROUTE_ALL_ABOVE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_KEEP) \
+  $(ECO_CLOCK_SLEW) $(ECO_SPLIT_MARGIN) $(ECO_SPLIT_LOADS)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/$(ECO_VARIANT)
 # The route step routes every net again from the guides when the clock and repair steps opened more than
@@ -101,10 +102,20 @@ ECO_REROUTE_SETUP ?= 0
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_KEEP ?= 10
 ECO_SLEW_TO_VT ?= 10
+# A flip-flop whose clock slew at the slow corner is over ECO_CLOCK_SLEW ps gets a clock buffer of its own: the
+# specification's limit is 60 ps at the typical corner, and on run 14's base layout one register had 100 ps at
+# the slow corner (88.4 ps at the typical in sign-off) while every other stayed under 50 ps.
+ECO_CLOCK_SLEW ?= 55
+# A signal net of ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN ps of the
+# kit's 320 ps slew limit is split in two: run 14's full route moved one such net by 45 ps (285 to 330.5 ps at
+# the fast corner).
+ECO_SPLIT_MARGIN ?= 50
+ECO_SPLIT_LOADS ?= 8
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=../base ECO_SETUP_MARGIN=20 \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) \
   ECO_SKEW_GUARD=5 ECO_SKEW_CAPTURE=100 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ALL_ABOVE=$(ECO_ROUTE_ALL_ABOVE) \
-  ECO_REROUTE_SETUP=$(ECO_REROUTE_SETUP) ECO_SLEW_TO_VT=$(ECO_SLEW_TO_VT)
+  ECO_REROUTE_SETUP=$(ECO_REROUTE_SETUP) ECO_SLEW_TO_VT=$(ECO_SLEW_TO_VT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+  ECO_SLEW_LIMIT=320 ECO_SPLIT_MARGIN=$(ECO_SPLIT_MARGIN) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS)
 
 $(FLOW_BUILD)/$(ECO_VARIANT)_clock.done: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/stamps/eco.sha
 	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/gbu/$(ECO_VARIANT) $(FLOW_BUILD)/reports/asap7/gbu/$(ECO_VARIANT)
