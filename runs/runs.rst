@@ -181,3 +181,13 @@ routed run are sign-off's, on the extracted layout.
      - 0, 0 (88 of 437 windows)
      - 14,446 (sign-off's figure)
      - ``14_clean_signoff.rst``
+   * - 15
+     - 8bfeb05
+     - clean checkout of a50c575, ``make signoff`` with the base stages taken from run 14's build by their content stamps: ECO with the SPEF read before the constraints, a clock buffer for one flip-flop and six nets split, full route, threshold-voltage step, the project's checks, sign-off: SIGNOFF PASS
+     - +8.1
+     - 0
+     - +5.9 ps
+     - 0 (global route, run 14's)
+     - 0, 0 (88 of 437 windows)
+     - 14,429 (sign-off's figure)
+     - ``15_eco_signoff.rst``
