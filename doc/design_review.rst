@@ -129,8 +129,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Serious
      - After the tree the launch registers are clocked up to three buffers earlier where the
        paths into them keep 100 ps (specification, Clock tree; in the flow since run 12)
-     - Sign-off setup at SS: met on the ECO's layout of run 11; in run 14 no gate enable is among
-       the misses (the three are admission inputs, below)
+     - Sign-off setup at SS: met on the ECO's layouts of runs 11 and 15; in run 14 no gate enable
+       was among the misses (the three were admission inputs, below)
    * - Scan order by clock arrival over a whole chain joins flip-flops across the die; such links
        from overflow bank 0 to overflow bank 1 lost 30 to 40 ps of hold between global route and
        the extracted layout and missed hold at FF by up to 13.7 ps (runs 06 and 10)
@@ -139,7 +139,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        order, links under 10 ps are buffered after the tree (in the flow since run 12), and the
        ECO buffers the remaining misses at their pins on the extracted layout
      - Sign-off hold at every corner: +6.4 ps at FF in run 11, +7.7 ps at FF in run 14 (clean
-       checkout)
+       checkout), +5.9 ps at FF in run 15
    * - The Liberty models of the hand-off kept the BUFx2 driving cell of the functional SDC, since
        ``set_drive 0`` does not remove ``set_driving_cell``: setup at ``tuple_key[0]`` read 41 ps
        worse at SS than the block's own
@@ -151,21 +151,28 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        admission inputs passing, sign-off sees ``tuple_ready`` at +8.3 ps and three admission
        inputs at down to -10.7 ps (run 14)
      - Serious
-     - None yet. The ECO reads the functional constraints before the SPEF, so
-       ``at_mean_arrival`` takes its reference register from arrivals without the layout's
-       parasitics (another register than sign-off's); the constraints are to be read after the
-       SPEF (the threshold-voltage step does so), and the admission registers' clock or input
-       logic changed, since every cell on the worst path is SLVT already
-     - Sign-off setup at SS (fails in run 14)
+     - Every ECO step reads the SPEF before the constraints, so that ``at_mean_arrival`` takes
+       sign-off's reference register. Read first, the constraints took another register; the
+       ECO's hold repair then saw the admission inputs' hold too short and buffered
+       ``u_admit.lane_above[0]`` at its D pin, which cost that path the 20 ps that sign-off
+       found missing (run 14). Without that buffer the path has +8.5 ps on the base layout
+     - Sign-off setup at SS: +8.1 ps at ``tuple_key[4]`` to ``u_admit.lane_above[0]`` and
+       ``tuple_ready`` at +10.8 ps in run 15 (SIGNOFF PASS); run 14 failed at -10.7 ps
    * - One flip-flop of the drain's gated tree, ``u_drain.read_source[3]``, hangs on a branch net
        with eight loads and 32.7 fF of wire: 88.4 ps of clock slew at typical against the 60 ps
        limit (run 14)
      - Serious
-     - None yet; no step of the flow checks clock slew at the registers against the limit
-     - Sign-off clock slew at TT (fails in run 14)
+     - The ECO's clock step gives any flip-flop whose clock slew at SS is over 55 ps a clock
+       buffer at its own location (100.2 ps before, 14.2 ps estimated after, for this one)
+     - Sign-off clock slew at TT: 43.5 ps at worst, none of 15,062 pins over, in run 15; 88.4 ps
+       in run 14
    * - The ECO leaves slew misses of up to 10 ps to the threshold-voltage swap, which has nothing
        to swap on an SLVT driver: ten loads of one net driven by an SLVT BUFx10 stay up to 10.5 ps
        over at FF after the full route (run 14)
      - Minor
-     - None yet; the repair step is to split such a net whatever the size of the miss
-     - Sign-off slew at FF (fails in run 14)
+     - The ECO's repair step splits each net of eight loads or more whose slowest load comes
+       within 50 ps of the limit, the far half of its loads taking a buffer of their own (six
+       nets on run 14's base layout, this one among them): such a net's slew comes from its
+       wire and moved by 45 ps in run 14's route
+     - Sign-off slew: none over at any corner in run 15 (worst 297.9 ps at FF, 318.2 ps at SS on
+       a clock gate's output, which the split leaves alone)

@@ -102,9 +102,9 @@ conditions:
   differs from the block's mean register arrival. The clock tree inside the block delays ``clk``
   from the pin to the registers by the insertion delay below.
 
-In the layout of run 14 the mean insertion delay of ``clk`` from its pin to the flip-flops is
-407.5 ps at SS and 251.5 ps at FF, and of ``pclk`` 99.3 ps and 55.6 ps (``make reports``,
-extracted parasitics). The chip's clock must therefore reach the scanner's launching flip-flops
+In the signed-off layout of run 15 the mean insertion delay of ``clk`` from its pin to the
+flip-flops is 407.1 ps at SS and 250.9 ps at FF, and of ``pclk`` 99.3 ps and 55.6 ps (``make
+reports``, extracted parasitics). The chip's clock must therefore reach the scanner's launching flip-flops
 that much later than the block's ``clk`` pin for the 650 ps budget to hold as stated.
 
 Pin placement
@@ -197,7 +197,7 @@ by clock arrival (``flow/scan_reorder.tcl``), so that no link joins distant bran
 so the data inverts at every flip-flop of a chain. The chains exist only in the netlists of the
 layout, and the final netlist is the one to use for test.
 
-``make scan-shift`` shifts through every chain of the final netlist. On run 14's layout it found
+``make scan-shift`` shifts through every chain of the final netlist. On run 15's layout it found
 17 chains and 15,054 scan flip-flops: 934 or 935 in each ``clk`` chain and 97 in the ``pclk``
 chain, with no broken or inverted link.
 
@@ -206,7 +206,7 @@ Power
 
 Supplies are ``VDD`` and ``VSS``. The router puts signal wires on M2 to M7, below the
 specification's top signal layer M7, and M8 and M9 carry the power grid. The block's supply pins are its M9
-straps (10 for ``VDD`` and 11 for ``VSS``, in run 14's abstract LEF as in run 06's layout). The IR analysis feeds every strap
+straps (10 for ``VDD`` and 11 for ``VSS``, in run 15's abstract LEF as in run 06's layout). The IR analysis feeds every strap
 at points 43.2 um apart, five a strap, so the chip's grid must feed each strap at least as
 densely. Each register-file macro is charged 2.5 mW at 1 GHz in that analysis, on top of the
 power of its clock pins on the workload, and the macro clocks are gated by access.
@@ -228,20 +228,19 @@ written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input 
 What was checked and what was not
 ---------------------------------
 
-Checked on the layout of run 14 by the full sign-off run of ``make signoff`` on a clean
-checkout (``runs/14_clean_signoff.rst``): setup, hold, slew and capacitance at every corner in
-both modes, the port budgets, the clocks (insertion, port-register window, clock slew), routing
-rules, the design-rule deck on the windows that it draws (88 of 437 in this run, not the whole
-die), connectivity of the GDS to the netlist, equivalence of the netlist with the RTL, the
-gate-level bench, crossings, power on the workload and the static IR drop at the feed points
-given above. Three of those checks fail on this layout, so the block is not signed off: setup
-at SS misses on three endpoints, the admission registers ``u_admit.lane_above[0]``, ``[3]`` and
-``[1]`` behind the key inputs (-10.7, -10.2 and -3.7 ps, from ``tuple_key[4]``, ``[100]`` and
-``[35]``); one flip-flop (``u_drain.read_source[3]``) has 88.4 ps of clock slew at typical
-against the 60 ps limit; and ten loads of one net are up to 10.5 ps over the 320 ps slew limit
-at FF. The port budgets of the tuple inputs are therefore not met by the block as it stands, by
-up to 10.7 ps at SS. The project's own checks on the same layout: scan shift through all 17
-chains, the latency bench, the four-state reset simulation and the west-edge pin table.
+Checked on the layout of run 15 by the full sign-off run of ``make signoff`` on a clean
+checkout, which ended SIGNOFF PASS (``runs/15_eco_signoff.rst``; the stages before the ECO were
+taken from run 14's build of the same inputs, not run again): setup, hold, slew and capacitance
+at every corner in both modes, the port budgets, the clocks (insertion, port-register window,
+clock slew), routing rules, the design-rule deck on the windows that it draws (88 of 437 in this
+run, not the whole die), connectivity of the GDS to the netlist, equivalence of the netlist with
+the RTL, the gate-level bench, crossings, power on the workload and the static IR drop at the
+feed points given above. The margins are small: 8.1 ps of setup at SS on ``tuple_key[4]`` to
+``u_admit.lane_above[0]`` (the port budget of the tuple inputs is met by that much), 5.9 ps of
+hold at FF, 5.7 ps inside the port-register window at SS, and 1.8 ps under the slew limit at SS
+at the output of one register file's clock gate. The project's own checks on the same layout:
+scan shift through all 17 chains, the latency bench, the four-state reset simulation and the
+west-edge pin table.
 
 Not checked: timing in the chip's context (only the block's budgets), the register files'
 timing at corners other than typical (they have no other view), dynamic IR drop, electromigration

@@ -401,21 +401,27 @@ Aims of the tree, and why:
   insertion at SS from 498 to 433 ps and the spread between the 5th and 95th percentile of the
   flip-flops from 76 to 51 ps, as estimated after the tree.
 
-The layout of run 14, built from a clean checkout with the flow's tree (not signed off), has
-407.5 ps of mean insertion and 127.0 ps between the earliest and the latest flip-flop of ``clk``
-at SS, and port registers within 43.8 ps of the mean at SS, 33.0 ps at TT and 27.5 ps at FF:
-it meets the insertion aim and the window, but not the aim of 35 ps for the port registers at
-SS. Clock slew at typical is under 60 ps at every register but one, ``u_drain.read_source[3]``,
-which hangs on a branch net of the drain's gated tree rather than on a leaf and sees 88.4 ps;
-that misses the limit. The signed-off layout of run 11, with run 06's tree, had 471.9 ps of
-mean insertion and port registers within 45.8 ps at SS.
+The signed-off layout of run 15 (the flow's tree, with the ECO of that run) has 407.1 ps of mean
+insertion and 126.0 ps between the earliest and the latest flip-flop of ``clk`` at SS, and port
+registers within 44.3 ps of the mean at SS, 33.2 ps at TT and 27.5 ps at FF: it meets the
+insertion aim and the window, but not the aim of 35 ps for the port registers at SS. Clock slew
+at typical is 43.5 ps at worst. In run 14, before the ECO checked clock slew, one flip-flop,
+``u_drain.read_source[3]``, hung on a branch net of the drain's gated tree rather than on a leaf
+and saw 88.4 ps; the ECO now gives such a flip-flop a clock buffer of its own (below). The
+signed-off layout of run 11, with run 06's tree, had 471.9 ps of mean insertion and port
+registers within 45.8 ps at SS.
 
-The flow has an ECO on the routed layout. It reads the arrivals at the slow corner and moves the
+The flow has an ECO on the routed layout. Each of its steps reads the layout's SPEF before the
+constraints, so that the port budgets count from the same reference register as in sign-off.
+It reads the arrivals at the slow corner and moves the
 port registers that stand more than the window less 5 ps from the mean (a clock buffer in front
-of an early register's clock pin, the SLVT twin of the buffer that drives a late one). On the
+of an early register's clock pin, the SLVT twin of the buffer that drives a late one), and gives
+a clock buffer of its own to any flip-flop whose clock slew at SS is over 55 ps. On the
 extracted layout it repairs hold where an endpoint misses, and slew and load where a pin is over
-its limit by more than 10 ps or its driver has no SLVT twin; hold misses take buffers at their
-own pins to 10 ps of slack. If these changed any net, it routes every net again from the guides,
+its limit by more than 10 ps or its driver has no SLVT twin; a net of eight loads or more whose
+slowest load comes within 50 ps of the slew limit is split, the far half of its loads taking a
+buffer of their own, since such a net's slew comes from its wire and moves with the route; hold
+misses take buffers at their own pins to 10 ps of slack. If these changed any net, it routes every net again from the guides,
 since routing only the changed nets stopped on pins without access point in every run that tried
 it (runs 08, 10 and 12); if none, the routing stands. It then swaps the cells on the paths within 10 ps of
 failing at SS, and the drivers of pins within 25 ps of the slew limit, to their SLVT twins, which
