@@ -176,8 +176,14 @@ The abstract LEF has 10 ``VDD`` and 11 ``VSS`` straps on M9, as run 14's.
    shift  typical   setup WS   458.6 ps  TNS       0.0 ps      0 failing  hold WS    15.4 ps  TNS       0.0 ps      0 failing
 
 The functional figures equal sign-off's. In the shift mode sign-off has the functional mode's
-worst hold (5.9 ps at FF, the same path) where this report has 10.3 ps; the difference was not
-traced (as in runs 11 and 14).
+worst hold (5.9 ps at FF, the same path, ``u_drain.read_source[4]`` to a sampler register's
+scan input) where this report has 10.3 ps. A session on this layout at FF with
+``constraints/gbu_shift.sdc`` (SPEF read first) shows why: that path's hold slack is infinite
+there, and 12,467 of the 15,084 register clock pins have no clock arrival at all. In the shift
+mode ``test_mode`` holds every clock gate's test enable at 1, and OpenSTA passes no clock edge
+through an ICG whose enable is held at 1, so the registers behind the gates go untimed in this
+report. Sign-off times them. So the shift-mode figures of ``make timing-reports`` cover only
+the ungated registers.
 
 ``make ir-report`` (psm on the sign-off feed points, cells at the timer's default activity)::
 
