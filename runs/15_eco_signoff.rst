@@ -198,3 +198,15 @@ Sign-off's ir check on the workload's activity gives 1.37% on VDD (9.62 mV at
 bank-table`` wrote ``doc/bank_figures.rst`` and ``make image`` the layout picture, both
 committed from this run. These views come from a layout that passed sign-off, but not from a
 release run (which starts from an empty folder on the release commit).
+
+The release bars on this layout
+-------------------------------
+
+In the same folder, after the hand-off: ``signoff run signoff/gbu.toml --release --out
+build/signoff/release -j 6`` (02:49 to 03:18), as a trial of the release bars on this layout,
+not as the release::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gbu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the figures of this run's ``--record`` with the layout.
