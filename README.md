@@ -29,8 +29,8 @@ folder repeated run 12's routes exactly, so make's content stamps took those sta
 is empty. The margins are small: setup +8.1 ps at SS, hold +5.9 ps at FF, port-register skew
 44.3 ps against 50, and slew 318.2 ps against 320 at SS on one clock gate's output. Release 1.0
 has not been made yet (below): it needs `make signoff` and `make views` from an empty build
-folder on a clean checkout of the release commit (about 5 h 15 min), which this session could
-not fit.
+folder on a clean checkout of the release commit (about 5 h 15 min), which has not been run to
+its end yet.
 
 Run 14 (`runs/14_clean_signoff.rst`, commit 01c7b07, built from an empty folder) ended SIGNOFF
 FAIL on the same base layout, with the ECO as it then was. It failed three checks: setup at SS
@@ -130,7 +130,7 @@ Open:
   the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
   flow, so it waits for a run that rebuilds it.
 - The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
-  typical in run 14 (3.4% in run 11). That is above sign-off's 1.37% on the workload's activity.
+  typical in runs 14 and 15 (3.4% in run 11). That is above sign-off's 1.37% on the workload's activity.
   The worst VDD point is at the east edge (219.2, 19.1 um, a register file of overflow bank 1),
   where the last VDD strap on M9 is 18 um further in than the last VSS strap. This has not been
   looked into.
@@ -141,7 +141,7 @@ Open:
   layout). Sign-off times them. The report, and any OpenSTA run on the handed-off shift SDC,
   therefore covers only the ungated registers in the shift mode. Not fixed.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
-  layouts of runs 11 and 14), where the specification puts the crossbar at the centre; the
+  layouts of runs 11, 14 and 15), where the specification puts the crossbar at the centre; the
   per-bank slack shows no loss from it.
 
 ## Release 1.0
