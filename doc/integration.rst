@@ -223,7 +223,7 @@ clock at the top. The register files have a typical view only, which every corne
 The mode SDCs count the port budgets from the mean clock arrival with a procedure of the sign-off
 tool's constraint library, which they source; a chip without that library needs the budgets
 written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input pins. The shift
-mode's SDC holds ``test_mode`` at 1, and with it the test enable of every clock gate. OpenSTA
+mode's SDC holds ``scan_en`` at 1, and with it the test enable of every clock gate. OpenSTA
 passes no clock edge through a gate whose enable is held at 1, so timing the shift mode in
 OpenSTA with that SDC leaves the registers behind the gates untimed: 12,467 of 15,084 register
 clock pins on run 15's layout. Sign-off times them (shift-mode hold +5.9 ps at FF), but the

@@ -180,10 +180,11 @@ worst hold (5.9 ps at FF, the same path, ``u_drain.read_source[4]`` to a sampler
 scan input) where this report has 10.3 ps. A session on this layout at FF with
 ``constraints/gbu_shift.sdc`` (SPEF read first) shows why: that path's hold slack is infinite
 there, and 12,467 of the 15,084 register clock pins have no clock arrival at all. In the shift
-mode ``test_mode`` holds every clock gate's test enable at 1, and OpenSTA passes no clock edge
+mode ``scan_en`` holds every clock gate's test enable at 1, and OpenSTA passes no clock edge
 through an ICG whose enable is held at 1, so the registers behind the gates go untimed in this
-report. Sign-off times them. So the shift-mode figures of ``make timing-reports`` cover only
-the ungated registers.
+report. With ``scan_en`` held at 0 instead in the same session, every register clock pin has a
+clock and the worst hold is 5.9 ps, as in sign-off. Sign-off times them. So the shift-mode
+figures of ``make timing-reports`` cover only the ungated registers.
 
 ``make ir-report`` (psm on the sign-off feed points, cells at the timer's default activity)::
 

@@ -135,10 +135,11 @@ Open:
   where the last VDD strap on M9 is 18 um further in than the last VSS strap. This has not been
   looked into.
 - In the shift mode, `make timing-reports` gives a worst hold of 10.3 ps at FF where sign-off
-  gives 5.9 ps (run 15). The cause: `constraints/gbu_shift.sdc` holds `test_mode` at 1, and with
+  gives 5.9 ps (run 15). The cause: `constraints/gbu_shift.sdc` holds `scan_en` at 1, and with
   it every clock gate's test enable. OpenSTA passes no clock edge through such a gate, so
   12,467 of the 15,084 register clock pins get no clock in that report (a session on run 15's
-  layout). Sign-off times them. The report, and any OpenSTA run on the handed-off shift SDC,
+  layout; with `scan_en` held at 0 instead, every one has a clock and the worst hold is 5.9 ps,
+  as in sign-off). Sign-off times them. The report, and any OpenSTA run on the handed-off shift SDC,
   therefore covers only the ungated registers in the shift mode. Not fixed.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
   layouts of runs 11, 14 and 15), where the specification puts the crossbar at the centre; the
