@@ -2,7 +2,7 @@ Notes on the per-bank figures
 =============================
 
 These notes read the table in Per-bank latency and slack, which holds the latency bench's figures and the
-slack of the routed layout of run 15, which passed sign-off.
+slack of the routed layout of run 16, release 1.0, which passed sign-off (the same layout as run 15's).
 
 The crossbar registers are centred at x = 53.2 um on a die 225.5 um wide, west of its centre, so the distance
 from the crossbar grows from west to east along both macro bands. The nearest bank is direct bank 1

@@ -139,7 +139,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        order, links under 10 ps are buffered after the tree (in the flow since run 12), and the
        ECO buffers the remaining misses at their pins on the extracted layout
      - Sign-off hold at every corner: +6.4 ps at FF in run 11, +7.7 ps at FF in run 14 (clean
-       checkout), +5.9 ps at FF in run 15
+       checkout), +5.9 ps at FF in run 15 and in run 16 (release 1.0, from an empty folder)
    * - The Liberty models of the hand-off kept the BUFx2 driving cell of the functional SDC, since
        ``set_drive 0`` does not remove ``set_driving_cell``: setup at ``tuple_key[0]`` read 41 ps
        worse at SS than the block's own
@@ -157,14 +157,14 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        ``u_admit.lane_above[0]`` at its D pin, which cost that path the 20 ps that sign-off
        found missing (run 14). Without that buffer the path has +8.5 ps on the base layout
      - Sign-off setup at SS: +8.1 ps at ``tuple_key[4]`` to ``u_admit.lane_above[0]`` and
-       ``tuple_ready`` at +10.8 ps in run 15 (SIGNOFF PASS); run 14 failed at -10.7 ps
+       ``tuple_ready`` at +10.8 ps in runs 15 and 16 (SIGNOFF PASS); run 14 failed at -10.7 ps
    * - One flip-flop of the drain's gated tree, ``u_drain.read_source[3]``, hangs on a branch net
        with eight loads and 32.7 fF of wire: 88.4 ps of clock slew at typical against the 60 ps
        limit (run 14)
      - Serious
      - The ECO's clock step gives any flip-flop whose clock slew at SS is over 55 ps a clock
        buffer at its own location (100.2 ps before, 14.2 ps estimated after, for this one)
-     - Sign-off clock slew at TT: 43.5 ps at worst, none of 15,062 pins over, in run 15; 88.4 ps
+     - Sign-off clock slew at TT: 43.5 ps at worst, none of 15,062 pins over, in runs 15 and 16; 88.4 ps
        in run 14
    * - The ECO leaves slew misses of up to 10 ps to the threshold-voltage swap, which has nothing
        to swap on an SLVT driver: ten loads of one net driven by an SLVT BUFx10 stay up to 10.5 ps
@@ -174,5 +174,5 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        within 50 ps of the limit, the far half of its loads taking a buffer of their own (six
        nets on run 14's base layout, this one among them): such a net's slew comes from its
        wire and moved by 45 ps in run 14's route
-     - Sign-off slew: none over at any corner in run 15 (worst 297.9 ps at FF, 318.2 ps at SS on
+     - Sign-off slew: none over at any corner in runs 15 and 16 (worst 297.9 ps at FF, 318.2 ps at SS on
        a clock gate's output, which the split leaves alone)

@@ -102,7 +102,7 @@ conditions:
   differs from the block's mean register arrival. The clock tree inside the block delays ``clk``
   from the pin to the registers by the insertion delay below.
 
-In the signed-off layout of run 15 the mean insertion delay of ``clk`` from its pin to the
+In the signed-off layout of release 1.0 (run 16, the same layout as run 15) the mean insertion delay of ``clk`` from its pin to the
 flip-flops is 407.1 ps at SS and 250.9 ps at FF, and of ``pclk`` 99.3 ps and 55.6 ps (``make
 reports``, extracted parasitics). The chip's clock must therefore reach the scanner's launching flip-flops
 that much later than the block's ``clk`` pin for the 650 ps budget to hold as stated.
@@ -163,7 +163,7 @@ bit goes only to its capture flip-flop.
 
 The table below is generated from the final database by ``make pin-order`` (``flow/pin_order.tcl``),
 and the committed table comes from run 11's layout (the same order as run 06's);
-``make pin-order-check`` found it equal to run 14's layout. For each pin it gives the layer, the offset of the pin's centre from the die's south edge and the
+``make pin-order-check`` found it equal to the layouts of runs 14, 15 and 16 (release 1.0). For each pin it gives the layer, the offset of the pin's centre from the die's south edge and the
 pitch to the pin above it in the table. Each pin is 0.24 um deep from the die's west boundary and
 0.024 um tall. ``make pin-order-check`` fails when the committed table differs from the final
 database, and ``make pin-order-selftest`` shows the script failing on a missing database, a file
@@ -197,7 +197,7 @@ by clock arrival (``flow/scan_reorder.tcl``), so that no link joins distant bran
 so the data inverts at every flip-flop of a chain. The chains exist only in the netlists of the
 layout, and the final netlist is the one to use for test.
 
-``make scan-shift`` shifts through every chain of the final netlist. On run 15's layout it found
+``make scan-shift`` shifts through every chain of the final netlist. On run 16's layout it found
 17 chains and 15,054 scan flip-flops: 934 or 935 in each ``clk`` chain and 97 in the ``pclk``
 chain, with no broken or inverted link.
 
@@ -206,7 +206,7 @@ Power
 
 Supplies are ``VDD`` and ``VSS``. The router puts signal wires on M2 to M7, below the
 specification's top signal layer M7, and M8 and M9 carry the power grid. The block's supply pins are its M9
-straps (10 for ``VDD`` and 11 for ``VSS``, in run 15's abstract LEF as in run 06's layout). The IR analysis feeds every strap
+straps (10 for ``VDD`` and 11 for ``VSS``, in run 16's abstract LEF as in run 06's layout). The IR analysis feeds every strap
 at points 43.2 um apart, five a strap, so the chip's grid must feed each strap at least as
 densely. Each register-file macro is charged 2.5 mW at 1 GHz in that analysis, on top of the
 power of its clock pins on the workload, and the macro clocks are gated by access.
@@ -226,16 +226,16 @@ written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input 
 mode's SDC holds ``scan_en`` at 1, and with it the test enable of every clock gate. OpenSTA
 passes no clock edge through a gate whose enable is held at 1, so timing the shift mode in
 OpenSTA with that SDC leaves the registers behind the gates untimed: 12,467 of 15,084 register
-clock pins on run 15's layout. Sign-off times them (shift-mode hold +5.9 ps at FF), but the
+clock pins on the layout of runs 15 and 16. Sign-off times them (shift-mode hold +5.9 ps at FF), but the
 project's own shift-mode timing reports do not.
 ``make views-check`` reads each view back in the tool that uses it and records what it saw.
 
 What was checked and what was not
 ---------------------------------
 
-Checked on the layout of run 15 by the full sign-off run of ``make signoff`` on a clean
-checkout, which ended SIGNOFF PASS (``runs/15_eco_signoff.rst``; the stages before the ECO were
-taken from run 14's build of the same inputs, not run again): setup, hold, slew and capacitance
+Checked on the layout of release 1.0 by the full sign-off run of ``make signoff`` on a clean
+checkout of the release commit, built from an empty folder, which ended SIGNOFF PASS
+(``runs/16_release.rst``; run 15 had passed on the same layout): setup, hold, slew and capacitance
 at every corner in both modes, the port budgets, the clocks (insertion, port-register window,
 clock slew), routing rules, the design-rule deck on the windows that it draws (88 of 437 in this
 run, not the whole die), connectivity of the GDS to the netlist, equivalence of the netlist with

@@ -401,7 +401,7 @@ Aims of the tree, and why:
   insertion at SS from 498 to 433 ps and the spread between the 5th and 95th percentile of the
   flip-flops from 76 to 51 ps, as estimated after the tree.
 
-The signed-off layout of run 15 (the flow's tree, with the ECO of that run) has 407.1 ps of mean
+The signed-off layout of release 1.0 (run 16, which repeats run 15's layout; the flow's tree, with the ECO) has 407.1 ps of mean
 insertion and 126.0 ps between the earliest and the latest flip-flop of ``clk`` at SS, and port
 registers within 44.3 ps of the mean at SS, 33.2 ps at TT and 27.5 ps at FF: it meets the
 insertion aim and the window, but not the aim of 35 ps for the port registers at SS. Clock slew

@@ -7,7 +7,7 @@ BANK_TABLE_LAYOUT ?= $(REPORT_ODB:.odb=.def)
 BANK_TABLE_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 BANK_TABLE_DOC ?= doc/bank_figures.rst
 # the run that built the layout, named in the table; change it with the layout
-BANK_TABLE_RUN ?= run 15
+BANK_TABLE_RUN ?= run 16
 
 .PHONY: bank-table
 bank-table:

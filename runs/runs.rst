@@ -191,3 +191,13 @@ routed run are sign-off's, on the extracted layout.
      - 0, 0 (88 of 437 windows)
      - 14,429 (sign-off's figure)
      - ``15_eco_signoff.rst``
+   * - 16
+     - 8bfeb05
+     - release 1.0: clean checkout of 509ae77, ``make signoff`` from an empty folder (resumed at the ECO's route step after a machine stop), ``make views`` and the hand-off reports, ``signoff run --release``: SIGNOFF PASS, the same layout as run 15
+     - +8.1
+     - 0
+     - +5.9 ps
+     - 0 (global route)
+     - 0, 0 (88 of 437 windows)
+     - 14,429 (sign-off's figure)
+     - ``16_release.rst``

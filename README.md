@@ -9,9 +9,9 @@ port, and an APB port holds configuration and status. The block is built flat in
 
 ![Layout](runs/gbu_layout.png)
 
-The routed layout of run 15 (`make image`, drawn from `build/gbu/results/asap7/gbu/eco/6_final.odb`)
-with its wiring hidden: a die of 225.5 x 187.9 um with the 22 register files in a north and a
-south band, direct banks 0 to 3 and 4 to 7 from west to east, and each overflow bank's three
+The routed layout of run 16, release 1.0 (`make image`, drawn from
+`build/gbu/results/asap7/gbu/eco/6_final.odb`; its pixels equal run 15's) with its wiring
+hidden: a die of 225.5 x 187.9 um with the 22 register files in a north and a south band, direct banks 0 to 3 and 4 to 7 from west to east, and each overflow bank's three
 macros at the east end of its band. Colours show where each unit's registers are placed: capture
 and admission at the west edge, the crossbar west of centre, the sampler in the middle, the
 overflow banks' logic east of it, and the drain and APB registers at the east edge. Port markers
@@ -20,22 +20,23 @@ north and the scan ports on the south. The ruler is 50 um.
 
 ## Status
 
-**Signed off; not released.** `make signoff` on a clean checkout of commit a50c575 (run 15,
-`runs/15_eco_signoff.rst`) ends **SIGNOFF PASS at `gbu`**: 29 checks passed, and frozen,
-antenna, levels, faults and record had nothing to judge. In that run the stages before the
-ECO were not run again. Their inputs are the same as in run 14, whose build from an empty
-folder repeated run 12's routes exactly, so make's content stamps took those stages from run
-14's build folder. The run built the ECO, the project's checks and sign-off. `signoff/pending`
-is empty. The margins are small: setup +8.1 ps at SS, hold +5.9 ps at FF, port-register skew
-44.3 ps against 50, and slew 318.2 ps against 320 at SS on one clock gate's output. Release 1.0
-has not been made yet (below): it needs `make signoff` and `make views` from an empty build
-folder on a clean checkout of the release commit (about 5 h 15 min), which has not been run to
-its end yet.
+**Signed off and released as 1.0 (commit 509ae77).** `make signoff` on a clean checkout of
+commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
+at `gbu`**: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to
+judge. `make views` and the hand-off reports followed in the same folder, and `signoff run
+signoff/gbu.toml --release` passed on that layout (Release 1.0, below). `signoff/pending` is
+empty. A machine stop ended run 16 three minutes into the ECO's route step; `make signoff` in the
+same folder then ran that step again in full and went on, with nothing taken from another run.
+The layout is run 15's: the final netlist and SDC are byte for byte equal, the SPEF and GDS
+equal apart from their dates, and every report and sign-off figure equal. The margins are small:
+setup +8.1 ps at SS, hold +5.9 ps at FF, port-register skew 44.3 ps against 50, and slew
+318.2 ps against 320 at SS on one clock gate's output.
 
 Run 14 (`runs/14_clean_signoff.rst`, commit 01c7b07, built from an empty folder) ended SIGNOFF
 FAIL on the same base layout, with the ECO as it then was. It failed three checks: setup at SS
 (-10.7 ps), clock slew at TT (88.4 ps at one register) and slew at FF (330.5 ps on one net).
-Run 15's ECO fixes all three at their cause. It reads the parasitics before the constraints in
+Run 15 (`runs/15_eco_signoff.rst`, commit a50c575, with run 14's base stages) fixed all three
+in the ECO at their cause, and passed. The ECO reads the parasitics before the constraints in
 every step, so it no longer puts a hold buffer on the admission path. It gives the flip-flop on
 a branch net a clock buffer of its own. It splits nets whose slew comes near the limit.
 
@@ -48,10 +49,10 @@ synthesis, and an outline of 48% utilization at an aspect ratio near 1.2, frozen
 
 ## Targets and measured results
 
-Figures marked run 15 come from `make signoff` on a clean checkout of commit a50c575 (RTL of
-commit 8bfeb05; the flow as committed with this file), with the stages before the ECO taken from
-run 14's build of the same inputs. Its full `signoff run signoff/gbu.toml --record` wrote
-`runs/signoff.csv`. The project's own reports come from the same `make signoff` (`make reports`,
+Figures marked run 16 come from `make signoff` on a clean checkout of commit 509ae77, the
+release commit (RTL of commit 8bfeb05; the flow as committed with this file), built from an
+empty folder. Its full `signoff run signoff/gbu.toml --record` wrote `runs/signoff.csv`, with
+the same figures as run 15's. The project's own reports come from the same `make signoff` (`make reports`,
 `make scan-shift`, `make latency`), and the per-bank table from `make bank-table` on that layout.
 Timing is at the slow corner (SS) for setup and the fast corner (FF) for hold, on the extracted
 layout with propagated clocks. Paths through the register files rest on their typical-only
@@ -59,25 +60,25 @@ Liberty view, so they are estimates.
 
 | Target | Requirement | Measured | Met | Source |
 |---|---|---|---|---|
-| Main clock `clk` | 1.0 GHz, setup slack not negative at every corner | +8.1 ps at SS (`tuple_key[4]` to `u_admit.lane_above[0]`), +84.6 ps at TT, +126.6 ps at FF | yes | sign-off `slack`, run 15 |
-| Hold | not negative at every corner | +5.9 ps at FF, +12.9 ps at TT, +20.4 ps at SS | yes | sign-off `slack`, run 15 |
-| Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | yes | sign-off `bench` (`test=workload`), run 15 |
-| Acceptance-to-write latency, direct banks | at most 8 cycles | 3 to 7 at every direct bank | yes | `make latency`, run 15 |
-| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | yes | `make latency`, run 15 |
-| Standard cells | planned size 100,000 in the specification's limits | 95,246 after synthesis; 110,547 in the routed layout with taps, ties, tree and repair buffers | yes | sign-off `size`, `make reports`, run 15 |
-| Outline | 48% utilization, aspect near 1.2, frozen | die 225.504 x 187.920 um, core 221.184 x 183.600 um; 51.2% of the core in the routed layout | yes | sign-off `goals`, `make reports`, run 15 |
-| SLVT share | at most 25% of cells | 10.8% | yes | `make reports`, run 15 |
-| Port-register skew | within 50 ps of the mean clock arrival at every corner | 44.3 ps at SS, 33.2 ps at TT, 27.5 ps at FF; 0 of 617 registers over | yes | sign-off `clocks`, run 15 |
-| Clock insertion at the flip-flops of `clk` | (figure only; the specification aims at 450 ps at SS) | mean 407.1 ps at SS, 250.9 ps at FF; 126.0 ps between earliest and latest at SS | | `make reports`, run 15 |
-| Clock slew at the registers | at most 60 ps at typical | 43.5 ps at worst; 0 of 15,062 clock pins over | yes | sign-off `clocks`, run 15 |
-| Slew and capacitance | Liberty's limits (320 ps) | none over at any corner: worst 318.2 ps at SS (a register file's clock gate output), 297.9 ps at FF; capacitance within limits | yes | sign-off `electrical`, run 15 |
-| Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.37% (9.62 mV) on VDD, 1.09% on VSS | yes | sign-off `ir`, run 15 |
-| Power on the workload | (figure only) | 98.7 mW at TT | | sign-off `power`, run 15 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every pin and port on its net in the GDS | yes | sign-off `routing`, `drc`, `lvs`, run 15 |
-| Per-bank setup slack | from the routed database | crossbar to bank +196.6 ps or more, read to accumulate +119.2 ps or more, all ten banks | yes | `make bank-table` (`doc/bank_figures.rst`), run 15 |
-| Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | yes | `make scan-shift`, run 15 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | yes | sign-off `coverage`, `mutants`, run 15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) | yes | `make signoff`, run 15 |
+| Main clock `clk` | 1.0 GHz, setup slack not negative at every corner | +8.1 ps at SS (`tuple_key[4]` to `u_admit.lane_above[0]`), +84.6 ps at TT, +126.6 ps at FF | yes | sign-off `slack`, run 16 |
+| Hold | not negative at every corner | +5.9 ps at FF, +12.9 ps at TT, +20.4 ps at SS | yes | sign-off `slack`, run 16 |
+| Sustained rate, uniform keys over 1,024 groups, 5% outliers | at least 3.0 tuples a cycle | 3.59 | yes | sign-off `bench` (`test=workload`), run 16 |
+| Acceptance-to-write latency, direct banks | at most 8 cycles | 3 to 7 at every direct bank | yes | `make latency`, run 16 |
+| Acceptance-to-write latency, overflow banks | at most 8 cycles | 4 to 8 | yes | `make latency`, run 16 |
+| Standard cells | planned size 100,000 in the specification's limits | 95,246 after synthesis; 110,547 in the routed layout with taps, ties, tree and repair buffers | yes | sign-off `size`, `make reports`, run 16 |
+| Outline | 48% utilization, aspect near 1.2, frozen | die 225.504 x 187.920 um, core 221.184 x 183.600 um; 51.2% of the core in the routed layout | yes | sign-off `goals`, `make reports`, run 16 |
+| SLVT share | at most 25% of cells | 10.8% | yes | `make reports`, run 16 |
+| Port-register skew | within 50 ps of the mean clock arrival at every corner | 44.3 ps at SS, 33.2 ps at TT, 27.5 ps at FF; 0 of 617 registers over | yes | sign-off `clocks`, run 16 |
+| Clock insertion at the flip-flops of `clk` | (figure only; the specification aims at 450 ps at SS) | mean 407.1 ps at SS, 250.9 ps at FF; 126.0 ps between earliest and latest at SS | | `make reports`, run 16 |
+| Clock slew at the registers | at most 60 ps at typical | 43.5 ps at worst; 0 of 15,062 clock pins over | yes | sign-off `clocks`, run 16 |
+| Slew and capacitance | Liberty's limits (320 ps) | none over at any corner: worst 318.2 ps at SS (a register file's clock gate output), 297.9 ps at FF; capacitance within limits | yes | sign-off `electrical`, run 16 |
+| Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.37% (9.62 mV) on VDD, 1.09% on VSS | yes | sign-off `ir`, run 16 |
+| Power on the workload | (figure only) | 98.7 mW at TT | | sign-off `power`, run 16 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every pin and port on its net in the GDS | yes | sign-off `routing`, `drc`, `lvs`, run 16 |
+| Per-bank setup slack | from the routed database | crossbar to bank +196.6 ps or more, read to accumulate +119.2 ps or more, all ten banks | yes | `make bank-table` (`doc/bank_figures.rst`), run 16 |
+| Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | yes | `make scan-shift`, run 16 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.76% of branches; 100% and 100% | yes | sign-off `coverage`, `mutants`, run 16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) | yes | `make signoff`, run 16 |
 
 ## Closed and open
 
@@ -102,26 +103,26 @@ Closed:
   count from sign-off's reference register. Runs 09 and 11 were made with the flow before these
   changes. Run 14 built it end to end from an empty folder on a clean checkout; its global route
   and detailed route repeat run 12's figures exactly at eight threads. Run 15, with the ECO as
-  committed now, passes sign-off.
+  committed now, passes sign-off, and run 16, the release commit built from an empty folder,
+  repeats run 15's layout and passes.
 - Hand-off: `make views` (GDS, routed database, abstract LEF, Liberty at slow, fast and typical,
   each in a session of its own and written without the port driving cell, netlist, SPEF and the
   SDC of each mode), `make views-check` (each view read back by its tool), `make timing-reports`
   (two modes, three corners), `make ir-report`, `make pin-order` with `pin-order-check` (the
-  west-edge table in `doc/pin_order_west.csv`, which run 15's `make signoff` found equal to its
-  layout), `make bank-table`. Run 15's views read back 8 of 8.
-- The run time of `make signoff` from an empty folder: 5 h 15 min in run 14 (base flow 2 h 42
-  min, of it the detailed route 1 h 45 min at 38 GB; ECO 2 h 6 min, of it its full route 1 h 46
-  min at 38 GB; the project's checks and sign-off 28 min), inside the aim of about 6 h. Run 15's
-  ECO, checks and sign-off took 2 h 39 min (its full route 1 h 51 min at 36.9 GB). Two detailed
+  west-edge table in `doc/pin_order_west.csv`, which run 16's `make signoff` found equal to its
+  layout), `make bank-table`. Run 16's views read back 8 of 8.
+- Release 1.0 (below): run 16, with `signoff run --release` passing.
+- The run time of `make signoff` from an empty folder: 5 h 28 min in run 16 without the machine
+  stop (base flow 2 h 48 min, of it the detailed route 1 h 48 min at 37.3 GB; ECO 2 h 9 min, of
+  it its full detailed route 1 h 49 min at 35.8 GB; the project's checks and sign-off 31 min),
+  and 5 h 15 min in run 14, inside the aim of about 6 h. Two detailed
   routes make up two thirds of the time. The ECO routes every net again whenever its repair
   changed any, because the incremental route stopped on pins without access point in runs 08,
   10 and 12.
 
 Open:
 
-- Release 1.0 (below). The next step is `make signoff` and `make views` from an empty build
-  folder on a clean checkout of the release commit. The flow's inputs have not changed since run
-  15, so that run should give run 15's layout, but no run has shown this yet.
+- The west-edge pin order awaits the scanner owners' acceptance, which the project cannot give.
 - The sign-off margins are small (Status). None of them has been worked on since run 15 passed.
   The admission input path is all SLVT. The clock gate whose output is 1.8 ps under the slew
   limit at SS drives a register file's clock pin, and the ECO does not size clock gates.
@@ -130,28 +131,45 @@ Open:
   the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
   flow, so it waits for a run that rebuilds it.
 - The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
-  typical in runs 14 and 15 (3.4% in run 11). That is above sign-off's 1.37% on the workload's activity.
+  typical in runs 14, 15 and 16 (3.4% in run 11). That is above sign-off's 1.37% on the workload's activity.
   The worst VDD point is at the east edge (219.2, 19.1 um, a register file of overflow bank 1),
   where the last VDD strap on M9 is 18 um further in than the last VSS strap. This has not been
   looked into.
 - In the shift mode, `make timing-reports` gives a worst hold of 10.3 ps at FF where sign-off
-  gives 5.9 ps (run 15). The cause: `constraints/gbu_shift.sdc` holds `scan_en` at 1, and with
+  gives 5.9 ps (runs 15 and 16). The cause: `constraints/gbu_shift.sdc` holds `scan_en` at 1, and with
   it every clock gate's test enable. OpenSTA passes no clock edge through such a gate, so
   12,467 of the 15,084 register clock pins get no clock in that report (a session on run 15's
   layout; with `scan_en` held at 0 instead, every one has a clock and the worst hold is 5.9 ps,
   as in sign-off). Sign-off times them. The report, and any OpenSTA run on the handed-off shift SDC,
   therefore covers only the ungated registers in the shift mode. Not fixed.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
-  layouts of runs 11, 14 and 15), where the specification puts the crossbar at the centre; the
+  layouts of runs 11, 14, 15 and 16), where the specification puts the crossbar at the centre; the
   per-bank slack shows no loss from it.
 
 ## Release 1.0
 
-Not made. Release 1.0 needs SIGNOFF PASS from `make signoff` and `make views` on a clean
-checkout of the release commit, built from an empty folder, and `signoff run signoff/gbu.toml
---release` passing on that commit. Run 15 passed sign-off with the base stages taken from run
-14's build (Status), so it does not count as that run. The west-edge pin order awaits the
-scanner owners' acceptance, which the project cannot give.
+**Release 1.0 is commit 509ae77** (RTL of commit 8bfeb05). Run 16 (`runs/16_release.rst`) built
+it from a clean checkout with an empty build folder: `make signoff` ended SIGNOFF PASS at `gbu`
+(29 passed; not applicable: frozen, antenna, levels, faults, record), `make views` wrote the
+hand-off views and `make views-check` read them back 8 of 8, `make timing-reports`, `make
+ir-report`, `make bank-table` and `make pin-order` ran on the same layout, and `signoff run
+signoff/gbu.toml --release` then passed in that folder (30 passed, the record check 16 of 16). The per-bank table
+(`doc/bank_figures.rst`) and the layout picture are committed from run 16, and the west-edge
+table (`doc/pin_order_west.csv`) was written again unchanged.
+
+What it signs off: the block at 1.0 GHz in the frozen outline, with every check of `signoff` at
+`gbu` passing (function, coverage and mutants, equivalence, gate-level bench, crossings, timing
+at every corner in both modes, port budgets, clocks, electrical limits, power, static IR drop,
+routing, the design-rule deck on 88 of the die's 437 windows, connectivity of the GDS), and the
+project's scan shift, latency, reset and pin-order checks.
+
+What stays open (Closed and open): the west-edge pin order awaits the scanner owners'
+acceptance, which the project cannot give; the margins are small; the shift-mode timing reports
+of OpenSTA leave the registers behind the clock gates untimed; the chain heads' hold is left to
+the ECO; `make ir-report`'s figure at default activity is not explained; the crossbar sits west
+of centre. The commits after 509ae77 hold run 16's record and the documents that name it; they
+change no input of the layout or of sign-off (`flow/bank_table.mk` now names run 16 by default in
+the table it writes).
 
 ## Building
 
@@ -162,11 +180,13 @@ ImageMagick's `convert` (for the picture). `make ci` is the test command: on a c
 15 min 21 s beside the synthesis and placement of another flow run (commit 01c7b07) and 13 min
 41 s beside the final report and the ECO's first steps of run 14 (commit dfa2c56), with the
 function checks running beside the flow. `make signoff` builds the layout from the RTL and runs
-every check; from an empty build folder it took 5 h 15 min at eight threads in run 14: the base
-flow 2 h 42 min (its detailed route 1 h 45 min at 38 GB), the ECO 2 h 6 min (its full detailed
-route 1 h 46 min at 38 GB) and the checks with sign-off 28 min. A stage runs again only when the
-content of its inputs changes (`build/gbu/stamps`). So run 15, whose folder held run 14's base
-stages, built only the ECO, the checks and sign-off, in 2 h 39 min. Make `build/` a link to a
+every check; from an empty build folder it took 5 h 28 min at eight threads in run 16, not
+counting a machine stop: the base flow 2 h 48 min (its detailed route 1 h 48 min at 37.3 GB),
+the ECO 2 h 9 min (its full detailed route 1 h 49 min at 35.8 GB) and the checks with sign-off
+31 min (run 14: 5 h 15 min). A stage runs again only when the content of its inputs changes
+(`build/gbu/stamps`). So run 15, whose folder held run 14's base stages, built only the ECO, the
+checks and sign-off, in 2 h 39 min, and run 16, after the stop, went on from the stage that had
+not finished. Make `build/` a link to a
 scratch folder if the checkout should stay small.
 
 | Command | What it does |
