@@ -23,6 +23,14 @@ timing-reports: handoff-settings
 	} > $(HANDOFF_DIR)/timing_summary.txt
 	cat $(HANDOFF_DIR)/timing_summary.txt
 
+# A short excerpt of the timing reports for a run's record: each mode and corner's summary with its worst setup and
+# worst hold path (scripts/timing_excerpt.py, which names the run in the file it writes)
+TIMING_EXCERPT_RUN ?= run 16
+TIMING_EXCERPT ?= runs/16_timing_excerpt.txt
+.PHONY: timing-excerpt
+timing-excerpt:
+	python3 scripts/timing_excerpt.py $(HANDOFF_DIR) '$(TIMING_EXCERPT_RUN)' $(TIMING_EXCERPT)
+
 ir-report: handoff-settings
 	rm -f $(HANDOFF_DIR)/ir_*
 	for corner in $(IR_CORNERS); do \

@@ -137,7 +137,9 @@ back, 8 of 8; its ``readback.log`` equals run 15's line for line. ``make timing-
    shift  typical   setup WS   458.6 ps  TNS       0.0 ps      0 failing  hold WS    15.4 ps  TNS       0.0 ps      0 failing
 
 (the shift-mode rows cover only the registers outside the clock gates, as run 15's record
-says). ``make ir-report``::
+says). The worst setup and the worst hold path of each mode and corner, with each report's
+summary, are in ``16_timing_excerpt.txt``, which ``make timing-excerpt`` (a target added after
+the release commit, ``scripts/timing_excerpt.py``) wrote afterwards from this run's reports. ``make ir-report``::
 
    VDD typical  worst drop  22.10 mV  3.15% of 0.700 V; worst pin 22.06 mV at (219.154, 19.104) um on M1, g_overflow[1].u_overflow_bank.u_sram_count.u_macro/VDD
    VSS typical  worst drop  16.70 mV  2.38% of 0.700 V; worst pin 16.68 mV at (65.988, 37.800) um on M1, place13984/VSS

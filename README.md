@@ -200,6 +200,7 @@ scratch folder if the checkout should stay small.
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_vt.tcl`, variant `eco`): clock, repair, route (none, the changed nets, or every net, as the first two steps changed), threshold-voltage step, final report and GDS; this is the layout that sign-off and the views take |
 | `make views`, `make views-check` | hand-off views in `build/gbu/views`, and each read back by its tool into `readback.log` |
 | `make timing-reports`, `make ir-report` | timing of both modes at three corners and the static IR drop (psm, at the timer's default activity) into `build/gbu/reports/handoff` |
+| `make timing-excerpt` | each mode and corner's timing summary with its worst setup and hold path, from those reports, into a run's record (`runs/16_timing_excerpt.txt`) |
 | `make pin-order`, `make pin-order-check`, `make pin-order-selftest` | the west-edge pin table `doc/pin_order_west.csv` from the final database, its comparison with the committed table, and the script's failure on bad databases |
 | `make ci-place` | the flow through global placement, then the constraint, macro, supply, floorplan and scan checks |
 | `make check-floorplan` | the floorplan and scan checks on the detail-placed database |
