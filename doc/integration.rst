@@ -225,9 +225,12 @@ tool's constraint library, which they source; a chip without that library needs 
 written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input pins. The shift
 mode's SDC holds ``scan_en`` at 1, and with it the test enable of every clock gate. OpenSTA
 passes no clock edge through a gate whose enable is held at 1, so timing the shift mode in
-OpenSTA with that SDC leaves the registers behind the gates untimed: 12,467 of 15,084 register
-clock pins on the layout of runs 15 and 16. Sign-off times them (shift-mode hold +5.9 ps at FF), but the
-project's own shift-mode timing reports do not.
+OpenSTA with that SDC alone leaves the registers behind the gates untimed: on run 16's layout
+12,584 of the 15,054 scan inputs had no hold check. After reading the SDC, hold the SE pin of
+each of the 206 ICG cells at 0 (``set_case_analysis 0``); the gates' clock arcs do not depend
+on SE, so the clock then reaches every register as in shift. ``make timing-reports``
+(``flow/timing_report.tcl``) does so, and its shift-mode figures then equal sign-off's at every
+corner (hold +5.9 ps at FF, ``runs/16_timing_excerpt.txt``).
 ``make views-check`` reads each view back in the tool that uses it and records what it saw.
 
 What was checked and what was not

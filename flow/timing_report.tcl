@@ -28,10 +28,48 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES HELD OPEN
+# The shift mode holds scan_en at 1, and with it the test enable (SE) of every clock gate. OpenSTA passes no clock
+# edge through an ICG whose SE is held at 1, so the registers behind the gates would go untimed here, where sign-off
+# times them. The gate's clock arcs do not depend on SE, so each SE that the mode's constants hold at 1 is held at 0
+# in this session instead: the gate passes the clock, and its ENA pin gets a clock-gating check on top. The scan
+# flip-flops' own SE pins keep the mode's value. TIMING_KEEP_GATE_ENABLES=1 leaves the gates as the SDC holds them,
+# which makes the check below fail in the shift mode.
+set held_open {}
+foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_open $pin
+    }
+  }
+}
+set keep_gates [expr {[info exists ::env(TIMING_KEEP_GATE_ENABLES)] && $::env(TIMING_KEEP_GATE_ENABLES) eq "1"}]
+if {[llength $held_open] && !$keep_gates} {
+  set_case_analysis 0 $held_open
+}
+set gate_line "clock gates whose SE the mode holds at 1: [llength $held_open],\
+  [expr {[llength $held_open] && !$keep_gates ? {held at 0 in this session} : {left as the SDC holds them}}]"
+
+# SCAN INPUTS TIMED
+# Where the mode holds scan_en at 1, every scan flip-flop's SI pin must have a hold check
+set scan_en_value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+set scan_inputs [get_pins -hierarchical -filter "lib_pin_name==SI"]
+set untimed 0
+foreach pin $scan_inputs {
+  if {abs([get_property $pin slack_min]) > 1e9} {
+    incr untimed
+  }
+}
+set scan_line "scan_en held at $scan_en_value; scan inputs without a hold check: $untimed of [llength $scan_inputs]"
+if {$scan_en_value eq "1" && $untimed > 0} {
+  utl::error FLW 969 "Mode $mode at the $corner corner: $untimed of [llength $scan_inputs] scan inputs have no hold\
+    check although scan_en is held at 1 ($gate_line)."
+}
+
 # SUMMARY
 # Worst slack, total negative slack and failing endpoints of the late (max) and early (min) path checks
 set lines [list "Timing of gbu in mode $mode at the $corner corner" "database $database" \
-  "parasitics $::env(HANDOFF_SPEF): $parasitics" "constraints $sdc, clocks propagated" ""]
+  "parasitics $::env(HANDOFF_SPEF): $parasitics" "constraints $sdc, clocks propagated" $gate_line $scan_line ""]
 lappend lines [format "%-6s %12s %12s %10s" check "worst ps" "TNS ps" failing]
 set summary [format "%-6s %-8s" $mode $corner]
 foreach {check side} {setup max hold min} {

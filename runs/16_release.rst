@@ -136,10 +136,31 @@ back, 8 of 8; its ``readback.log`` equals run 15's line for line. ``make timing-
    shift  fast      setup WS   590.4 ps  TNS       0.0 ps      0 failing  hold WS    10.3 ps  TNS       0.0 ps      0 failing
    shift  typical   setup WS   458.6 ps  TNS       0.0 ps      0 failing  hold WS    15.4 ps  TNS       0.0 ps      0 failing
 
-(the shift-mode rows cover only the registers outside the clock gates, as run 15's record
-says). The worst setup and the worst hold path of each mode and corner, with each report's
-summary, are in ``16_timing_excerpt.txt``, which ``make timing-excerpt`` (a target added after
-the release commit, ``scripts/timing_excerpt.py``) wrote afterwards from this run's reports. ``make ir-report``::
+The shift-mode rows cover only the registers outside the clock gates, as run 15's record
+says: the shift SDC holds ``scan_en`` at 1, and with it the SE pin of all 206 clock gates,
+through which OpenSTA then passes no clock edge.
+
+After the release, ``flow/timing_report.tcl`` was changed to hold those SE pins at 0 in its own
+session (the gates' clock arcs do not depend on SE) and to stop when a scan input has no hold
+check while ``scan_en`` is held at 1. ``make timing-reports`` of that commit, in a clone whose
+final database and SPEF were links to this run's, gave::
+
+   func   slow      setup WS     8.1 ps  TNS       0.0 ps      0 failing  hold WS    20.4 ps  TNS       0.0 ps      0 failing
+   func   fast      setup WS   126.6 ps  TNS       0.0 ps      0 failing  hold WS     5.9 ps  TNS       0.0 ps      0 failing
+   func   typical   setup WS    84.6 ps  TNS       0.0 ps      0 failing  hold WS    12.9 ps  TNS       0.0 ps      0 failing
+   shift  slow      setup WS   224.2 ps  TNS       0.0 ps      0 failing  hold WS    20.4 ps  TNS       0.0 ps      0 failing
+   shift  fast      setup WS   590.4 ps  TNS       0.0 ps      0 failing  hold WS     5.9 ps  TNS       0.0 ps      0 failing
+   shift  typical   setup WS   458.6 ps  TNS       0.0 ps      0 failing  hold WS    12.9 ps  TNS       0.0 ps      0 failing
+
+Every figure now equals sign-off's, the shift mode's too (hold 5.898, 12.857 and 20.401 ps at
+FF, TT and SS in sign-off's report). With the change turned off (``TIMING_KEEP_GATE_ENABLES=1``)
+the shift session at FF stops::
+
+   [ERROR FLW-0969] Mode shift at the fast corner: 12584 of 15054 scan inputs have no hold check although scan_en is held at 1 (clock gates whose SE the mode holds at 1: 206, left as the SDC holds them).
+
+The worst setup and the worst hold path of each mode and corner from those reports, with each
+report's summary, are in ``16_timing_excerpt.txt`` (``make timing-excerpt``,
+``scripts/timing_excerpt.py``, also added after the release commit). ``make ir-report``::
 
    VDD typical  worst drop  22.10 mV  3.15% of 0.700 V; worst pin 22.06 mV at (219.154, 19.104) um on M1, g_overflow[1].u_overflow_bank.u_sram_count.u_macro/VDD
    VSS typical  worst drop  16.70 mV  2.38% of 0.700 V; worst pin 16.68 mV at (65.988, 37.800) um on M1, place13984/VSS

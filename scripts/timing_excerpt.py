@@ -61,6 +61,7 @@ def excerpt(folder, mode, corner):
     if not (summary[1].startswith("setup") and summary[2].startswith("hold")):
         fail(f"{report}: the summary has no setup and hold lines")
     out = [f"== mode {mode}, {corner} corner ({os.path.basename(report)})"]
+    out += [l for l in lines[:table_at] if l.startswith(("clock gates", "scan_en held"))]
     out += summary
     for section, part in (("setup", lines[setup_at:hold_at]), ("hold", lines[hold_at:])):
         slack, path = min(paths(part, report, section), key=lambda found: found[0])

@@ -119,6 +119,17 @@ Closed:
   routes make up two thirds of the time. The ECO routes every net again whenever its repair
   changed any, because the incremental route stopped on pins without access point in runs 08,
   10 and 12.
+- The shift-mode timing reports now time every register. `constraints/gbu_shift.sdc` holds
+  `scan_en` at 1, and with it the test enable (SE) of all 206 clock gates; OpenSTA passes no
+  clock edge through a gate so held, so the release run's `make timing-reports` left 12,584 of
+  the 15,054 scan inputs without a hold check and gave 10.3 ps of shift-mode hold at FF against
+  sign-off's 5.9 ps. `flow/timing_report.tcl` (changed after the release commit) now holds
+  those SE pins at 0 in its own session, which leaves the gates' clock arcs as they are, and
+  stops when a scan input has no hold check while `scan_en` is held at 1 (seen to stop with the
+  change turned off, `TIMING_KEEP_GATE_ENABLES=1`). Made again on run 16's layout, its shift
+  figures equal sign-off's at every corner: hold 5.9, 12.9 and 20.4 ps at FF, TT and SS
+  (`runs/16_timing_excerpt.txt`). The handed-off shift SDC is unchanged, so an OpenSTA run on it
+  needs the same step (integration notes).
 
 Open:
 
@@ -135,13 +146,6 @@ Open:
   The worst VDD point is at the east edge (219.2, 19.1 um, a register file of overflow bank 1),
   where the last VDD strap on M9 is 18 um further in than the last VSS strap. This has not been
   looked into.
-- In the shift mode, `make timing-reports` gives a worst hold of 10.3 ps at FF where sign-off
-  gives 5.9 ps (runs 15 and 16). The cause: `constraints/gbu_shift.sdc` holds `scan_en` at 1, and with
-  it every clock gate's test enable. OpenSTA passes no clock edge through such a gate, so
-  12,467 of the 15,084 register clock pins get no clock in that report (a session on run 15's
-  layout; with `scan_en` held at 0 instead, every one has a clock and the worst hold is 5.9 ps,
-  as in sign-off). Sign-off times them. The report, and any OpenSTA run on the handed-off shift SDC,
-  therefore covers only the ungated registers in the shift mode. Not fixed.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
   layouts of runs 11, 14, 15 and 16), where the specification puts the crossbar at the centre; the
   per-bank slack shows no loss from it.
@@ -164,12 +168,14 @@ routing, the design-rule deck on 88 of the die's 437 windows, connectivity of th
 project's scan shift, latency, reset and pin-order checks.
 
 What stays open (Closed and open): the west-edge pin order awaits the scanner owners'
-acceptance, which the project cannot give; the margins are small; the shift-mode timing reports
-of OpenSTA leave the registers behind the clock gates untimed; the chain heads' hold is left to
+acceptance, which the project cannot give; the margins are small; the release run's
+shift-mode timing reports left the registers behind the clock gates untimed (made again since,
+Closed and open); the chain heads' hold is left to
 the ECO; `make ir-report`'s figure at default activity is not explained; the crossbar sits west
 of centre. The commits after 509ae77 hold run 16's record and the documents that name it; they
-change no input of the layout or of sign-off (`flow/bank_table.mk` now names run 16 by default in
-the table it writes).
+change no input of the layout or of sign-off: `flow/bank_table.mk` names run 16 by default in
+the table it writes, `make timing-excerpt` writes the excerpt in runs/, and the hand-off timing
+report holds the shift mode's clock gates open (Closed and open).
 
 ## Building
 
