@@ -32,8 +32,8 @@ set_propagated_clock [all_clocks]
 # The shift mode holds scan_en at 1, and with it the test enable (SE) of every clock gate. OpenSTA passes no clock
 # edge through an ICG whose SE is held at 1, so the registers behind the gates would go untimed here, where sign-off
 # times them. The gate's clock arcs do not depend on SE, so each SE that the mode's constants hold at 1 is held at 0
-# in this session instead: the gate passes the clock, and its ENA pin gets a clock-gating check on top. The scan
-# flip-flops' own SE pins keep the mode's value. TIMING_KEEP_GATE_ENABLES=1 leaves the gates as the SDC holds them,
+# in this session instead, and the gate passes the clock as it does in shift. The scan flip-flops' own SE pins keep
+# the mode's value. TIMING_KEEP_GATE_ENABLES=1 leaves the gates as the SDC holds them,
 # which makes the check below fail in the shift mode.
 set held_open {}
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
