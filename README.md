@@ -157,9 +157,9 @@ it from a clean checkout with an empty build folder: `make signoff` ended SIGNOF
 (29 passed; not applicable: frozen, antenna, levels, faults, record), `make views` wrote the
 hand-off views and `make views-check` read them back 8 of 8, `make timing-reports`, `make
 ir-report`, `make bank-table` and `make pin-order` ran on the same layout, and `signoff run
-signoff/gbu.toml --release` then passed in that folder (30 passed, the record check 16 of 16). The per-bank table
-(`doc/bank_figures.rst`) and the layout picture are committed from run 16, and the west-edge
-table (`doc/pin_order_west.csv`) was written again unchanged.
+signoff/gbu.toml --release` then passed in that folder (30 passed, the record check 16 of
+16). The per-bank table (`doc/bank_figures.rst`) and the layout picture are committed from run
+16, and the west-edge table (`doc/pin_order_west.csv`) was written again unchanged.
 
 What it signs off: the block at 1.0 GHz in the frozen outline, with every check of `signoff` at
 `gbu` passing (function, coverage and mutants, equivalence, gate-level bench, crossings, timing
@@ -168,14 +168,16 @@ routing, the design-rule deck on 88 of the die's 437 windows, connectivity of th
 project's scan shift, latency, reset and pin-order checks.
 
 What stays open (Closed and open): the west-edge pin order awaits the scanner owners'
-acceptance, which the project cannot give; the margins are small; the release run's
-shift-mode timing reports left the registers behind the clock gates untimed (made again since,
-Closed and open); the chain heads' hold is left to
-the ECO; `make ir-report`'s figure at default activity is not explained; the crossbar sits west
-of centre. The commits after 509ae77 hold run 16's record and the documents that name it; they
-change no input of the layout or of sign-off: `flow/bank_table.mk` names run 16 by default in
-the table it writes, `make timing-excerpt` writes the excerpt in runs/, and the hand-off timing
-report holds the shift mode's clock gates open (Closed and open).
+acceptance, which the project cannot give; the margins are small; hold at the chain heads is
+left to the ECO; `make ir-report`'s figure at the timer's default activity is not explained;
+the crossbar sits west of centre. The release run's shift-mode timing reports left the
+registers behind the clock gates untimed; they were made again on its layout since (Closed and
+open).
+
+The commits after 509ae77 hold run 16's record and the documents that name it, and change no
+input of the layout or of sign-off: `flow/bank_table.mk` names run 16 by default in the table
+it writes, `make timing-excerpt` writes the timing excerpt in runs/, and the hand-off timing
+report holds the shift mode's clock gates open.
 
 ## Building
 
