@@ -142,10 +142,14 @@ Open:
   the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
   flow, so it waits for a run that rebuilds it.
 - The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
-  typical in runs 14, 15 and 16 (3.4% in run 11). That is above sign-off's 1.37% on the workload's activity.
-  The worst VDD point is at the east edge (219.2, 19.1 um, a register file of overflow bank 1),
-  where the last VDD strap on M9 is 18 um further in than the last VSS strap. This has not been
-  looked into.
+  typical in runs 14, 15 and 16 (3.4% in run 11). That is above sign-off's 1.37% on the
+  workload's activity. The totals account for most of it, as an estimate from run 16's reports:
+  psm's report gives 171.0 mW of cell power at the default activity, and the 22 register files
+  add 55 mW (2.5 mW each), about 226 mW against the 98.7 mW that sign-off's power check finds on
+  the workload; scaled by that ratio, 1.37% becomes 3.1%. The worst points differ as well:
+  psm's is at the east edge (219.2, 19.1 um, a register file of overflow bank 1), where the last
+  VDD strap on M9 is 18 um further in than the last VSS strap, and sign-off's at a clock buffer
+  at (66.2, 33.8) um. No run has tested either explanation.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
   layouts of runs 11, 14, 15 and 16), where the specification puts the crossbar at the centre; the
   per-bank slack shows no loss from it.
@@ -169,7 +173,7 @@ project's scan shift, latency, reset and pin-order checks.
 
 What stays open (Closed and open): the west-edge pin order awaits the scanner owners'
 acceptance, which the project cannot give; the margins are small; hold at the chain heads is
-left to the ECO; `make ir-report`'s figure at the timer's default activity is not explained;
+left to the ECO; `make ir-report`'s figure at the timer's default activity is explained only by an estimate;
 the crossbar sits west of centre. The release run's shift-mode timing reports left the
 registers behind the clock gates untimed; they were made again on its layout since (Closed and
 open).
