@@ -144,9 +144,9 @@ Open:
 - The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
   typical in runs 14, 15 and 16 (3.4% in run 11). That is above sign-off's 1.37% on the
   workload's activity. The totals account for most of it, as an estimate from run 16's reports:
-  psm's report gives 171.0 mW of cell power at the default activity, and the 22 register files
-  add 55 mW (2.5 mW each), about 226 mW against the 98.7 mW that sign-off's power check finds on
-  the workload; scaled by that ratio, 1.37% becomes 3.1%. The worst points differ as well:
+  psm's report gives 171.0 mW of Liberty power at the default activity, and the 22 register
+  files add 55 mW of specification power on top (2.5 mW each): about 226 mW, against the
+  98.7 mW that sign-off's power check finds on the workload; scaled by that ratio, 1.37% becomes 3.1%. The worst points differ as well:
   psm's is at the east edge (219.2, 19.1 um, a register file of overflow bank 1), where the last
   VDD strap on M9 is 18 um further in than the last VSS strap, and sign-off's at a clock buffer
   at (66.2, 33.8) um. No run has tested either explanation.
