@@ -48,8 +48,9 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
    * - A clock gate latched closed at power-up blocks the synchronous reset of its flip-flops
      - Serious
      - Every gate's enable includes the domain's synchronized reset
-     - ``make reset-xsim`` (four-state reset simulation); gate-level simulation from random
-       starts (sign-off ``gatesim``, not run yet)
+     - ``make reset-xsim`` (four-state reset simulation); sign-off ``gatesim``, every bench run on
+       the synthesis and final netlists from three random starts and from all ones (passed in
+       run 16)
    * - An APB status read hangs when ``rst_n`` falls during its handshake
      - Serious
      - The access holds ``pready`` low through the reset and sends its request again
@@ -59,7 +60,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Serious
      - Macro clocks are gated by each port's access; the grid is sized from the placed design's
        power
-     - Sign-off ``power`` and ``ir`` on the routed layout (run 06: both pass, static drop 1.33%)
+     - Sign-off ``power`` and ``ir`` on the routed layout (run 16: both pass, register files
+       75.5 mW with their specification power, static drop 1.37%)
    * - At 4 direct banks the sustained rate falls below the required 3.0 tuples a cycle
      - Minor
      - 8 direct banks are built
@@ -77,8 +79,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
    * - The wire from C1 to the crossbar was in no timing budget
      - Minor
      - Counted in the crossbar issue budget
-     - Per-bank setup slack report from the routed database (run 06: crossbar to bank at least
-       +186.7 ps at every bank)
+     - Per-bank setup slack report from the routed database (run 16: crossbar to bank at least
+       +196.6 ps, at overflow bank 1, and at least +246.9 ps at a direct bank)
    * - A dense range that crosses a 1,024-key boundary splits the vote, and a late candidate
        change sets a base that sends most groups to overflow
      - Serious
@@ -116,12 +118,13 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - None in the RTL; the path is repaired with the others, and its launch registers count as
        port registers for the clock skew rule
      - Equivalence check and unchanged bench output (run 05); output timing after the tree and
-       at global route (run 06) and in sign-off
+       at global route (run 06); sign-off setup at SS, ``tuple_ready`` at +10.8 ps in run 16
    * - The interface description and the specification still called ``tuple_ready`` a
        flip-flop after that change
      - Minor
      - Both now say it is logic after flip-flops with no path from any input
-     - Document review
+     - The interface description (ports) and the specification (Admission), as they stand at
+       release 1.0.1
    * - A clock gate's clock pin sits above its gated branch, so the registers that launch its
        enable are clocked about 190 ps later than the gate at SS; the overflow banks'
        pair-index registers, through a 32-way key select and compare, missed setup at the key
@@ -129,7 +132,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Serious
      - After the tree the launch registers are clocked up to three buffers earlier where the
        paths into them keep 100 ps (specification, Clock tree; in the flow since run 12)
-     - Sign-off setup at SS: met on the ECO's layouts of runs 11 and 15; in run 14 no gate enable
+     - Sign-off setup at SS: met on the ECO's layouts of runs 11, 15 and 16; in run 14 no gate enable
        was among the misses (the three were admission inputs, below)
    * - Scan order by clock arrival over a whole chain joins flip-flops across the die; such links
        from overflow bank 0 to overflow bank 1 lost 30 to 40 ps of hold between global route and
