@@ -19,6 +19,7 @@ include flow/views.mk
 include flow/pin_order.mk
 include flow/handoff_reports.mk
 include flow/bank_table.mk
+include flow/power_table.mk
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only; the LVT names that the RTL instantiates are made from it here.
