@@ -200,4 +200,4 @@ routed run are sign-off's, on the extracted layout.
      - 0 (global route)
      - 0, 0 (88 of 437 windows)
      - 14,429 (sign-off's figure)
-     - ``16_release.rst``
+     - ``16_release.rst``, ``16_power_breakdown.rst``
