@@ -3,13 +3,18 @@
 
 # Reads a SPEF and stops on any warning, on a partly annotated net, or on a net with loads that the SPEF does not
 # cover. A driver that has no load (a clock tree's dummy load, an unused input) needs no parasitics. Returns the
-# counts as a line for the report.
-proc gbu_read_spef {spef} {
+# counts as a line for the report. With several corners defined, name them: a SPEF read without a corner
+# annotates only one of them.
+proc gbu_read_spef {spef {corners {}}} {
   if {![file readable $spef]} {
     error "cannot read the SPEF $spef"
   }
   sta::redirect_string_begin
-  set failed [catch {read_spef $spef} message]
+  if {[llength $corners]} {
+    set failed [catch {foreach corner $corners {read_spef -corner $corner $spef}} message]
+  } else {
+    set failed [catch {read_spef $spef} message]
+  }
   set output [sta::redirect_string_end]
   if {$failed} {
     error "read_spef $spef: $message"

@@ -105,15 +105,25 @@ proc compare_ports {label pins ports} {
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
 
 # NETLIST, SPEF AND MODE CONSTRAINTS
+# One mode at one corner (READBACK_CORNER), timed with the hand-off SDC alone
 if {$view eq "netlist"} {
   set mode $::env(READBACK_MODE)
-  set title "netlist $mode"
+  set corner $::env(READBACK_CORNER)
+  set title "netlist $mode $corner"
   set netlist [view_file gbu.v]
   set spef [view_file gbu.spef]
   set sdc [view_file gbu_$mode.sdc]
-  record "== netlist, SPEF and $mode constraints in sta: $netlist, $spef, $sdc"
+  record "== netlist, SPEF and $mode constraints at the $corner corner in sta: $netlist, $spef, $sdc"
 
-  foreach library $::env(SLOW_LIB_FILES) {
+  # The SDC must stand alone, so the session must not reach the sign-off tool's constraint library
+  set library $::env(READBACK_SIGNOFF_LIBRARY)
+  if {[catch {uplevel #0 [list source $library]} message]} {
+    record "  source $library: $message"
+  } else {
+    fail "$library can be read in this session, so the SDC is not shown to stand alone"
+  }
+
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
   read_quietly gbu.v [list read_verilog $netlist]
@@ -128,8 +138,8 @@ if {$view eq "netlist"} {
     puts $output "port [get_full_name $port] $direction"
   }
   close $output
-  record [format "  gbu.v: top gbu linked with the kit's slow Liberty, %d ports (%d in, %d out), %d instances" \
-    [llength [get_ports *]] [dict get $counts input] [dict get $counts output] $instances]
+  record [format "  gbu.v: top gbu linked with the kit's %s Liberty, %d ports (%d in, %d out), %d instances" \
+    $corner [llength [get_ports *]] [dict get $counts input] [dict get $counts output] $instances]
 
   source flow/spef.tcl
   if {[catch {gbu_read_spef $spef} result]} {
@@ -145,8 +155,56 @@ if {$view eq "netlist"} {
   foreach name {clk pclk} {
     if {![llength [get_clocks -quiet $name]]} {
       fail "gbu_$mode.sdc defines no clock $name"
+      finish
     }
   }
+  set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through an ICG whose SE the mode holds at 1 (shift). Its clock arcs do not depend
+  # on SE, so SE is held at 0 instead, and the gate passes the clock as in shift.
+  set held_open {}
+  foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+    foreach pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_open $pin
+      }
+    }
+  }
+  if {[llength $held_open]} {
+    set_case_analysis 0 $held_open
+  }
+
+  # TIMING AGAINST SIGN-OFF
+  set signoff_report $::env(READBACK_SIGNOFF_REPORT)
+  if {![file readable $signoff_report]} {
+    fail "no sign-off report $signoff_report to compare the timing with"
+    finish
+  }
+  set input [open $signoff_report]
+  set text [read $input]
+  close $input
+  set signoff_corner [dict get {slow SS fast FF typical TT} $corner]
+  set tolerance $::env(READBACK_TOLERANCE)
+  set figures {}
+  foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set key ${check}_slack_${mode}_${signoff_corner}_ns
+    if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $text -> signoff]} {
+      fail "$signoff_report has no figure $key"
+      continue
+    }
+    set signoff [expr {$signoff * 1000.0}]
+    if {abs($worst) > 1e9} {
+      fail "gbu_$mode.sdc leaves no $check path timed at the $corner corner"
+      continue
+    }
+    lappend figures [format "%s %.2f ps (sign-off %.2f ps, %+.2f)" $check $worst $signoff [expr {$worst - $signoff}]]
+    if {abs($worst - $signoff) > $tolerance} {
+      fail [format "worst %s slack %.2f ps differs from sign-off's %.2f ps by more than %s ps" $check $worst \
+        $signoff $tolerance]
+    }
+  }
+  record "  clocks propagated, [llength $held_open] clock gates' SE held at 0; worst [join $figures {, }]"
   finish
 }
 

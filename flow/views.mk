@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 # What chip integration takes from the final layout: GDS, the routed database, an abstract LEF, a Liberty model for
-# each corner (each corner in an openroad session of its own), the final netlist and SPEF, and the SDC of each mode.
+# each corner (each corner in an openroad session of its own), the final netlist and SPEF, and the SDC of each mode,
+# which names the reference pins of its port budgets instead of sourcing the sign-off tool's constraint library
+# (flow/write_handoff_sdc.tcl).
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
@@ -34,11 +36,26 @@ views: $(FINAL_DONE) handoff-settings
 	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/gbu.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEW_DIR)/gbu.spef
 	for mode in $(VIEW_MODES); do \
-	  { echo "# Constraints of gbu in mode $$mode: constraints/gbu_$$mode.sdc as committed, copied by make views."; \
-	    echo "# The port budgets count from the mean clock arrival, which /opt/signoff/sdc.tcl (sourced below) finds."; \
-	    cat constraints/gbu_$$mode.sdc; } > $(VIEW_DIR)/gbu_$$mode.sdc || exit 1; \
+	  $(HANDOFF_ENV) && SDC_MODE=$$mode SDC_CORNERS='$(VIEW_CORNERS)' SDC_ODB=$(FINAL_RESULTS)/6_final.odb \
+	    SDC_SPEF=$(FINAL_RESULTS)/6_final.spef SDC_OUTPUT=$(VIEW_DIR)/gbu_$$mode.sdc \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/views_sdc_$$mode.log flow/write_handoff_sdc.tcl || exit 1; \
 	done
 	ls -l $(VIEW_DIR)
+
+# Sign-off times one corner at a time, and at_mean_arrival then takes the register nearest that corner's mean.
+# This compares each such register with the hand-off SDC's, mode by mode and corner by corner.
+VIEWS_SDC_CORNERS = $(HANDOFF_DIR)/sdc_corners.txt
+.PHONY: views-sdc-corners
+views-sdc-corners: handoff-settings
+	rm -f $(VIEWS_SDC_CORNERS)
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(HANDOFF_ENV) && SDC_MODE=$$mode SDC_CORNERS=$$corner SDC_ODB=$(FINAL_RESULTS)/6_final.odb \
+	      SDC_SPEF=$(FINAL_RESULTS)/6_final.spef SDC_COMPARE=$(VIEW_DIR)/gbu_$$mode.sdc SDC_REPORT=$(VIEWS_SDC_CORNERS) \
+	      $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/views_sdc_$${mode}_$$corner.log flow/write_handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
+	cat $(VIEWS_SDC_CORNERS)
 
 # READ-BACK
 # Each view is read once by the tool that takes it, and what was seen goes to readback.log. The netlist sessions
@@ -46,11 +63,21 @@ views: $(FINAL_DONE) handoff-settings
 # A session that stops before its verdict line counts as failed.
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_LOG = $(VIEW_DIR)/readback.log
-READBACK_PARTS = $(words $(VIEW_MODES) $(VIEW_CORNERS) lef database gds)
+READBACK_PARTS = $(words $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS)) $(VIEW_CORNERS) lef database gds)
+
+# The netlist sessions time each mode at each corner with the hand-off SDC, where the sign-off tool's constraint
+# library cannot be reached (a mount namespace of their own with an empty folder over its directory, which needs
+# root), and compare worst setup and hold with the sign-off report of the same layout. The hand-off SDC takes
+# one reference register for all corners, sign-off the nearest at each corner. On run 16's layout their arrivals
+# differ by up to 1.7 ps at the typical corner, so a figure may differ from sign-off's by READBACK_TOLERANCE ps.
+SIGNOFF_LIBRARY = /opt/signoff/sdc.tcl
+VIEWS_SIGNOFF_REPORT ?= build/signoff/full/report.json
+READBACK_TOLERANCE = 2.0
+READBACK_HIDDEN = unshare -m sh -c 'mount --bind "$$0" $(dir $(SIGNOFF_LIBRARY)) && exec "$$@"' $(READBACK_DIR)/empty
 
 views-check: handoff-settings
 	rm -rf $(READBACK_DIR) $(READBACK_LOG)
-	mkdir -p $(READBACK_DIR) $(VIEW_DIR)
+	mkdir -p $(READBACK_DIR)/empty $(VIEW_DIR)
 	$(HANDOFF_ENV) && export READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_LOG=$(READBACK_LOG) && \
 	status=0 && \
 	session() { \
@@ -59,7 +86,11 @@ views-check: handoff-settings
 	    echo "FAIL $$name: the session ended with status $$?, see $(READBACK_DIR)/$$name.log" >> $(READBACK_LOG); status=1; }; \
 	} && \
 	for mode in $(VIEW_MODES); do \
-	  session netlist_$$mode env READBACK_VIEW=netlist READBACK_MODE=$$mode $(HANDOFF_STA) flow/view_readback.tcl; \
+	  for corner in $(VIEW_CORNERS); do \
+	    session netlist_$${mode}_$$corner env READBACK_VIEW=netlist READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	      READBACK_SIGNOFF_LIBRARY=$(SIGNOFF_LIBRARY) READBACK_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) \
+	      READBACK_TOLERANCE=$(READBACK_TOLERANCE) $(READBACK_HIDDEN) $(HANDOFF_STA) flow/view_readback.tcl; \
+	  done; \
 	done && \
 	for corner in $(VIEW_CORNERS); do \
 	  session liberty_$$corner env READBACK_VIEW=liberty READBACK_CORNER=$$corner $(HANDOFF_STA) flow/view_readback.tcl; \

@@ -13,7 +13,7 @@ foreach library $::env($libraries_name) {
 
 set database $::env(VIEW_ODB)
 if {![file readable $database]} {
-  utl::error FLW 996 "Cannot read the database $database."
+  utl::error FLW 809 "Cannot read the database $database."
 }
 read_db $database
 source flow/spef.tcl
@@ -29,7 +29,7 @@ close $input
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 set dropped [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $dropped] != 1 || [string match {*\\} [lindex $dropped 0]]} {
-  utl::error FLW 997 "constraints/gbu_func.sdc should set the driving cell in one line of its own."
+  utl::error FLW 810 "constraints/gbu_func.sdc should set the driving cell in one line of its own."
 }
 set model_sdc $::env(VIEW_MODEL_SDC)
 set output [open $model_sdc w]
