@@ -223,10 +223,13 @@ if {$view eq "liberty"} {
     finish
   }
   set pins {}
+  set supplies {}
   set ports [$cell liberty_port_iterator]
   while {[$ports has_next]} {
     set port [$ports next]
-    if {[$port is_bus]} {
+    if {[$port is_pwr_gnd]} {
+      lappend supplies [get_name $port] [get_property $port direction]
+    } elseif {[$port is_bus]} {
       set members [$port member_iterator]
       while {[$members has_next]} {
         set member [$members next]
@@ -239,21 +242,67 @@ if {$view eq "liberty"} {
   }
   $ports finish
 
-  # write_timing_model writes the supply ports as plain input pins, not as pg_pin groups
-  set supplies {}
+  # SUPPLIES
+  # pg_pin groups as in the abstract LEF, with no signal pin of their names
   foreach name {VDD VSS} {
     if {[dict exists $pins $name]} {
-      lappend supplies $name
+      fail "gbu_$corner.lib has $name as a signal pin"
       dict unset pins $name
     }
   }
   if {[compare_ports gbu_$corner.lib $pins [dict get $facts ports]] == 0} {
     record "  cell gbu of library gbu_$corner: [dict size $pins] signal pins, the netlist's ports and directions"
   }
-  if {$supplies ne {VDD VSS}} {
-    fail "gbu_$corner.lib has the supply pins {$supplies}, not VDD and VSS"
+  if {[lsort -stride 2 $supplies] ne {VDD power VSS ground}} {
+    fail "gbu_$corner.lib has the pg_pins {$supplies}, not VDD power and VSS ground"
+  }
+  set input [open $path]
+  set text [read $input]
+  close $input
+  if {![regexp {^/\*[^*]*only a typical view[^*]*\*/} $text]} {
+    fail "gbu_$corner.lib does not begin with a comment on the register files' typical view"
+  }
+  if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+);} $text -> nominal]
+      || ![regexp -line {^\s*voltage_map \(VDD, ([0-9.]+)\);} $text -> power_voltage]
+      || ![regexp -line {^\s*voltage_map \(VSS, ([0-9.]+)\);} $text -> ground_voltage]} {
+    fail "gbu_$corner.lib lacks nom_voltage or a voltage_map of VDD or VSS"
+  } elseif {$power_voltage != $nominal || $ground_voltage != 0} {
+    fail "gbu_$corner.lib maps VDD to $power_voltage V and VSS to $ground_voltage V at a nominal $nominal V"
   } else {
-    record "  supply pins VDD and VSS, written as plain input pins"
+    record "  pg_pins VDD (primary_power, $power_voltage V) and VSS (primary_ground, $ground_voltage V)"
+  }
+  foreach {attribute name} {related_power_pin VDD related_ground_pin VSS} {
+    set count [llength [regexp -all -inline -line "^\\s*$attribute : $name;" $text]]
+    if {$count != [dict size [dict get $facts ports]]} {
+      fail "gbu_$corner.lib has $attribute $name on $count pins, the netlist [dict size [dict get $facts ports]] ports"
+    }
+  }
+
+  # YOSYS
+  # Yosys takes the model as a black box, with its signal pins as ports and the pg_pins left out
+  set yosys_output $::env(READBACK_DIR)/gbu_${corner}_yosys.v
+  if {[catch {exec yosys -q -p "read_liberty -lib $path; write_verilog -blackboxes $yosys_output" 2>@1} message]} {
+    fail "yosys read_liberty -lib gbu_$corner.lib: $message"
+  } elseif {[regexp -nocase {warning|error} $message]} {
+    fail "yosys read_liberty -lib gbu_$corner.lib: $message"
+  } else {
+    set input [open $yosys_output]
+    set yosys_ports {}
+    foreach line [split [read $input] "\n"] {
+      if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
+        if {$high eq ""} {
+          dict set yosys_ports $name $direction
+        } else {
+          for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+            dict set yosys_ports "$name\[$bit\]" $direction
+          }
+        }
+      }
+    }
+    close $input
+    if {[compare_ports "gbu_$corner.lib in yosys" $yosys_ports [dict get $facts ports]] == 0} {
+      record "  yosys [lindex [exec yosys -V] 1]: black box gbu with [dict size $yosys_ports] ports, the netlist's ports and directions"
+    }
   }
 
   # ARCS

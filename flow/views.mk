@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # What chip integration takes from the final layout: GDS, the routed database, an abstract LEF, a Liberty model for
-# each corner (each corner in an openroad session of its own), the final netlist and SPEF, and the SDC of each mode,
-# which names the reference pins of its port budgets instead of sourcing the sign-off tool's constraint library
-# (flow/write_handoff_sdc.tcl).
+# each corner (each corner in an openroad session of its own, with the LEF's supply pins added by
+# flow/liberty_supplies.py), the final netlist and SPEF, and the SDC of each mode, which names the reference pins of
+# its port budgets instead of sourcing the sign-off tool's constraint library (flow/write_handoff_sdc.tcl).
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
@@ -30,6 +30,10 @@ views: $(FINAL_DONE) handoff-settings
 	  $(HANDOFF_ENV) && VIEW_CORNER=$$corner VIEW_ODB=$(FINAL_RESULTS)/6_final.odb \
 	    VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) VIEW_MODEL_SDC=$(HANDOFF_DIR)/gbu_func_model.sdc \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/views_$$corner.log flow/write_views.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(HANDOFF_ENV) && libraries=$${corner^^}_LIB_FILES && \
+	    python3 flow/liberty_supplies.py $(VIEW_DIR)/gbu_$$corner.lib $(VIEW_DIR)/gbu.lef $$corner $${!libraries} || exit 1; \
 	done
 	cp $(FINAL_RESULTS)/6_final.odb $(VIEW_DIR)/gbu.odb
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEW_DIR)/gbu.gds
