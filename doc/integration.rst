@@ -215,23 +215,137 @@ Hand-off views
 --------------
 
 ``make views`` writes, from the layout that sign-off takes: ``gbu.gds``, the routed database
-``gbu.odb``, the abstract ``gbu.lef``, Liberty models ``gbu_slow.lib``, ``gbu_fast.lib`` and
-``gbu_typical.lib`` (each corner in a session of its own, written from the functional
-constraints without their port driving cell), the netlist ``gbu.v``, ``gbu.spef`` and the SDC of
-each mode. The models hold the clock tree's delay, so the block must be timed with a propagated
-clock at the top. The register files have a typical view only, which every corner's model uses.
-The mode SDCs count the port budgets from the mean clock arrival with a procedure of the sign-off
-tool's constraint library, which they source; a chip without that library needs the budgets
-written out as numbers. In the models ``VDD`` and ``VSS`` appear as plain input pins. The shift
-mode's SDC holds ``scan_en`` at 1, and with it the test enable of every clock gate. OpenSTA
-passes no clock edge through a gate whose enable is held at 1, so timing the shift mode in
-OpenSTA with that SDC alone leaves the registers behind the gates untimed: on run 16's layout
-12,584 of the 15,054 scan inputs had no hold check. After reading the SDC, hold the SE pin of
-each of the 206 ICG cells at 0 (``set_case_analysis 0``); the gates' clock arcs do not depend
-on SE, so the clock then reaches every register as in shift. ``make timing-reports``
-(``flow/timing_report.tcl``) does so, and its shift-mode figures then equal sign-off's at every
-corner (hold +5.9 ps at FF, ``runs/16_timing_excerpt.txt``).
-``make views-check`` reads each view back in the tool that uses it and records what it saw.
+``gbu.odb``, the abstract ``gbu.lef``, the Liberty models ``gbu_slow.lib``, ``gbu_fast.lib`` and
+``gbu_typical.lib``, the netlist ``gbu.v``, ``gbu.spef``, and the SDC of each mode
+(``gbu_func.sdc``, ``gbu_shift.sdc``). ``make views-check`` reads each view back in the tool that
+uses it and records what it saw.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC stands alone. It sources nothing and names no file. It is the
+committed SDC of the mode with the reference of the port budgets written out:
+
+- Every budget counts from the mean clock arrival at the block's registers. The committed SDC
+  finds it with a procedure of the sign-off tool's constraint library, which takes the register
+  whose clock arrives nearest the mean at every corner.
+- The hand-off SDC names that register's clock pin in every input and output delay
+  (``-clock clk -reference_pin [get_pins {...}]``). The timer adds the pin's arrival at the corner
+  being timed, so one file holds for every corner and follows its libraries and parasitics. A
+  number would hold for one corner only.
+- The register is chosen once, for the slow, fast and typical corners together, with the clock
+  passing every clock gate. The file names it in a comment.
+
+On run 16's layout both modes take the same pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+   * - ``clk``
+     - ``u_xbar.g_slot[1].g_lane[1].minmax[0]$_DFF_P_/CLK``
+   * - ``pclk``
+     - ``u_csr.prdata[13]$_SDFFE_PP0P_/CLK``
+
+Sign-off times one corner at a time, and then takes the register nearest the mean at that corner
+(``make views-sdc-corners`` repeats that choice). On run 16's layout this is another register
+for ``clk`` at every corner and for ``pclk`` at SS and FF. Its arrival differs from the hand-off
+pin's by at most 0.19 ps at SS and FF. At TT the hand-off pin's clock arrives 1.5 ps later on the
+late side and 1.7 ps earlier on the early side, so the port paths at TT are timed 1.5 to 1.7 ps
+tighter than sign-off times them.
+
+``make views-check`` times each mode at each corner in OpenSTA with the netlist, the SPEF, the
+corner's Liberty and the hand-off SDC, in a session that cannot reach the sign-off tool's library,
+and compares worst setup and hold with the sign-off report of the same layout. A figure may differ
+by 2 ps at most. On run 16's layout (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off SDC
+     - Setup, sign-off
+     - Hold, hand-off SDC
+     - Hold, sign-off
+   * - func
+     - SS
+     - 8.04
+     - 8.06
+     - 20.40
+     - 20.40
+   * - func
+     - TT
+     - 83.07
+     - 84.58
+     - 12.86
+     - 12.86
+   * - func
+     - FF
+     - 126.66
+     - 126.62
+     - 5.90
+     - 5.90
+   * - shift
+     - SS
+     - 224.16
+     - 224.16
+     - 20.40
+     - 20.40
+   * - shift
+     - TT
+     - 458.62
+     - 458.62
+     - 12.86
+     - 12.86
+   * - shift
+     - FF
+     - 590.36
+     - 590.36
+     - 5.90
+     - 5.90
+
+The functional setup figures differ because their worst path starts at ``tuple_key[4]``, whose
+budget counts from the reference pin's late arrival. Every other worst path is inside the block.
+
+Scan shift in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~
+
+The shift SDC holds ``scan_en`` at 1, and with it the test enable (SE) of every clock gate. OpenSTA
+passes no clock edge through a gate whose SE is held at 1. With that SDC alone, the registers
+behind the 206 gates get no clock, and neither does the ``clk`` reference pin. The gates' clock
+arcs do not depend on SE, so after reading the SDC we hold each SE at 0, and the clock then
+reaches every register as in shift:
+
+.. code-block:: tcl
+
+   read_sdc gbu_shift.sdc
+   set_propagated_clock [all_clocks]
+   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~ICG*"] \
+     -filter "lib_pin_name==SE"]
+
+``make timing-reports`` and ``make views-check`` do the same, and their shift figures then equal
+sign-off's at every corner.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+- One model a corner, each written in a session of its own from the functional constraints
+  without their port driving cell. The models hold the clock tree's delay, so the block must be
+  timed with a propagated clock at the top.
+- The supplies are ``pg_pin`` groups as in the abstract LEF: ``VDD`` (``primary_power``) and
+  ``VSS`` (``primary_ground``). Every signal pin names them as its ``related_power_pin`` and
+  ``related_ground_pin``, and no signal pin carries their names.
+- The library's ``voltage_map`` gives ``VDD`` the voltage of the kit's operating conditions at
+  the corner (0.63 V at SS, 0.70 V at TT, 0.77 V at FF) and ``VSS`` 0 V.
+- The register files inside the block have a typical view only. Every corner's model takes it
+  with a 10% derate on each side, as the header comment of each model says, so its macro paths
+  are estimates.
+
+``make views-check`` reads each model in OpenSTA and in Yosys (``read_liberty -lib``, which
+leaves the ``pg_pin`` groups out). The models of run 16's layout have release 1.0's timing arcs
+and tables unchanged (2,254 arcs a model).
 
 What was checked and what was not
 ---------------------------------
@@ -253,5 +367,6 @@ west-edge pin table.
 Not checked: timing in the chip's context (only the block's budgets), the register files'
 timing at corners other than typical (they have no other view), dynamic IR drop, electromigration
 (the kit has no current limits), antenna rules (the kit has none), and the scanner side's
-acceptance of the pin order.
+acceptance of the pin order. The hand-off SDCs and Liberty models were read in OpenSTA and Yosys
+only.
 
