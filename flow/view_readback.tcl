@@ -105,15 +105,25 @@ proc compare_ports {label pins ports} {
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
 
 # NETLIST, SPEF AND MODE CONSTRAINTS
+# One mode at one corner (READBACK_CORNER), timed with the hand-off SDC alone
 if {$view eq "netlist"} {
   set mode $::env(READBACK_MODE)
-  set title "netlist $mode"
+  set corner $::env(READBACK_CORNER)
+  set title "netlist $mode $corner"
   set netlist [view_file gbu.v]
   set spef [view_file gbu.spef]
   set sdc [view_file gbu_$mode.sdc]
-  record "== netlist, SPEF and $mode constraints in sta: $netlist, $spef, $sdc"
+  record "== netlist, SPEF and $mode constraints at the $corner corner in sta: $netlist, $spef, $sdc"
 
-  foreach library $::env(SLOW_LIB_FILES) {
+  # The SDC must stand alone, so the session must not reach the sign-off tool's constraint library
+  set library $::env(READBACK_SIGNOFF_LIBRARY)
+  if {[catch {uplevel #0 [list source $library]} message]} {
+    record "  source $library: $message"
+  } else {
+    fail "$library can be read in this session, so the SDC is not shown to stand alone"
+  }
+
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
   read_quietly gbu.v [list read_verilog $netlist]
@@ -128,8 +138,8 @@ if {$view eq "netlist"} {
     puts $output "port [get_full_name $port] $direction"
   }
   close $output
-  record [format "  gbu.v: top gbu linked with the kit's slow Liberty, %d ports (%d in, %d out), %d instances" \
-    [llength [get_ports *]] [dict get $counts input] [dict get $counts output] $instances]
+  record [format "  gbu.v: top gbu linked with the kit's %s Liberty, %d ports (%d in, %d out), %d instances" \
+    $corner [llength [get_ports *]] [dict get $counts input] [dict get $counts output] $instances]
 
   source flow/spef.tcl
   if {[catch {gbu_read_spef $spef} result]} {
@@ -145,8 +155,56 @@ if {$view eq "netlist"} {
   foreach name {clk pclk} {
     if {![llength [get_clocks -quiet $name]]} {
       fail "gbu_$mode.sdc defines no clock $name"
+      finish
     }
   }
+  set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through an ICG whose SE the mode holds at 1 (shift). Its clock arcs do not depend
+  # on SE, so SE is held at 0 instead, and the gate passes the clock as in shift.
+  set held_open {}
+  foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+    foreach pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_open $pin
+      }
+    }
+  }
+  if {[llength $held_open]} {
+    set_case_analysis 0 $held_open
+  }
+
+  # TIMING AGAINST SIGN-OFF
+  set signoff_report $::env(READBACK_SIGNOFF_REPORT)
+  if {![file readable $signoff_report]} {
+    fail "no sign-off report $signoff_report to compare the timing with"
+    finish
+  }
+  set input [open $signoff_report]
+  set text [read $input]
+  close $input
+  set signoff_corner [dict get {slow SS fast FF typical TT} $corner]
+  set tolerance $::env(READBACK_TOLERANCE)
+  set figures {}
+  foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set key ${check}_slack_${mode}_${signoff_corner}_ns
+    if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $text -> signoff]} {
+      fail "$signoff_report has no figure $key"
+      continue
+    }
+    set signoff [expr {$signoff * 1000.0}]
+    if {abs($worst) > 1e9} {
+      fail "gbu_$mode.sdc leaves no $check path timed at the $corner corner"
+      continue
+    }
+    lappend figures [format "%s %.2f ps (sign-off %.2f ps, %+.2f)" $check $worst $signoff [expr {$worst - $signoff}]]
+    if {abs($worst - $signoff) > $tolerance} {
+      fail [format "worst %s slack %.2f ps differs from sign-off's %.2f ps by more than %s ps" $check $worst \
+        $signoff $tolerance]
+    }
+  }
+  record "  clocks propagated, [llength $held_open] clock gates' SE held at 0; worst [join $figures {, }]"
   finish
 }
 
@@ -165,10 +223,13 @@ if {$view eq "liberty"} {
     finish
   }
   set pins {}
+  set supplies {}
   set ports [$cell liberty_port_iterator]
   while {[$ports has_next]} {
     set port [$ports next]
-    if {[$port is_bus]} {
+    if {[$port is_pwr_gnd]} {
+      lappend supplies [get_name $port] [get_property $port direction]
+    } elseif {[$port is_bus]} {
       set members [$port member_iterator]
       while {[$members has_next]} {
         set member [$members next]
@@ -181,21 +242,67 @@ if {$view eq "liberty"} {
   }
   $ports finish
 
-  # write_timing_model writes the supply ports as plain input pins, not as pg_pin groups
-  set supplies {}
+  # SUPPLIES
+  # pg_pin groups as in the abstract LEF, with no signal pin of their names
   foreach name {VDD VSS} {
     if {[dict exists $pins $name]} {
-      lappend supplies $name
+      fail "gbu_$corner.lib has $name as a signal pin"
       dict unset pins $name
     }
   }
   if {[compare_ports gbu_$corner.lib $pins [dict get $facts ports]] == 0} {
     record "  cell gbu of library gbu_$corner: [dict size $pins] signal pins, the netlist's ports and directions"
   }
-  if {$supplies ne {VDD VSS}} {
-    fail "gbu_$corner.lib has the supply pins {$supplies}, not VDD and VSS"
+  if {[lsort -stride 2 $supplies] ne {VDD power VSS ground}} {
+    fail "gbu_$corner.lib has the pg_pins {$supplies}, not VDD power and VSS ground"
+  }
+  set input [open $path]
+  set text [read $input]
+  close $input
+  if {![regexp {^/\*[^*]*only a typical view[^*]*\*/} $text]} {
+    fail "gbu_$corner.lib does not begin with a comment on the register files' typical view"
+  }
+  if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+);} $text -> nominal]
+      || ![regexp -line {^\s*voltage_map \(VDD, ([0-9.]+)\);} $text -> power_voltage]
+      || ![regexp -line {^\s*voltage_map \(VSS, ([0-9.]+)\);} $text -> ground_voltage]} {
+    fail "gbu_$corner.lib lacks nom_voltage or a voltage_map of VDD or VSS"
+  } elseif {$power_voltage != $nominal || $ground_voltage != 0} {
+    fail "gbu_$corner.lib maps VDD to $power_voltage V and VSS to $ground_voltage V at a nominal $nominal V"
   } else {
-    record "  supply pins VDD and VSS, written as plain input pins"
+    record "  pg_pins VDD (primary_power, $power_voltage V) and VSS (primary_ground, $ground_voltage V)"
+  }
+  foreach {attribute name} {related_power_pin VDD related_ground_pin VSS} {
+    set count [llength [regexp -all -inline -line "^\\s*$attribute : $name;" $text]]
+    if {$count != [dict size [dict get $facts ports]]} {
+      fail "gbu_$corner.lib has $attribute $name on $count pins, the netlist [dict size [dict get $facts ports]] ports"
+    }
+  }
+
+  # YOSYS
+  # Yosys takes the model as a black box, with its signal pins as ports and the pg_pins left out
+  set yosys_output $::env(READBACK_DIR)/gbu_${corner}_yosys.v
+  if {[catch {exec yosys -q -p "read_liberty -lib $path; write_verilog -blackboxes $yosys_output" 2>@1} message]} {
+    fail "yosys read_liberty -lib gbu_$corner.lib: $message"
+  } elseif {[regexp -nocase {warning|error} $message]} {
+    fail "yosys read_liberty -lib gbu_$corner.lib: $message"
+  } else {
+    set input [open $yosys_output]
+    set yosys_ports {}
+    foreach line [split [read $input] "\n"] {
+      if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
+        if {$high eq ""} {
+          dict set yosys_ports $name $direction
+        } else {
+          for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+            dict set yosys_ports "$name\[$bit\]" $direction
+          }
+        }
+      }
+    }
+    close $input
+    if {[compare_ports "gbu_$corner.lib in yosys" $yosys_ports [dict get $facts ports]] == 0} {
+      record "  yosys [lindex [exec yosys -V] 1]: black box gbu with [dict size $yosys_ports] ports, the netlist's ports and directions"
+    }
   }
 
   # ARCS
