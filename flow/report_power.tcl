@@ -12,7 +12,7 @@ foreach library $::env($libraries_name) {
 # The register files' Liberty as sign-off's power step reads it. Its read data arc is combinational there, and
 # with the kit's clocked arc the timer keeps no toggle rate on the read data nets, the loads' pins included.
 if {![file readable $::env(POWER_MACRO_LIB)]} {
-  utl::error FLW 947 "Cannot read $::env(POWER_MACRO_LIB) (POWER_MACRO_LIB)."
+  utl::error FLW 957 "Cannot read $::env(POWER_MACRO_LIB) (POWER_MACRO_LIB)."
 }
 read_liberty $::env(POWER_MACRO_LIB)
 
