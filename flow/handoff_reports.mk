@@ -31,14 +31,23 @@ TIMING_EXCERPT ?= runs/16_timing_excerpt.txt
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(HANDOFF_DIR) '$(TIMING_EXCERPT_RUN)' $(TIMING_EXCERPT)
 
+# The workload's activity and sign-off's figures come from the sign-off run of the same build folder
+IR_SIGNOFF_DIR ?= build/signoff/full
 ir-report: handoff-settings
 	rm -f $(HANDOFF_DIR)/ir_*
 	for corner in $(IR_CORNERS); do \
-	  $(HANDOFF_RUN) IR_CORNER=$$corner \
+	  $(HANDOFF_RUN) IR_CORNER=$$corner IR_SIGNOFF_DIR=$(IR_SIGNOFF_DIR) \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/ir_$$corner.log flow/ir_report.tcl || exit 1; \
 	done
-	{ echo "Static IR drop of $(HANDOFF_ODB) (psm, flow/ir_report.tcl, make ir-report); cells at the timer's default"; \
-	  echo "switching activity, not the workload's; sign-off's ir check judges the limit on the workload's activity"; \
-	  cat $(foreach corner,$(IR_CORNERS),$(HANDOFF_DIR)/ir_$(corner).summary); \
+	{ echo "Static IR drop of $(HANDOFF_ODB) (psm, flow/ir_report.tcl, make ir-report). It judges nothing:"; \
+	  echo "sign-off's ir check judges the specification's limit, on the workload at typical."; \
+	  echo "workload: the activity of sign-off's workload run, $(IR_SIGNOFF_DIR)/activity/activity.tcl"; \
+	  echo "default:  the timer's default activity on constraints/gbu_func.sdc"; \
+	  echo "signoff:  sign-off's ir check, from $(IR_SIGNOFF_DIR)/report.json"; \
+	  echo "In both cases each register file draws its Liberty power plus the specification's macro power, as in"; \
+	  echo "sign-off. Feed points of signoff/gbu_power.toml as points, M8 and M9 resistance of flow/layer_rc.tcl."; \
+	  echo ""; \
+	  echo "case      rail corner    drop mV  drop %  supply  power mW   worst pin"; \
+	  cat $(foreach corner,$(IR_CORNERS),$(HANDOFF_DIR)/ir_$(corner).summary) $(HANDOFF_DIR)/ir_signoff.summary; \
 	} > $(HANDOFF_DIR)/ir_summary.txt
 	cat $(HANDOFF_DIR)/ir_summary.txt
