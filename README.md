@@ -73,7 +73,7 @@ Liberty view, so they are estimates.
 | Clock slew at the registers | at most 60 ps at typical | 43.5 ps at worst; 0 of 15,062 clock pins over | yes | sign-off `clocks`, run 16 |
 | Slew and capacitance | Liberty's limits (320 ps) | none over at any corner: worst 318.2 ps at SS (a register file's clock gate output), 297.9 ps at FF; capacitance within limits | yes | sign-off `electrical`, run 16 |
 | Static IR drop | at most 2.5% per rail, 50 VDD and 55 VSS feed points on M9 | 1.37% (9.62 mV) on VDD, 1.09% on VSS | yes | sign-off `ir`, run 16 |
-| Power on the workload | (figure only) | 98.7 mW at TT | | sign-off `power`, run 16 |
+| Power on the workload | (figure only) | 98.7 mW at TT: standard cells 23.2 mW, register files 75.5 mW (Liberty power and 2.5 mW each); 22.0 mW of standard cells at SS | | sign-off `power`, run 16; `runs/16_power_breakdown.rst` (`make power-table`) |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; 0 DRC markers on the 88 windows drawn of the die's 437 (the deck did not run on the rest); every pin and port on its net in the GDS | yes | sign-off `routing`, `drc`, `lvs`, run 16 |
 | Per-bank setup slack | from the routed database | crossbar to bank +196.6 ps or more, read to accumulate +119.2 ps or more, all ten banks | yes | `make bank-table` (`doc/bank_figures.rst`), run 16 |
 | Scan | 16 chains on `clk`, 1 on `pclk`, flushed through | 17 chains, 15,054 scan flops, no broken or inverted link | yes | `make scan-shift`, run 16 |
@@ -110,7 +110,11 @@ Closed:
   SDC of each mode), `make views-check` (each view read back by its tool), `make timing-reports`
   (two modes, three corners), `make ir-report`, `make pin-order` with `pin-order-check` (the
   west-edge table in `doc/pin_order_west.csv`, which run 16's `make signoff` found equal to its
-  layout), `make bank-table`. Run 16's views read back 8 of 8.
+  layout), `make bank-table`. Run 16's views read back 8 of 8 at release 1.0. Since release
+  1.0.1 each mode's SDC stands alone, with the reference registers of the port budgets written
+  out as clock pins, and is timed at each corner against sign-off's figures; the Liberty models
+  carry `VDD` and `VSS` as `pg_pin` groups with a `voltage_map`; and `make ir-report` gives the
+  workload's case beside the default-activity case (integration notes, Hand-off views).
 - Release 1.0 (below): run 16, with `signoff run --release` passing.
 - The run time of `make signoff` from an empty folder: 5 h 28 min in run 16 without the machine
   stop (base flow 2 h 48 min, of it the detailed route 1 h 48 min at 37.3 GB; ECO 2 h 9 min, of
@@ -141,15 +145,19 @@ Open:
   its `scan_in` pin, which the ECO mends with buffers. The flow's constraints after the tree take
   the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
   flow, so it waits for a run that rebuilds it.
-- The figures of `make ir-report` (psm at the timer's default activity) are 3.15% on VDD at
-  typical in runs 14, 15 and 16 (3.4% in run 11). That is above sign-off's 1.37% on the
-  workload's activity. The totals account for most of it, as an estimate from run 16's reports:
-  psm's report gives 171.0 mW of Liberty power at the default activity, and the 22 register
-  files add 55 mW of specification power on top (2.5 mW each): about 226 mW, against the
-  98.7 mW that sign-off's power check finds on the workload; scaled by that ratio, 1.37% becomes 3.1%. The worst points differ as well:
-  psm's is at the east edge (219.2, 19.1 um, a register file of overflow bank 1), where the last
-  VDD strap on M9 is 18 um further in than the last VSS strap, and sign-off's at a clock buffer
-  at (66.2, 33.8) um. No run has tested either explanation.
+- The hand-off IR report's second case, at the timer's default activity, is above the
+  specification's 2.5%: 3.15% on VDD at typical, 3.79% on VDD and 2.66% on VSS at slow, for
+  258.7 mW (`runs/17_ir_report.txt`, run 16's layout). Its first case, on the activity of
+  sign-off's workload run with each register file at its Liberty power plus 2.5 mW as sign-off
+  charges it, gives 1.40% on VDD and 1.21% on VSS at typical for 98.6 mW, with the same worst
+  pin as sign-off's 1.37% (`clkbuf_leaf_51_clk`). With the grid model held, the activity alone
+  moves VDD from 1.40% to 3.15%. The earlier estimate from 226 mW is withdrawn: psm's printed
+  total of 171.0 mW counted each register file's added power in place of its Liberty power. The
+  default case's worst point is the count register file of overflow bank 1 at the east edge. The
+  last of the 10 VDD straps on M9 ends 20.5 um from the die's edge, so VDD reaches the count
+  files of both overflow banks only over M8, and 16 of that point's 22 mV arise in the M8 and M9
+  mesh. The grid is to be centred in the next layout. Sign-off's `ir` check on the workload is
+  the judge and passes.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
   layouts of runs 11, 14, 15 and 16), where the specification puts the crossbar at the centre; the
   per-bank slack shows no loss from it.
@@ -210,8 +218,10 @@ scratch folder if the checkout should stay small.
 | `make reset-xsim` | four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the base flow by stage, into `build/gbu`; a stage runs again when the content of its inputs changes |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_vt.tcl`, variant `eco`): clock, repair, route (none, the changed nets, or every net, as the first two steps changed), threshold-voltage step, final report and GDS; this is the layout that sign-off and the views take |
-| `make views`, `make views-check` | hand-off views in `build/gbu/views`, and each read back by its tool into `readback.log` |
-| `make timing-reports`, `make ir-report` | timing of both modes at three corners and the static IR drop (psm, at the timer's default activity) into `build/gbu/reports/handoff` |
+| `make views`, `make views-check` | hand-off views in `build/gbu/views`, and each read back by its tool into `readback.log`; the mode SDCs are timed at each corner in OpenSTA without the sign-off tool's library and compared with sign-off's report (needs root for its mount namespace) |
+| `make views-sdc-corners` | the reference registers that sign-off's one-corner choice takes, against the hand-off SDCs' |
+| `make timing-reports`, `make ir-report` | timing of both modes at three corners, and the static IR drop (psm) on the activity of sign-off's workload run and at the timer's default activity, beside sign-off's figures, into `build/gbu/reports/handoff` |
+| `make power-table` | the power of a signed-off layout on the workload by figure, unit, cell class, Vt, clock network, clock gating and added cells (`runs/16_power_breakdown.rst`) |
 | `make timing-excerpt` | each mode and corner's timing summary with its worst setup and hold path, from those reports, into a run's record (`runs/16_timing_excerpt.txt`) |
 | `make pin-order`, `make pin-order-check`, `make pin-order-selftest` | the west-edge pin table `doc/pin_order_west.csv` from the final database, its comparison with the committed table, and the script's failure on bad databases |
 | `make ci-place` | the flow through global placement, then the constraint, macro, supply, floorplan and scan checks |
