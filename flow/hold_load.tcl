@@ -47,11 +47,12 @@ proc hold_load_fix {margin setup_margin} {
       }
       incr ends
     }
-    puts [format "Hold at the load pin, round %d: %d endpoints under %s ps (worst %.1f ps), %d buffers" $round \
-      $ends $margin $worst $added]
     if {!$ends} {
+      puts "Hold at the load pin, round $round: no endpoint left to buffer under $margin ps"
       break
     }
+    puts [format "Hold at the load pin, round %d: %d endpoints under %s ps (worst %.1f ps), %d buffers" $round \
+      $ends $margin $worst $added]
   }
   puts "Hold at the load pin: $count buffers"
 }
