@@ -1,8 +1,6 @@
-# CLOCK SINKS AND PORT REGISTERS
-# Shared by the clock report (flow/report_clock.tcl) and the ECO's port-register step (flow/eco.tcl).
-
-# The clock pins of flops, and both clock pins of every macro: {flop_pins macro_pins}. The macros' write clock
-# has only setup checks, so all_registers -clock_pins does not list it.
+# CLOCK SINKS
+# Macro clock pins are taken from each macro, since all_registers -clock_pins leaves out the write clock, which
+# has only setup checks.
 proc gbu_clock_sink_pins {} {
   set flop_pins {}
   set macro_pins {}
@@ -23,12 +21,12 @@ proc gbu_clock_sink_pins {} {
   return [list $flop_pins $macro_pins]
 }
 
-# The rising clock arrival at a sink (ps), midway between its early and late value, which the derates set apart
+# rising arrival, midway between derates
 proc gbu_mid_arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 
-# The registers that capture from an input or launch to an output, as a dict of instance names
+# PORT REGISTERS
 proc gbu_port_registers {} {
   set port_registers {}
   set port_pins {}
@@ -48,7 +46,7 @@ proc gbu_port_registers {} {
   return $port_registers
 }
 
-# The specification's window for a register on a port path: 5% of the period or 30 ps, whichever is wider
+# the specification's port window
 proc gbu_port_window {clock} {
   return [expr {max(0.05 * [get_property $clock period], 30.0)}]
 }

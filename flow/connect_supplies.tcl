@@ -1,2 +1,2 @@
-# Buffers and resized cells of this step join VDD and VSS.
+# new cells to the supplies
 global_connect

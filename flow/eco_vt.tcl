@@ -1,22 +1,13 @@
-# ECO: THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
-# After the ECO's route, the last setup misses are mended by swapping cells on the failing paths to their SLVT
-# twins. An ASAP7 cell and its SLVT twin differ only in their threshold-voltage implant layers (same size, pins
-# and obstructions), so the routing stands as it is and only the final report and the GDS are made again.
-# The step times the functional mode on the route step's extracted parasitics at both corners. Each round swaps
-# every LVT or RVT cell on the data part of the paths within ECO_VT_MARGIN ps of failing at the slow corner
-# (launch flops included; clock-tree cells, clock gates and macros never), until none is left or a round swaps
-# nothing. Then the drivers of the pins whose slew comes within ECO_VT_SLEW_MARGIN ps of the limit (320 ps, the
-# kit's) are swapped too: an SLVT driver gives a sharper edge over the same wire. Swaps that leave a hold miss at
-# the fast corner on a path whose setup stays inside the margin are undone. Reads 5_eco_route.odb (the route
-# step's database), writes 6_1_fill.odb for the final report.
+# THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
+# An ASAP7 cell and its SLVT twin differ only in their implant layers, so the routing stands and only the final
+# report and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_eco_route.odb 5_eco_route.sdc
 set ::clock_tree_built 1
-# The SPEF is read before the functional constraints: their port budgets count from the mean register arrival
-# (at_mean_arrival), which is measured when they are read, and without the layout's parasitics it takes another
-# reference register than sign-off does (run 14: the admission inputs timed at +13.9 ps here, -10.7 ps in
-# sign-off).
+
+# The SPEF is read before the functional constraints, because at_mean_arrival measures the port budgets'
+# reference register when they are read, and without parasitics it takes another register than sign-off does.
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/eco_end.spef
 if {![file readable $spef]} {
@@ -29,6 +20,7 @@ read_sdc constraints/gbu_func.sdc
 set_propagated_clock [all_clocks]
 set margin $::env(ECO_VT_MARGIN)
 
+# worst slack and TNS
 proc eco_vt_report {label} {
   puts "ECO VT $label"
   report_worst_slack -max -digits 2
@@ -36,8 +28,7 @@ proc eco_vt_report {label} {
   report_tns -digits 1
 }
 
-# The SLVT twin of a cell that may be swapped, or "" for cells on the clock network, clock gates, macros and
-# cells that are SLVT already or have no twin
+# SLVT twin of data cells
 proc eco_vt_twin {inst} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [string match ICG* $master] || [string match clk* [$inst getName]]} {
@@ -58,6 +49,7 @@ proc eco_vt_twin {inst} {
   return $twin
 }
 
+# SETUP
 eco_vt_report "before the swaps"
 set swapped [dict create]
 for {set round 1} {$round <= 10} {incr round} {
@@ -92,7 +84,7 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 
 # SLEW
-# The limit is tightened by the margin for the search and set back to the kit's value afterwards.
+# drivers near the slew limit
 proc eco_vt_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -105,6 +97,8 @@ proc eco_vt_slew_pins {} {
   }
   return [lsort -unique $pins]
 }
+
+# search below the kit's limit
 set slew_limit 320
 set_max_transition [expr {$slew_limit - $::env(ECO_VT_SLEW_MARGIN)}] [current_design]
 for {set round 1} {$round <= 3} {incr round} {
@@ -137,7 +131,7 @@ set_max_transition $slew_limit [current_design]
 puts "ECO VT: [llength [eco_vt_slew_pins]] pins over the slew limit after the swaps"
 
 # HOLD
-# A swap that leaves a hold miss goes back, unless the cell is on a path within the setup margin
+# undo swaps that break hold
 set undone 0
 set hold_paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 4 -slack_max 0]
 foreach path_end $hold_paths {
@@ -158,5 +152,7 @@ foreach path_end $hold_paths {
 puts "ECO VT: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
 utl::metric_int "eco__vt_swaps" [dict size $swapped]
 eco_vt_report "after the swaps"
+
+# input of the final report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

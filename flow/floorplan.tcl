@@ -1,5 +1,5 @@
 # CELL AND MACRO AREA
-# Flops are counted at the size of their scan twin, which replaces them after the floorplan.
+# Flops are counted at the size of their scan twin, since scan_replace.tcl swaps it in after the floorplan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -17,9 +17,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# 48% utilization, 1.2 times wider than tall. Heights are whole multiples of 2.16 um (eight rows, 45 M4
-# tracks) and widths of 0.432 um (eight sites, nine M5 tracks), so macros and pins land on the grid. Once the
-# outline is frozen, DIE_AREA and CORE_AREA in the configuration fix it instead.
+# The height is rounded to 2.16 um (eight rows, 45 M4 tracks) and the width to 0.432 um (eight sites, nine M5
+# tracks), so that macros and pins land on the grid. The frozen CORE_AREA in flow/config.mk skips this.
 if {![env_var_exists_and_non_empty CORE_AREA]} {
   set utilization 0.48
   set aspect 1.2
@@ -30,6 +29,8 @@ if {![env_var_exists_and_non_empty CORE_AREA]} {
   set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 }
+
+# summary line
 lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]

@@ -1,4 +1,5 @@
-# The scan chains by the global placement, then supplies for their port buffers and for the port buffers of
-# this step.
+# scan chains by placement
 source flow/scan_stitch.tcl
+
+# supplies of the new buffers
 source flow/connect_supplies.tcl

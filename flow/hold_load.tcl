@@ -1,12 +1,9 @@
 # HOLD AT THE LOAD PIN
-# The resizer's hold repair buffers a net at its driver, and leaves an endpoint alone when a buffer there would
-# cost setup on the driver's other loads. A tuple input fans out to its capture flop, whose hold is short, and
-# to the admission compare, whose setup is the block's tightest: the repair stopped on such inputs after the
-# tree (u_ingress.c0_key[67] at -26.2 ps, run 12) and again after global route in run 10. So each endpoint
-# under the hold margin whose own setup slack can pay for it takes BUFx2 buffers in front of its own pin, about
-# one for every 12 ps it lacks at the fast corner and 25 ps of setup at the slow, in up to three rounds; the
-# timing repair that follows mends the rest.
+# Each endpoint under the hold margin takes buffers in front of its own pin where its setup slack can pay for
+# them. The resizer buffers at the driver instead, and skips a net whose other loads would lose setup, such as a
+# tuple input that also feeds the admission compare.
 proc hold_load_fix {margin setup_margin} {
+  # hold and setup per BUFx2
   set step 12.0
   set setup_cost 25.0
   set count 0
@@ -14,7 +11,7 @@ proc hold_load_fix {margin setup_margin} {
     set added 0
     set ends 0
     set worst 1e9
-    # The endpoints and their slack first: a new buffer invalidates the timer's paths.
+    # Endpoints are collected first, since a new buffer invalidates the timer's paths.
     set found {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
         -unique_paths_to_endpoint -slack_max $margin] {
@@ -22,6 +19,7 @@ proc hold_load_fix {margin setup_margin} {
     }
     foreach record $found {
       lassign $record pin slack
+      # ports and macro pins skipped
       if {[get_property $pin is_port]} {
         continue
       }
@@ -29,6 +27,8 @@ proc hold_load_fix {margin setup_margin} {
       if {[[[$db_pin getInst] getMaster] isBlock]} {
         continue
       }
+
+      # only where setup can pay
       set buffers [expr {max(1, int(ceil(($margin - $slack) / $step)))}]
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup - $setup_margin < $buffers * $setup_cost} {
@@ -56,4 +56,5 @@ proc hold_load_fix {margin setup_margin} {
   }
   puts "Hold at the load pin: $count buffers"
 }
+# names stay unique across calls
 set ::hold_load_count 0

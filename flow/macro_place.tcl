@@ -1,6 +1,4 @@
 # MACRO BANDS
-# North band, west to east: direct banks 0 to 3, then overflow bank 0. South band: direct banks 4 to 7, then
-# overflow bank 1. The space between the bands holds the lanes, the crossbar at the centre and the drain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -10,6 +8,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
+# register files by bank
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -25,6 +24,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 901 "Register file $name belongs to no known bank."
   }
 }
+
+# bands from west to east
 set direct_banks [llength [lsearch -all [dict keys $banks] direct*]]
 set band_size [expr {$direct_banks / 2}]
 set north {}
@@ -37,8 +38,7 @@ lappend north overflow0
 lappend south overflow1
 
 # CHANNELS
-# Banks stand back to back with their keep-outs touching, and the outer banks are flush with the core edge.
-# What is left of the width is shared equally between the channels.
+# spare width shared equally
 set master [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
@@ -51,16 +51,14 @@ if {$channel < 2 * $halo + 2.16} {
 puts [format "Macro bands: %d macros a band, channel %.2f um" $macros_in_band $channel]
 
 # PLACEMENT
-# Macro corners snap to the site grid in x and to 2.16 um in y, where rows and M4 tracks meet, so that the
-# macro pins lie on M4 tracks. The two macros of a direct bank face each other across one channel: MY has its
-# pins on the east edge, R0 on the west edge. An overflow bank has the key and sum macros facing each other, and
-# the count macro facing a second channel of its own. Each entry of a bank's order is an instance, its
-# orientation and the channel that follows it.
+# Corners snap to the site grid in x and to 2.16 um in y, where rows and M4 tracks meet, so that the macro pins
+# lie on M4 tracks. MY has its pins on the east edge and R0 on the west, so a bank's macros face their channel.
 set north_y [expr {2.16 * floor(($core_top - $macro_height) / 2.16 + 1e-6)}]
 set south_y $core_bottom
 foreach {band y} [list $north $north_y $south $south_y] {
   set x $core_left
   foreach bank $band {
+    # instance, orientation, following channel
     if {[string match direct* $bank]} {
       set order [list [dict get $banks $bank sum] MY $channel [dict get $banks $bank count] R0 0]
     } else {

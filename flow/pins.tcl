@@ -1,6 +1,4 @@
-# EDGE SPANS
-# Pins go where no macro or keep-out blocks the edge: on the west and east edges between the macro bands, on
-# the north and south edges in the bank channels.
+# MACRO KEEP-OUTS
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Track coordinates of a layer along one axis that are clear of every macro box crossing the line at 'across'
-# on the other axis, and at least 'step' tracks apart.
+# free tracks along an edge
 proc free_tracks {layer axis across step} {
   upvar 1 block block tech tech dbu dbu core core macro_boxes macro_boxes
   set grid [$block findTrackGrid [$tech findLayer $layer]]
@@ -60,7 +57,7 @@ proc free_tracks {layer axis across step} {
   return $found
 }
 
-# Place the pins in order on evenly chosen free tracks of one edge.
+# pins spread over the tracks
 proc place_edge {pins layer edge tracks} {
   upvar 1 die_right die_right die_top die_top
   set count [llength $pins]
@@ -80,6 +77,7 @@ proc place_edge {pins layer edge tracks} {
   }
 }
 
+# bit names of a bus
 proc bits {name first last} {
   set names {}
   for {set bit $first} {$bit <= $last} {incr bit} {
@@ -89,9 +87,8 @@ proc bits {name first last} {
 }
 
 # WEST: TUPLE STREAM
-# Lane order from north to south, lane 0 first, with the control pins between lanes 1 and 2. Within a lane the
-# key lies nearer the control pins than the value, since every key bit also feeds the admission check beside
-# tuple_ready. The list runs from south to north, as the tracks do.
+# The list runs from south to north, as the tracks do. Each key lies nearer the control pins than its value,
+# since every key bit also feeds the admission check beside tuple_ready.
 set west {}
 foreach lane {3 2} {
   lappend west {*}[lreverse [bits tuple_value [expr {64 * $lane}] [expr {64 * $lane + 63}]]]
@@ -111,7 +108,7 @@ lappend east {*}[lreverse [bits result_data 0 159]] result_last result_ready res
 place_edge $east M4 east [free_tracks M4 y [expr {[$core xMax] / double($dbu)}] 0.144]
 
 # NORTH: CLOCK AND RESET
-# In the channel nearest the middle of the edge.
+# channel nearest the middle
 set tracks [free_tracks M5 x [expr {[$core yMax] / double($dbu)}] 0.432]
 set middle [expr {$die_right / 2}]
 set nearest 0
@@ -123,7 +120,7 @@ foreach track $tracks {
 place_edge {clk rst_n} M5 north [lrange $tracks $nearest [expr {$nearest + 1}]]
 
 # SOUTH: SCAN
-# Chains 0 to 16 west to east, each scan_in beside its scan_out, with scan_en and test_mode in the middle.
+# chains west to east
 set south {}
 for {set chain 0} {$chain <= 16} {incr chain} {
   if {$chain == 8} {

@@ -1,7 +1,6 @@
 # INPUT BUFFERS AT THE TUPLE PINS
-# The tuple inputs arrive 650 ps into the cycle. Global placement pulls their port buffers towards the lanes,
-# which leaves each port driving a long wire. The buffers go back to their pins, so that the port sees a short
-# stub and the buffer drives the wire.
+# Each port buffer goes back beside its pin, so that the port drives a short stub and the buffer drives the
+# wire. Global placement pulls them towards the lanes, and the tuple inputs arrive 650 ps into the cycle.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -24,8 +23,7 @@ foreach bterm [$block getBTerms] {
 puts "Tuple input buffers moved to their pins: $moved"
 
 # SETUP REPAIR
-# Placement is the first stage with wires, so setup is repaired here, before the cells are legalized. Hold
-# waits for the clock tree.
+# setup only until the tree
 estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max -digits 1

@@ -1,6 +1,5 @@
-# BEFORE GLOBAL ROUTE
-# The stage's timing repair (repair_timing_helper, on global-route parasitics) is preceded by the hold buffers
-# at the load pins that the resizer does not insert itself (flow/hold_load.tcl). Macros' pins are left to it.
+# HOLD AT THE LOAD PIN BEFORE REPAIR
+# The stage's repair_timing_helper is wrapped so that hold_load_fix runs first, on global-route parasitics.
 source flow/hold_load.tcl
 rename repair_timing_helper gbu_repair_timing_helper
 proc repair_timing_helper {args} {

@@ -1,13 +1,7 @@
 # HOLD ON THE SCAN LINKS
-# A scan link joins a flip-flop's output to the next one's scan input with no logic between, so its hold is the
-# clock skew between the two less a clock-to-output. Within a window of the scan order the links run from later
-# to earlier clock arrivals, but at each window's end the chain steps to the next window's latest flip-flop, and
-# a link between a free branch and a gated one, or to a register that the useful skew moved, can miss hold by 60
-# to 110 ps. The resizer's hold repair stalled on such links in run 12's first two clock steps, inserting
-# thousands of buffers elsewhere without gaining on them. Scan inputs have a whole cycle of setup slack in the
-# shift paths, so each link below SCAN_HOLD_MARGIN ps takes BUFx2 buffers beside its scan input, about one for
-# every 12 ps it lacks at the fast corner, round by round until every link has the margin. Timing repair follows
-# and mends the rest; detailed placement legalises the buffers.
+# Links under SCAN_HOLD_MARGIN ps get buffers at their scan inputs before timing repair, because the resizer's
+# hold repair stalls on links that miss by 60 to 110 ps and buffers thousands of other pins instead. A scan input
+# has a whole shift cycle of setup to spare.
 proc scan_hold_links {margin} {
   set links {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
@@ -23,6 +17,7 @@ proc scan_hold_links {margin} {
 
 proc scan_hold_fix {} {
   set margin $::env(SCAN_HOLD_MARGIN)
+  # one BUFx2 per 12 ps
   set step 12.0
   set count 0
   for {set round 1} {$round <= 6} {incr round} {

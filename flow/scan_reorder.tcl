@@ -1,14 +1,11 @@
 # SCAN ORDER BY CLOCK ARRIVAL, WITHIN WINDOWS
-# The chains were stitched by placement, before the tree existed. Neighbours in a chain can then sit on clock
-# branches up to 90 ps apart at the fast corner, and a scan input one flop away holds for that. Each chain keeps
-# its flops and its course over the die, but is cut into windows of SCAN_REORDER_WINDOW flops in the stitched
-# order, and each window takes its leaf clock nets from the latest to the earliest arrival, each leaf's flops in
-# rows: within a window a flop is never clocked later than the one that feeds its scan input, except within a
-# leaf, and every link stays as local as the stitching made it. A chain ordered by arrival as a whole joined
-# flops across the die, whose hold then depends on clock branches that share little of their path. Buffers left
-# with no load are removed.
+# Each window of SCAN_REORDER_WINDOW flops takes its leaf clock nets from the latest arrival to the earliest,
+# because chain neighbours stitched before the tree can sit on branches up to 90 ps apart at the fast corner.
+# Windows keep each link as local as the stitching made it, since a chain ordered as a whole joins flops across
+# the die on branches that share little of their path.
 set block [ord::get_db_block]
 
+# next scan inputs through buffers
 proc scan_next {net} {
   set found {}
   set front [list $net]
@@ -54,7 +51,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     utl::error FLW 934 "scan chain $chain does not trace from scan_in to scan_out"
   }
 
-  # in each window, leaves from the latest arrival down, rows within a leaf
+  # latest leaf first, rows within
   set window $::env(SCAN_REORDER_WINDOW)
   set order {}
   for {set first 0} {$first < [llength $flops]} {incr first $window} {
@@ -82,7 +79,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     }
   }
 
-  # a synchronizer's first stage never ends a chain
+  # synchronizer stage never last
   set end [expr {[llength $order] - 1}]
   set tail $end
   while {$tail >= 0 && [string match *first_stage* [[lindex $order $tail] getName]]} {
@@ -94,7 +91,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     lappend order $flop
   }
 
-  # stitching
+  # restitch the chain
   set previous $head
   foreach flop $order {
     set si [$flop findITerm SI]
@@ -110,7 +107,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   $out_input connect $previous
 }
 
-# buffers left without a load, and those that fed them
+# unloaded buffers, repeatedly
 set removed 0
 while {1} {
   set unloaded {}

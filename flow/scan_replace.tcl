@@ -1,7 +1,6 @@
 # SCAN FLOPS
-# Every DFFHQN becomes the SDFH of the same drive and Vt. SE goes to scan_en. Until the chains are stitched, SI
-# takes the flop's own QN, so each flop is a chain of one. The reset synchronizers are DFFASRHQN, which have no
-# scan twin, and stay as they are: test_mode bypasses them.
+# SI takes the flop's own QN until global placement stitches the chains. The reset synchronizers (DFFASRHQN)
+# have no scan twin and stay as they are, since test_mode bypasses them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -11,6 +10,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
     continue
   }
+
+  # same drive and Vt
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set output [[$inst findITerm QN] getNet]

@@ -1,13 +1,10 @@
 # SCAN CHAINS
-# Sixteen chains on clk and one on pclk, stitched by placement. The clk flops are cut into sixteen stripes of
-# equal count from west to east, matching the order of the scan pins on the south edge; each chain runs north
-# up the west half of its stripe and back south down the east half. The pclk chain follows its flops from the
-# nearest to scan_in[16]. SI takes the QN of the flop before, so the data inverts at every flop. A chain never
-# ends on the first stage of a synchronizer. Each scan port gets a buffer beside its pin.
+# The SDFH has only QN, so the data inverts at every flop of a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
+# clock port of a net
 proc clock_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -27,6 +24,7 @@ proc clock_root {net} {
   return ""
 }
 
+# centres in database units
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -51,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
+# clk stripes, west to east
 set chains {}
 set clk_flops [lsort -integer -index 1 [dict get $flops clk]]
 set count [llength $clk_flops]
@@ -58,12 +57,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set first [expr {$count * $chain / 16}]
   set last [expr {$count * ($chain + 1) / 16 - 1}]
   set stripe [lrange $clk_flops $first $last]
+
+  # north, then back south
   set half [expr {[llength $stripe] / 2}]
   set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
   lappend chains [concat $north $south]
 }
 
+# pclk chain, nearest flop next
 set pclk_chain {}
 set remaining [dict get $flops pclk]
 lassign [pin_center [$block findBTerm {scan_in[16]}]] x y
@@ -97,7 +99,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
     utl::error FLW 931 "scan chain $chain has [llength $order] flops"
   }
 
-  # a synchronizer's first stage never ends a chain
+  # synchronizer stage never last
   set end [expr {[llength $order] - 1}]
   set tail $end
   while {$tail >= 0 && [string match *first_stage* [[lindex $order $tail] getName]]} {
@@ -134,7 +136,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
     incr scan_flops
   }
 
-  # scan_out buffer, in place of the tie that the netlist gives the port
+  # scan_out buffer, replacing the tie
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   $out_port disconnect

@@ -1,11 +1,5 @@
 # USEFUL SKEW FOR THE CLOCK-GATE ENABLES
-# A clock gate's clock pin sits above its gated branch in the tree, so it is clocked earlier than the registers
-# that launch its enable by the gate's own delay and the depth of the branch below it: about 190 ps at the slow
-# corner in run 06. Each register that launches a path to a gate's enable with less than USEFUL_SKEW_MARGIN ps
-# takes its clock one buffer higher in the tree, up to USEFUL_SKEW_LEVELS buffers, as long as every path into it
-# keeps USEFUL_SKEW_CAPTURE ps at the slow corner after the move, as timed before timing repair. Port registers
-# keep their clock, which the port window governs, and so do macros. Hold repair, which follows, mends the hold
-# that a move costs on the paths out of a register.
+# clock-gate enable pins
 proc useful_skew_gate_enables {} {
   set enables {}
   foreach cell [get_cells -quiet -filter {ref_name =~ ICG*} *] {
@@ -18,7 +12,7 @@ proc useful_skew_gate_enables {} {
   return $enables
 }
 
-# The launch registers of the paths to the enables within the margin: a dict of name and worst slack (ps)
+# launch registers and worst slack
 proc useful_skew_launchers {enables margin} {
   set launchers {}
   foreach path_end [find_timing_paths -path_delay max -to $enables -group_path_count 100000 \
@@ -36,7 +30,7 @@ proc useful_skew_launchers {enables margin} {
   return $launchers
 }
 
-# The worst setup slack of the paths into a register's data inputs (ps)
+# worst slack into a register
 proc useful_skew_capture_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -61,8 +55,7 @@ proc useful_skew_clock_pin {cell} {
   return $clock_pins
 }
 
-# The registers that capture from an input or launch to an output in functional use: the scan ports and the
-# scan enable, which the flow's constraints leave free, do not count.
+# functional port registers only
 proc useful_skew_port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -94,6 +87,10 @@ proc useful_skew_port_registers {} {
   return $registers
 }
 
+# Each register that launches a gate enable within USEFUL_SKEW_MARGIN ps takes its clock one buffer higher per
+# level, because the gate's clock pin sits above its gated branch and is clocked about 190 ps earlier at the slow
+# corner. The paths into the register keep USEFUL_SKEW_CAPTURE ps, and the hold repair that follows mends the hold
+# that a move costs.
 proc useful_skew {} {
   set port_registers [useful_skew_port_registers]
   puts "Useful skew: [dict size $port_registers] port registers keep their clock"
@@ -106,6 +103,7 @@ proc useful_skew {} {
     set moved_now 0
     dict for {name launch} [useful_skew_launchers $enables $margin] {
       set cell [get_cells $name]
+      # skip port registers and macros
       if {[dict exists $port_registers $name] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         continue
       }
@@ -121,7 +119,7 @@ proc useful_skew {} {
       }
       set before [get_property $clock_pin arrival_max_rise]
       set parent [[$buffer findITerm A] getNet]
-      # the gain is the buffer's delay; the paths into the register must keep the floor after losing it
+      # gain is the buffer's delay
       set buffer_input [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
       set gain [expr {$before - [get_property $buffer_input arrival_max_rise]}]
       set capture [useful_skew_capture_slack $cell]
