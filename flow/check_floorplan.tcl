@@ -16,6 +16,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
+# signals within M1 to M7
 if {[dict get $settings MIN_ROUTING_LAYER] ni {M1 M2} || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   lappend failures "signal routing is [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not within M1 to M7"
 }
@@ -51,9 +52,6 @@ if {abs($utilization - 0.48) > 0.04} {
 puts [format "Core %.2f x %.2f um, aspect %.3f, utilization %.3f" $core_width $core_height $aspect $utilization]
 
 # MACROS
-# Inside the core, apart, fixed, upright, on the site grid in x and the row grid in y, with their pins on M4
-# tracks. Direct banks 0-3 and overflow bank 0 in the north half, the others in the south half. In each bank
-# the MY macro stands west of the R0 macro that it faces.
 set site [lindex [$block getRows] 0]
 set site_width [[$site getSite] getWidth]
 set row_height [[$site getSite] getHeight]
@@ -88,6 +86,7 @@ foreach inst $macros {
   if {$orient ni {R0 MY}} {
     lappend failures "macro $name is $orient, not upright R0 or MY"
   }
+  # band of each bank
   set plain [string map {\\ {}} $name]
   if {[regexp {g_direct\[(\d+)\]\.u_direct_bank\.u_sram_(sum|count)\.} $plain -> number role]} {
     set bank direct$number
@@ -111,6 +110,7 @@ foreach inst $macros {
     }
   }
 }
+# MY west of R0
 dict for {bank roles} $banks {
   if {[string match direct* $bank]} {
     set pair {sum count}
@@ -125,7 +125,6 @@ dict for {bank roles} $banks {
 }
 
 # KEEP-OUTS
-# No row inside a macro's keep-out. Once the cells stand in rows (after detailed placement), no cell either.
 set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -143,6 +142,8 @@ foreach row [$block getRows] {
     }
   }
 }
+
+# cells once in rows
 set legal 1
 foreach inst $cells {
   if {![dict exists $row_bottoms [[$inst getBBox] yMin]]} {
@@ -165,8 +166,7 @@ if {$legal} {
 }
 
 # PINS
-# Tuple stream west in lane order, lane 0 north, with its control pins between lanes 1 and 2. Result stream
-# and APB east, clock and reset north within a quarter of the width from the middle, test pins south.
+# edge of every port
 set die [$block getDieArea]
 set lanes {}
 foreach bterm [$block getBTerms] {
@@ -210,6 +210,8 @@ foreach bterm [$block getBTerms] {
     dict lappend lanes control $y
   }
 }
+
+# west lanes, north to south
 set lane_order {0 1 control 2 3}
 for {set index 1} {$index < [llength $lane_order]} {incr index} {
   set upper [lindex $lane_order [expr {$index - 1}]]
@@ -220,7 +222,7 @@ for {set index 1} {$index < [llength $lane_order]} {incr index} {
 }
 
 # SCAN
-# Every flop is a scan flop with SE and SI connected, except the set and clear flops of the reset synchronizers.
+# all flops but reset synchronizers
 set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
@@ -242,10 +244,7 @@ if {$scan_flops == 0} {
 puts "Scan flops: $scan_flops"
 
 # CHAINS
-# Each chain runs from its scan_in through buffers and flops to its scan_out. From a flop's QN, exactly one SI
-# is reached through buffers, delay cells and inverters, on flops of one clock: chains 0 to 15 on clk, chain 16
-# on pclk. Every scan flop is in exactly one chain, the clk chains differ in length by one at most, and no
-# chain ends on a synchronizer's first stage.
+# clock port of a net
 proc scan_clock_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -260,7 +259,7 @@ proc scan_clock_root {net} {
     if {$driver eq ""} {
       return ""
     }
-    # through clock gates and, once the tree is built, its buffers and inverters
+    # through gates and tree cells
     set input [$driver findITerm CLK]
     if {$input eq "NULL"} {
       set input [$driver findITerm A]
@@ -273,7 +272,7 @@ proc scan_clock_root {net} {
   return ""
 }
 
-# the scan inputs and the scan_out port reached from a net, with the inversions on the way
+# scan loads and inversions
 proc scan_loads {net} {
   set found {}
   set front [list [list $net 0]]
@@ -307,6 +306,7 @@ proc scan_loads {net} {
   return $found
 }
 
+# trace every chain
 set chained {}
 set clk_lengths {}
 for {set chain 0} {$chain <= 16} {incr chain} {
@@ -351,6 +351,8 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   }
   puts "Scan chain $chain: $length flops, $inversions inversions"
 }
+
+# chain membership and lengths
 if {[dict size $chained] != $scan_flops} {
   lappend failures "[expr {$scan_flops - [dict size $chained]}] scan flops are in no chain"
 }
@@ -358,6 +360,7 @@ if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] 
   lappend failures "clk chain lengths range from [tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths]"
 }
 
+# RESULT
 foreach failure $failures {
   puts "FAIL $failure"
 }

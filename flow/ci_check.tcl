@@ -10,7 +10,7 @@ set failures {}
 
 # CONSTRAINTS
 # Every SDC is read afresh for names that match nothing, since the flow's own copy drops them. The flow's SDC
-# comes first and alone, so that check_setup sees the constraints that the flow times with.
+# comes first and alone, so that check_setup sees what the flow times with.
 proc read_constraints {sdc} {
   upvar 1 failures failures
   tee -variable messages [list read_sdc $sdc]
@@ -57,7 +57,6 @@ foreach inst [$block getInsts] {
 }
 
 # SUPPLIES
-# Every supply pin is on VDD or VSS, and each grid reaches its pins and every macro.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -65,12 +64,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# each grid reaches its pins
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "$net grid: $message"
   }
 }
 
+# RESULT
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Compares endpoint slack and clock arrival between global route and the extracted layout.
+"""usage: correlation.py GRT_SLOW FINAL_SLOW GRT_FAST FINAL_FAST REPORT
 
-usage: correlation.py GRT_SLOW FINAL_SLOW GRT_FAST FINAL_FAST REPORT
-
-Each input is written by flow/report_correlation.tcl. The report gives, for setup at the slow corner and hold at
-the fast corner, the change of slack from global route to the extracted layout on the endpoints that either
-stage puts within its window, split into the change of the clock arrivals at the two ends and the rest (the
-data path), and the worst endpoints of the extracted layout with their global-route slack.
+Each input is written by flow/report_correlation.tcl.
 """
 import statistics
 import sys
@@ -32,7 +27,7 @@ def read(path):
 
 
 def clock_of(pin, clocks):
-    """The clock pin of the endpoint's or startpoint's cell, if it is a flop or macro."""
+    """Clock arrival at the pin's flop or macro"""
     cell = pin.rsplit('/', 1)[0]
     for name in ('CLK', 'clk'):
         if f'{cell}/{name}' in clocks:
@@ -62,7 +57,7 @@ def compare(kind, grt, final, lines):
         launch = (clock_of(final_start[end], final_clock), clock_of(final_start[end], grt_clock))
         if None not in capture and None not in launch and final_start[end] == grt_start[end]:
             skew = (capture[0] - capture[1]) - (launch[0] - launch[1])
-            # setup gains from a later capture; hold loses from it
+            # sign flips for hold
             skew = skew if kind == 'setup' else -skew
             clock_change.append(skew)
             data_change.append(final_slack[end] - grt_slack[end] - skew)

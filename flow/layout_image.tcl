@@ -1,5 +1,5 @@
 # LAYOUT PICTURE
-# Run without the GUI, the script opens the database and runs itself again inside an offscreen GUI.
+# Without the GUI, the script reads the database and runs itself again inside an offscreen GUI.
 if {![gui::enabled]} {
   read_db $::env(IMAGE_ODB)
   gui::show "source [info script]" false
@@ -7,9 +7,8 @@ if {![gui::enabled]} {
 }
 
 # MACROS, CELLS AND PORTS
-# Wiring is hidden: drawn at this scale it covers the macro bands and the units. Port markers come with the
-# pin names control and only for visible nets, so the signal nets stay on; the names themselves are left out
-# by the GUI at this scale, as are the standard cells.
+# Wiring stays hidden, since at this scale it covers the macro bands and the units. Signal nets stay on, because
+# the GUI draws port markers only with the pin names control and only for visible nets.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -23,8 +22,7 @@ gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Rulers" visible true
 
 # UNITS
-# Synthesis keeps the hierarchical names on registers, clock gates and macros only, so the highlight groups
-# show where each unit's registers are placed.
+# registers of each unit
 set units {
   0 {u_xbar.*} crossbar
   1 {g_direct*} "direct banks"
@@ -43,7 +41,7 @@ foreach {group patterns label} $units {
 gui::clear_selections
 
 # PORT SIDES, KEY AND SCALE
-# Labels sit outside the die, clear of the port markers, so the picture is drawn with a margin.
+# labels outside the die
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set x0 [ord::dbu_to_microns [$die xMin]]
@@ -57,7 +55,7 @@ add_label -position [list [expr {$x1 + 8}] $yc] -anchor "left center" -color whi
 add_label -position [list $xc [expr {$y1 + 8}]] -anchor "bottom center" -color white "clk, rst_n"
 add_label -position [list $xc [expr {$y0 - 8}]] -anchor "top center" -color white "scan"
 
-# key in the GUI's colours of highlight groups 0 to 6, about 2.5 um of label a character
+# key, 2.5 um per character
 set colours {green yellow cyan magenta red dark_green dark_magenta}
 set x $x0
 foreach {group patterns label} $units {
@@ -66,6 +64,7 @@ foreach {group patterns label} $units {
 }
 gui::add_ruler $x0 [expr {$y1 + 8}] [expr {$x0 + 50}] [expr {$y1 + 8}]
 
+# margin for the labels
 set area [list [expr {$x0 - 45}] [expr {$y0 - 30}] [expr {$x1 + 45}] [expr {$y1 + 15}]]
 set width [expr {[lindex $area 2] - [lindex $area 0]}]
 save_image -area $area -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)

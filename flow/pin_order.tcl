@@ -13,8 +13,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 
 # PIN SHAPES AND EDGES
-# A pin is on the west edge when its shapes reach the die's west boundary. Every pin must have a placed shape,
-# every tuple stream pin must be on the west edge, and no west pin may reach past the die.
+# west pins reach the boundary
 set failures {}
 set west {}
 foreach bterm [$block getBTerms] {
@@ -66,7 +65,7 @@ if {[llength $failures]} {
 }
 
 # ORDER, NORTH TO SOUTH
-# The header names the database by its path from the top of the checkout, where make runs.
+# database path from the checkout
 set source $database
 if {[string first [pwd]/ $source] == 0} {
   set source [string range $source [string length [pwd]/] end]

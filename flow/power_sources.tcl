@@ -1,7 +1,6 @@
 # POWER FEED POINTS
-# Writes the sign-off feed points: every M9 strap of VDD and VSS is fed at points 43.2 um apart along it,
-# centred on the core, where the chip's grid above reaches the block. The output is included by the sign-off
-# configuration.
+# Every M9 strap is fed at points 43.2 um apart, centred on the core, where the chip's grid above reaches the
+# block.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -17,6 +16,7 @@ foreach net_name {VDD VSS} {
   if {$net eq "NULL"} {
     utl::error FLW 971 "the database has no net $net_name"
   }
+  # points along each M9 strap
   set points {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {

@@ -1,3 +1,4 @@
+# SLOW CORNER AND DATABASE
 if {![info exists ::env(SLOW_LIB_FILES)] || [string trim $::env(SLOW_LIB_FILES)] eq ""} {
   utl::error FLW 950 "No Liberty files for the slow corner: SLOW_LIB_FILES is not set."
 }
@@ -13,7 +14,7 @@ if {![file readable $database]} {
 read_db $database
 
 # CLOCKS
-# Propagated once a tree is built, which shows as clock buffers or inverters driving the register clock pins.
+# propagated with a tree
 set tree_masters {}
 foreach lib_cell [get_lib_cells */*] {
   if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
@@ -41,7 +42,7 @@ if {$::clock_tree_built} {
 }
 
 # PARASITICS
-# From the SPEF where one is given, with every loaded net annotated; else estimated from placement.
+# SPEF if given, else placement
 set spef ""
 if {[info exists ::env(REPORT_SPEF)]} {
   set spef [string trim $::env(REPORT_SPEF)]
@@ -52,7 +53,7 @@ if {$spef ne ""} {
   }
   read_spef $spef
 
-  # A driver that is listed but has no load (a clock tree's dummy load, an unused input) needs no parasitics.
+  # Drivers without a load (a clock tree's dummy load, an unused input) may stay unannotated.
   tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
   if {![string match "*unannotated drivers*" $annotation]} {
     utl::error FLW 953 "Cannot read the parasitic annotation report."
@@ -85,16 +86,14 @@ if {$spef ne ""} {
   set parasitics "from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  # clock wires on M5, as the flow builds the tree
+  # clock wires on M5
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
 
 # PATH GROUPS
-# Crossbar to bank: from the crossbar's flops to the bank's flops, clock gate enables and macro pins.
-# Read to accumulate: from the bank's macros (read data) to the same endpoints. In an overflow bank this
-# includes the key compare of the probe as well as the accumulate.
+# In an overflow bank, read to accumulate also covers the key compare of the probe.
 set crossbar {}
 foreach cell [all_registers -cells] {
   if {[string match u_xbar.* [get_full_name $cell]]} {
@@ -105,6 +104,7 @@ if {![llength $crossbar]} {
   utl::error FLW 955 "No crossbar registers (u_xbar.*) in $database."
 }
 
+# worst path, slack and endpoint
 proc worst_path {from to} {
   set path_ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -endpoint_path_count 1 \
     -sort_by_slack]
@@ -123,6 +123,7 @@ for {set index 0} {$index < 2} {incr index} {
   lappend banks "g_overflow\[$index\].u_overflow_bank"
 }
 
+# REPORT
 set failures {}
 set lines [list "Worst setup slack per bank at the slow corner, $database" \
   "func constraints, clocks $clocks, parasitics $parasitics" ""]

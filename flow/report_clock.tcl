@@ -1,3 +1,4 @@
+# CORNER AND DATABASE
 set corner $::env(REPORT_CORNER)
 set libraries_name [string toupper $corner]_LIB_FILES
 if {![info exists ::env($libraries_name)] || [string trim $::env($libraries_name)] eq ""} {
@@ -19,9 +20,8 @@ source flow/clock_sinks.tcl
 lassign [gbu_clock_sink_pins] flop_pins macro_pins
 
 # CLOCK TREE
-# Behind a built tree the flops are driven by clock buffers or inverters. Before clock tree synthesis every sink
-# hangs straight off a clock port or a clock gate. A macro stays behind its own gate either way, since the
-# tree leaves a net with a single sink unbuffered.
+# A macro stays behind its own clock gate even with a tree built, since the tree leaves a net with a single sink
+# unbuffered.
 set tree_masters {}
 foreach lib_cell [get_lib_cells */*] {
   if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
@@ -67,7 +67,7 @@ if {$::clock_tree_built} {
 }
 
 # PARASITICS
-# From the SPEF where one is given, with every loaded net annotated; else estimated from placement.
+# SPEF if given, else placement
 set spef ""
 if {[info exists ::env(REPORT_SPEF)]} {
   set spef [string trim $::env(REPORT_SPEF)]
@@ -78,7 +78,7 @@ if {$spef ne ""} {
   }
   read_spef $spef
 
-  # A driver that is listed but has no load (a clock tree's dummy load, an unused input) needs no parasitics.
+  # Drivers without a load (a clock tree's dummy load, an unused input) may stay unannotated.
   tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
   if {![string match "*unannotated drivers*" $annotation]} {
     utl::error FLW 943 "Cannot read the parasitic annotation report."
@@ -111,14 +111,13 @@ if {$spef ne ""} {
   set parasitics "from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  # clock wires on M5, as the flow builds the tree
+  # clock wires on M5
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
 
 # INSERTION DELAY
-# The rising clock arrival at each sink, midway between its early and late value, which the derates set apart.
 set failures {}
 set sinks {}
 foreach {kind pins} [list flops $flop_pins macros $macro_pins] {
@@ -166,8 +165,7 @@ foreach clock [all_clocks] {
 lappend lines "(tree: sinks driven by a clock buffer or inverter; skew: latest minus earliest sink)"
 
 # REGISTERS ON PORT PATHS
-# Each register that captures from an input or launches to an output, against the mean of its clock's flops.
-# The specification's window is 5% of the period or 30 ps, whichever is wider.
+# offsets from the flops' mean
 set port_registers [gbu_port_registers]
 
 lappend lines "" [format "%-6s %9s %12s %12s %8s %10s" clock "port regs" "min offset" "max offset" outside "window ps"]

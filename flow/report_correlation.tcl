@@ -1,9 +1,4 @@
-# TIMING CORRELATION, ONE DATABASE AND ONE CORNER A SESSION
-# Writes the setup (slow corner) or hold (fast corner) slack of every endpoint within CORRELATION_WINDOW ps of
-# failing, and the clock arrival at every flop, so that flow/correlation.py can compare global route with the
-# extracted layout endpoint by endpoint. CORRELATION_STAGE: grt (the database after global route and its repair,
-# routed globally again here, with the flow's layer settings, and timed on estimate_parasitics -global_routing)
-# or final (the routed database with the SPEF that the final report extracted).
+# SETTINGS, CORNER AND DATABASE
 foreach name {CORRELATION_ODB CORRELATION_STAGE CORRELATION_CORNER CORRELATION_OUT CORRELATION_WINDOW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 983 "$name is not set."
@@ -27,14 +22,17 @@ set ::clock_tree_built 1
 read_sdc constraints/gbu_func.sdc
 set_propagated_clock [all_clocks]
 
+# PARASITICS
 switch $::env(CORRELATION_STAGE) {
   grt {
+    # global route with flow layers
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
     global_route -congestion_iterations 30
     estimate_parasitics -global_routing
   }
   final {
+    # SPEF of the final report
     set spef [file rootname $database].spef
     if {![file readable $spef]} {
       utl::error FLW 986 "Cannot read the SPEF $spef."
@@ -46,6 +44,8 @@ switch $::env(CORRELATION_STAGE) {
   }
 }
 
+# ENDPOINTS NEAR FAILING
+# setup slow, hold fast
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
 set out [open $::env(CORRELATION_OUT) w]
 puts $out "# $::env(CORRELATION_STAGE) $corner $kind $database"
@@ -57,6 +57,8 @@ foreach path_end [find_timing_paths -path_delay $kind -group_path_count 100000 -
     [get_property $path_end slack] $start]
   incr count
 }
+
+# CLOCK ARRIVAL AT EVERY SINK
 source flow/clock_sinks.tcl
 lassign [gbu_clock_sink_pins] flop_pins macro_pins
 foreach pin [concat $flop_pins $macro_pins] {

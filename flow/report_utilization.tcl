@@ -7,8 +7,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # AREA BY CELL CLASS
-# Standard cells are logic, flops, buffers, clock gates, ties and taps. Fillers and decaps (class CORE SPACER)
-# fill what is left over, so they are listed but not counted.
+# fillers and decaps not counted
 set classes {
   CORE {logic and buffers} CORE_TIEHIGH ties CORE_TIELOW ties CORE_WELLTAP taps
   CORE_SPACER {fillers and decaps} BLOCK macros
@@ -64,8 +63,7 @@ lappend lines [format "utilization of the core, cells and macros:  %.3f (specifi
 lappend lines [format "utilization of the area free of macros:     %.3f" [expr {$cell_area / $free_area}]]
 
 # FROZEN OUTLINE
-# Once the outline is frozen, the flow configuration sets CORE_AREA and DIE_AREA, and every database must
-# have exactly that core and die.
+# core and die as set
 set failures {}
 set frozen {}
 foreach name {CORE_AREA DIE_AREA} {
@@ -97,6 +95,7 @@ foreach failure $failures {
   lappend lines "FAIL $failure"
 }
 
+# REPORT
 file mkdir $::env(REPORT_DIR)
 set report [open $::env(REPORT_DIR)/utilization.rpt w]
 puts $report [join $lines "\n"]

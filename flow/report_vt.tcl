@@ -7,8 +7,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # CELLS BY THRESHOLD VOLTAGE
-# Only cells of class CORE count: logic, flops, buffers and clock gates. Taps, ties, fillers and decaps come in
-# one Vt and would dilute the share.
+# class CORE cells only
 set names {L LVT SL SLVT R RVT SRAM SRAM}
 set counts {}
 set areas {}
@@ -41,6 +40,7 @@ foreach vt [lsort [dict keys $counts]] {
 }
 lappend lines [format "%-6s %8d %8s %12.1f" total $total_count "" [expr {$total_area / ($dbu * $dbu)}]]
 
+# SLVT LIMIT
 set failures {}
 set slvt_share 0.0
 if {[dict exists $counts SLVT]} {
@@ -57,6 +57,7 @@ foreach failure $failures {
   lappend lines "FAIL $failure"
 }
 
+# REPORT
 file mkdir $::env(REPORT_DIR)
 set report [open $::env(REPORT_DIR)/vt.rpt w]
 puts $report [join $lines "\n"]

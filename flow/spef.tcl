@@ -1,9 +1,5 @@
 # PARASITICS
-# Shared by the views, their read-back and the hand-off timing and IR reports. It runs in openroad and in sta.
-
-# Reads a SPEF and stops on any warning, on a partly annotated net, or on a net with loads that the SPEF does not
-# cover. A driver that has no load (a clock tree's dummy load, an unused input) needs no parasitics. Returns the
-# counts as a line for the report.
+# This file uses sta commands only, since it runs in sta as well as in openroad.
 proc gbu_read_spef {spef} {
   if {![file readable $spef]} {
     error "cannot read the SPEF $spef"
@@ -18,6 +14,7 @@ proc gbu_read_spef {spef} {
     error "read_spef $spef: $warning"
   }
 
+  # every net annotated in full
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -29,6 +26,7 @@ proc gbu_read_spef {spef} {
     error "$spef annotates $partial nets only in part"
   }
 
+  # Drivers without a load (a clock tree's dummy load, an unused input) may stay unannotated.
   set loaded {}
   foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*)Found} $annotation] 1] "\n"] {
     set name [string trim $line]

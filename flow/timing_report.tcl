@@ -1,6 +1,4 @@
-# HAND-OFF TIMING
-# One mode (TIMING_MODE) at one corner (TIMING_CORNER), the only corner loaded, on the final database with its
-# SPEF. The mode's committed SDC is read after the parasitics and with the clock tree built, as sign-off reads it.
+# ONE MODE AT ONE CORNER
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set libraries_name [string toupper $corner]_LIB_FILES
@@ -12,6 +10,7 @@ foreach library $::env($libraries_name) {
   read_liberty $library
 }
 
+# DATABASE AND PARASITICS
 set database $::env(HANDOFF_ODB)
 if {![file readable $database]} {
   utl::error FLW 965 "Cannot read the database $database."
@@ -20,6 +19,9 @@ read_db $database
 source flow/spef.tcl
 set parasitics [gbu_read_spef $::env(HANDOFF_SPEF)]
 
+# CONSTRAINTS
+# The SDC is read after the SPEF, as sign-off reads it, because at_mean_arrival measures the port budgets'
+# reference register when the SDC is read.
 set sdc constraints/gbu_$mode.sdc
 if {![file readable $sdc]} {
   utl::error FLW 966 "Mode $mode has no constraints: $sdc is missing."
@@ -29,12 +31,9 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK GATES HELD OPEN
-# The shift mode holds scan_en at 1, and with it the test enable (SE) of every clock gate. OpenSTA passes no clock
-# edge through an ICG whose SE is held at 1, so the registers behind the gates would go untimed here, where sign-off
-# times them. The gate's clock arcs do not depend on SE, so each SE that the mode's constants hold at 1 is held at 0
-# in this session instead, and the gate passes the clock as it does in shift. The scan flip-flops' own SE pins keep
-# the mode's value. TIMING_KEEP_GATE_ENABLES=1 leaves the gates as the SDC holds them,
-# which makes the check below fail in the shift mode.
+# Each clock-gate SE that the mode holds at 1 is held at 0 here, because OpenSTA passes no clock edge through an
+# ICG with SE at 1 and the registers behind it would go untimed. Sign-off times them, and the gate's clock arcs
+# do not depend on SE.
 set held_open {}
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
   foreach pin [get_pins -of_objects $gate -filter "lib_pin_name==SE"] {
@@ -43,6 +42,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
     }
   }
 }
+# TIMING_KEEP_GATE_ENABLES=1 fails the scan check
 set keep_gates [expr {[info exists ::env(TIMING_KEEP_GATE_ENABLES)] && $::env(TIMING_KEEP_GATE_ENABLES) eq "1"}]
 if {[llength $held_open] && !$keep_gates} {
   set_case_analysis 0 $held_open
@@ -51,7 +51,6 @@ set gate_line "clock gates whose SE the mode holds at 1: [llength $held_open],\
   [expr {[llength $held_open] && !$keep_gates ? {held at 0 in this session} : {left as the SDC holds them}}]"
 
 # SCAN INPUTS TIMED
-# Where the mode holds scan_en at 1, every scan flip-flop's SI pin must have a hold check
 set scan_en_value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
 set scan_inputs [get_pins -hierarchical -filter "lib_pin_name==SI"]
 set untimed 0
@@ -67,7 +66,6 @@ if {$scan_en_value eq "1" && $untimed > 0} {
 }
 
 # SUMMARY
-# Worst slack, total negative slack and failing endpoints of the late (max) and early (min) path checks
 set lines [list "Timing of gbu in mode $mode at the $corner corner" "database $database" \
   "parasitics $::env(HANDOFF_SPEF): $parasitics" "constraints $sdc, clocks propagated" $gate_line $scan_line ""]
 lappend lines [format "%-6s %12s %12s %10s" check "worst ps" "TNS ps" failing]
