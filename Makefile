@@ -21,7 +21,7 @@ include flow/handoff_reports.mk
 include flow/bank_table.mk
 
 # CELL MODELS
-# The kit ships Verilog for its RVT cells only; the LVT names that the RTL instantiates are made from it here.
+# The LVT models are renamed copies of the RVT ones, since the kit ships Verilog for its RVT cells only.
 $(SIM_BUILD)/asap7_seq_lvt.v: $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
@@ -43,7 +43,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # LATENCY BENCH
-# A second top that probes the bank write strobes; it runs outside sign-off because it reaches inside the design.
+# It runs outside sign-off because it probes the bank write strobes inside the design.
 $(SIM_BUILD)/latency/Vgbu_latency_tb: $(RTL) tb/fakeregfile_128x64.v tb/gbu_model.sv tb/gbu_latency_tb.sv $(SIM_BUILD)/asap7_seq_lvt.v
 	verilator --binary --timing -j 4 -Wno-fatal --top-module gbu_latency_tb -Mdir $(SIM_BUILD)/latency \
 	  $(RTL) tb/fakeregfile_128x64.v $(SIM_BUILD)/asap7_seq_lvt.v tb/gbu_model.sv tb/gbu_latency_tb.sv > $(SIM_BUILD)/latency.build.log
@@ -57,11 +57,8 @@ early: $(FLOW_BUILD)/global_place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
-# The routed design and its ECO, the sign-off command on it, and the checks that the command does not make:
-# scan shift through every chain, the project's reports, the west-edge pin order against the committed table,
-# the latency bench and the four-state reset simulation. The run writes its figures to runs/signoff.csv
-# (--record), which is committed with the run's record; `signoff run --release` on that commit compares
-# its own figures with them.
+# The figures that --record writes to runs/signoff.csv are committed with the run's record, and signoff run
+# --release compares its own with them.
 signoff: final eco power-sources scan-shift reports pin-order-check latency reset-xsim
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(SIGNOFF_JOBS)
 

@@ -11,8 +11,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# The ABC script that ABC_AREA selects maps for delay on this design: the 64-bit accumulate paths came out about
-# 90 ps shorter at the floorplan than with the default script, for 3% more cell area and less SLVT.
+# ABC_AREA selects the script that maps for delay on this design. It makes the 64-bit accumulate paths about
+# 90 ps shorter at the floorplan than the default script, for 3% more cell area and less SLVT.
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
@@ -34,7 +34,7 @@ export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = flow/pdn.tcl
-# The outline is frozen at what 48% utilization and an aspect ratio of 1.2 gave (floorplan.tcl).
+# frozen outline from floorplan.tcl
 export DIE_AREA = 0 0 225.504 187.920
 export CORE_AREA = 2.16 2.16 223.344 185.760
 export MIN_ROUTING_LAYER = M2
@@ -49,5 +49,6 @@ export HOLD_SLACK_MARGIN = 20
 
 export NUM_CORES = 8
 
-# Settings of the clock tree and later stages, which no earlier stage reads
+# LATER STAGES
+# Their settings sit in a file of their own, so that a change to them does not run synthesis again.
 include flow/config_backend.mk

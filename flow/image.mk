@@ -1,5 +1,5 @@
 # LAYOUT PICTURE
-# An offscreen GUI draws the layout without wiring, and 32 colours keep the committed file small.
+# 32 colours keep the committed file small.
 IMAGE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 IMAGE_PNG ?= runs/gbu_layout.png
 

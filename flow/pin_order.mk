@@ -1,6 +1,4 @@
 # WEST-EDGE PIN ORDER
-# The order of the tuple stream pins in the final database, for the scanner owners. pin-order-check compares the
-# committed table with a fresh one.
 PIN_ORDER_ODB ?= $(FINAL_RESULTS)/6_final.odb
 PIN_ORDER_CSV ?= doc/pin_order_west.csv
 PIN_ORDER_BUILD = $(FLOW_BUILD)/pin_order
@@ -10,6 +8,7 @@ PIN_ORDER_RUN = openroad -no_splash -threads 1 -exit
 pin-order:
 	PIN_ORDER_ODB=$(PIN_ORDER_ODB) PIN_ORDER_CSV=$(PIN_ORDER_CSV) $(PIN_ORDER_RUN) flow/pin_order.tcl
 
+# compare with a fresh table
 pin-order-check:
 	@mkdir -p $(PIN_ORDER_BUILD)
 	rm -f $(PIN_ORDER_BUILD)/pin_order_west.csv
@@ -18,9 +17,8 @@ pin-order-check:
 	  { echo "PIN ORDER FAIL: $(PIN_ORDER_CSV) differs from the order in $(PIN_ORDER_ODB); run make pin-order"; exit 1; }
 	@echo "PIN ORDER CHECK PASS"
 
-# Each bad input must fail, with its own message: no database, a file that is not a database, a database without
-# a design, a copy of the final database with four tuple pins broken and one without tuple pins (both from
-# tests/cases/pin_order_break.tcl), and a committed table with two pins swapped. The copies are removed once read.
+# SELF-TEST
+# each bad input must fail
 PIN_ORDER_SELFTEST = $(PIN_ORDER_BUILD)/selftest
 pin-order-selftest:
 	@test -f $(PIN_ORDER_ODB) || { echo "PIN ORDER FAIL: no database $(PIN_ORDER_ODB)"; exit 1; }

@@ -2,15 +2,14 @@ REPORT_ODB ?= $(FINAL_RESULTS)/6_final.odb
 REPORT_SPEF ?= $(REPORT_ODB:.odb=.spef)
 REPORT_DIR ?= $(FLOW_BUILD)/reports/own
 
-# A database without a SPEF beside it (placement, clock tree) is timed with parasitics estimated from placement:
-# give REPORT_SPEF= on the command line.
+# REPORT_SPEF= for placement estimates
 REPORT_RUN = set -a && . $(REPORT_DIR)/flow.env && set +a && REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) \
   REPORT_DIR=$(REPORT_DIR) openroad -no_splash -threads 4 -exit
 
 .PHONY: reports report-settings report-utilization report-vt report-clock-slow report-clock-fast report-bank-slack
 reports: report-utilization report-vt report-clock-slow report-clock-fast report-bank-slack
 
-# Liberty files of each corner and the frozen outline, as the flow configuration sets them
+# flow settings for the reports
 report-settings:
 	@mkdir -p $(REPORT_DIR)
 	$(FLOW_ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-CORE_AREA print-DIE_AREA print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
@@ -29,8 +28,7 @@ report-bank-slack: report-settings
 	$(REPORT_RUN) -log $(REPORT_DIR)/bank_slack.log flow/report_bank_slack.tcl
 
 # CORRELATION
-# Setup at the slow corner and hold at the fast corner, endpoint by endpoint, between the database after global
-# route and the extracted layout; each database and corner in a session of its own.
+# sessions per database and corner
 CORRELATION_GRT_ODB ?= $(dir $(REPORT_ODB))5_1_grt.odb
 CORRELATION_WINDOW ?= 150
 CORRELATION_FILES = $(foreach run,grt_slow final_slow grt_fast final_fast,$(REPORT_DIR)/correlation_$(run).txt)

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the landing checks and prints one line per step and a closing count. Two lanes run side by side: the
-# function checks, and the flow through global placement, whose two checks of the placed database then run
-# side by side too.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,6 +21,7 @@ $(tail -n 20 "$log" | sed 's/^/      /')"
   fi
 }
 
+# LANES
 function_lane() {
   step function make function
   step latency make latency
@@ -33,16 +31,19 @@ function_lane() {
 flow_lane() {
   step global-place make global-place
   if [ "$(cat build/ci/global-place.result)" = PASS ]; then
+    # checks of the placed database
     step place-checks make ci-place &
     step early make early &
     wait
   fi
 }
 
+# both lanes side by side
 function_lane &
 flow_lane &
 wait
 
+# SUMMARY
 steps=(function latency reset-xsim global-place place-checks early)
 passed=0
 failed=0

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Short excerpt of the reports of make timing-reports: for each mode and corner, the summary
-lines and the single worst setup path and worst hold path (the path of least slack among the
-paths that the report lists). Fails on a missing report, a report without its summary, a
-section without a path, or a path without its slack line.
-
-Usage: timing_excerpt.py REPORT_DIR RUN_NAME OUTPUT
-"""
 import os
 import re
 import sys
@@ -20,7 +13,7 @@ def fail(message):
 
 
 def paths(lines, report, section):
-    """The paths of one section as (slack, lines); fails where a path has no slack line."""
+    """Paths of one section as (slack, lines)"""
     found = []
     current = None
     for line in lines:

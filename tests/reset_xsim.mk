@@ -1,7 +1,6 @@
 # FOUR-STATE RESET SIMULATION
-# Icarus starts every register at X, so a control output that no reset reaches stays unknown.
-# iverilog prints a "sorry" for the ifnone edge paths of the kit cells and goes on, since their specify
-# blocks are not simulated without -gspecify.
+# The "sorry" that iverilog prints for the kit cells' ifnone edge paths is harmless, since specify blocks are not
+# simulated without -gspecify.
 XSIM_BUILD = build/xsim
 XSIM_RTL ?= $(RTL)
 

@@ -1,16 +1,16 @@
 # SCAN SHIFT SIMULATION
-# Icarus on the netlist that OpenROAD writes from the database, with the kit's cell models. The netlist and the
-# chains are read afresh on every run, so that a new SCAN_ODB is never judged by an old netlist.
+# The netlist and the chains are written afresh on every run, so that a new SCAN_ODB is never judged by an old
+# netlist.
 SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_BUILD = build/scan
 SCAN_TIMEOUT = 600
 SCAN_KIT_MODELS = $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
-# The kit ships RVT models only; the other flavours are renamed copies. Flops and latches get 20 ps from clock to
-# output, because in zero delay a flop behind a deeper branch of the clock tree or a clock gate can take the new
-# value of the flop before it. The gates that only form timing-check conditions are dropped: no timing
-# check runs without -gspecify, and they took a quarter of the run time.
+# CELL MODELS
+# Flops and latches get 20 ps from clock to output, because in zero delay a flop behind a deeper clock branch or
+# a clock gate can take the new value of the flop before it. The timing-check gates are dropped, since no check
+# runs without -gspecify and they took a quarter of the run time.
 $(SCAN_BUILD)/cells.v: $(SCAN_KIT_MODELS) tests/scan_shift.mk
 	@mkdir -p $(@D)
 	for flavour in R L SL; do \
@@ -36,9 +36,8 @@ scan-shift: $(SCAN_BUILD)/cells.v
 	  { echo "SCAN SHIFT FAIL: simulation ended with status $$?"; exit 1; }
 	grep -q '^SCAN SHIFT PASS' $(SCAN_BUILD)/design/scan_shift.log
 
-# A copy of the database with three chains broken at their middle flop, each in a different way: chain 3 takes
-# SI from the flop's own D net, chain 8 gets an inverter ahead of SI, and chain 16 holds SE low. The self-test
-# passes only when the simulation fails these three chains and no other.
+# SELF-TEST
+# only chains 3, 8 and 16 fail
 scan-shift-selftest: $(SCAN_BUILD)/cells.v
 	@test -f $(SCAN_ODB) || { echo "SCAN SHIFT FAIL: no database $(SCAN_ODB)"; exit 1; }
 	@mkdir -p $(SCAN_BUILD)/selftest
