@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# Scan shift and the reset synchronizer bypass are off in normal operation.
+# shift and reset bypass off
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -19,10 +19,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The register file has only a typical view, so it takes 10% on each side.
+# The register file takes 10% on each side, since it has only a typical view.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# budgets from mean arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
@@ -50,23 +51,22 @@ set_output_delay -max 5000 {*}$apb_outside $apb_outputs
 set_output_delay -min 0 {*}$apb_outside $apb_outputs
 
 # SCAN CHAINS
-# The chain ports carry no data while scan_en is low, and shift mode holds them to their budget. Here they keep
-# half a period of their chain's clock, so that the first and last flop of each chain stay timed. Chains 0 to 15
-# shift on clk, chain 16 on pclk.
+# The scan ports keep half a period of their chain's clock, so that the first and last flop of each chain stay
+# timed. They carry no data while scan_en is low, and shift mode holds them to their own budget.
 set clk_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay -max 500 {*}$outside $clk_chain_inputs
 set_input_delay -min 0 {*}$outside $clk_chain_inputs
 set clk_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay -max 500 {*}$outside $clk_chain_outputs
 set_output_delay -min 0 {*}$outside $clk_chain_outputs
+# chain 16 on pclk
 set_input_delay -max 5000 {*}$apb_outside [get_ports {scan_in[16]}]
 set_input_delay -min 0 {*}$apb_outside [get_ports {scan_in[16]}]
 set_output_delay -max 5000 {*}$apb_outside [get_ports {scan_out[16]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[16]}]
 
 # RESETS
-# rst_n and presetn are asynchronous and reach only the reset synchronizers here, one in each clock domain.
-# Each is referred to its own clock so that the synchronizer inputs count as timed.
+# Each asynchronous reset is referred to its own clock, so that the reset synchronizer inputs count as timed.
 set_input_delay 0 {*}$outside [get_ports rst_n]
 set_input_delay 0 {*}$apb_outside [get_ports presetn]
 # A synchronizer takes its input at any time, but the input must still settle within one clk period.

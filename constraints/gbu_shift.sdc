@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# Shift mode: every scan flop takes SI, and the reset synchronizers are bypassed.
+# shift with reset bypass
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive while the chains shift.
@@ -22,16 +22,17 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The register file has only a typical view, so it takes 10% on each side.
+# The register file takes 10% on each side, since it has only a typical view.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# budgets from mean arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # CLK PORTS
-# Chains 0 to 15 shift on clk.
+# with chains 0 to 15
 set clk_inputs [get_ports {rst_n scan_en test_mode tuple_valid tuple_key[*] tuple_value[*] tuple_mask[*] tuple_last result_ready}]
 lappend clk_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay -max 2000 {*}$outside $clk_inputs
@@ -42,7 +43,7 @@ set_output_delay -max 2000 {*}$outside $clk_outputs
 set_output_delay -min 0 {*}$outside $clk_outputs
 
 # PCLK PORTS
-# Chain 16 shifts on pclk.
+# with chain 16
 set pclk_inputs [get_ports {presetn paddr[*] psel penable pwrite pwdata[*] scan_in[16]}]
 set_input_delay -max 2000 {*}$apb_outside $pclk_inputs
 set_input_delay -min 0 {*}$apb_outside $pclk_inputs
