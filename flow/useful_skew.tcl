@@ -103,7 +103,7 @@ proc useful_skew {} {
     set moved_now 0
     dict for {name launch} [useful_skew_launchers $enables $margin] {
       set cell [get_cells $name]
-      # skip port registers and macros
+      # Port registers and macros keep their clock, since the specification bounds the port registers' skew.
       if {[dict exists $port_registers $name] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         continue
       }
