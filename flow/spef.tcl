@@ -1,10 +1,6 @@
 # PARASITICS
-# Shared by the views, their read-back and the hand-off timing and IR reports. It runs in openroad and in sta.
-
-# Reads a SPEF and stops on any warning, on a partly annotated net, or on a net with loads that the SPEF does not
-# cover. A driver that has no load (a clock tree's dummy load, an unused input) needs no parasitics. Returns the
-# counts as a line for the report. With several corners defined, name them: a SPEF read without a corner
-# annotates only one of them.
+# This file uses sta commands only, since it runs in sta as well as in openroad.
+# A SPEF read without a corner annotates only one corner, so with several corners defined, name them.
 proc gbu_read_spef {spef {corners {}}} {
   if {![file readable $spef]} {
     error "cannot read the SPEF $spef"
@@ -23,6 +19,7 @@ proc gbu_read_spef {spef {corners {}}} {
     error "read_spef $spef: $warning"
   }
 
+  # every net annotated in full
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -34,6 +31,7 @@ proc gbu_read_spef {spef {corners {}}} {
     error "$spef annotates $partial nets only in part"
   }
 
+  # Drivers without a load (a clock tree's dummy load, an unused input) may stay unannotated.
   set loaded {}
   foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*)Found} $annotation] 1] "\n"] {
     set name [string trim $line]
