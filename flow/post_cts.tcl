@@ -1,14 +1,27 @@
+# CLOCK ROOT
+# One buffer at the clk pin drives both branches that the tree builder made, the registers' and the clock
+# gates', so the pin's own load stays small and the two branches part after a shared cell.
+set clock_pin [[ord::get_db_block] findBTerm clk]
+set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+set root_y [expr {[$pin_box yMin] / 1000.0 - 3.0}]
+insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL -location [list $root_x $root_y] -buffer_name clkroot \
+  -net_name clk_root
+puts "Clock root buffer clkroot at ($root_x, $root_y) um"
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 source $::env(GBU_FLOW_SDC)
-# Hold margin of the input ports: the repair's hold margin is 10 ps, but a tuple input lost 13 ps of hold from
-# global route to the extracted layout (run 10), so the flow sees the inputs of the clk streams 10 ps earlier
-# than the specification's minimum. The stages after the tree take this from the SDC that this stage writes;
-# sign-off reads the mode SDCs as committed.
+# INPUT HOLD MARGIN
+# The input ports lose up to 13 ps of hold from global route to the extracted layout, more than the repair's
+# 10 ps margin, so the flow sees the stream and chain inputs 10 ps earlier than the specification's minimum.
+# Later stages take this from the SDC that this stage writes; sign-off reads the mode SDCs as committed.
 set_input_delay -min -10 {*}$outside $tuple_inputs
 set_input_delay -min -10 {*}$outside [get_ports result_ready]
+set_input_delay -min -10 {*}$outside $clk_chain_inputs
+set_input_delay -min -10 {*}$apb_outside [get_ports {scan_in[16]}]
 estimate_parasitics -placement
 report_clock_latency -clocks clk
 
@@ -17,9 +30,8 @@ source flow/useful_skew.tcl
 useful_skew
 
 # SCAN ORDER
-# After the useful skew, so that the order follows the moved registers' clock too: a register clocked three
-# buffers earlier that fed a later-clocked flop's scan input left a hold miss of 35 ps that repair could not
-# mend (run 12's first clock step).
+# After the useful skew, so that the order follows the moved registers' clock too. A register clocked three
+# buffers early that feeds a later flop's scan input leaves a hold miss that repair cannot mend.
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
