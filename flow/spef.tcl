@@ -3,13 +3,23 @@
 
 # Reads a SPEF and stops on any warning, on a partly annotated net, or on a net with loads that the SPEF does not
 # cover. A driver that has no load (a clock tree's dummy load, an unused input) needs no parasitics. Returns the
-# counts as a line for the report.
-proc gbu_read_spef {spef} {
+# counts as a line for the report. With several corners loaded, give their names: the SPEF is then read for each.
+proc gbu_read_spef {spef {corners {}}} {
   if {![file readable $spef]} {
     error "cannot read the SPEF $spef"
   }
   sta::redirect_string_begin
-  set failed [catch {read_spef $spef} message]
+  if {[llength $corners]} {
+    set failed 0
+    foreach corner $corners {
+      if {[catch {read_spef -corner $corner $spef} message]} {
+        set failed 1
+        break
+      }
+    }
+  } else {
+    set failed [catch {read_spef $spef} message]
+  }
   set output [sta::redirect_string_end]
   if {$failed} {
     error "read_spef $spef: $message"
