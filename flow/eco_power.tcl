@@ -174,20 +174,21 @@ puts "ECO POWER: $slvt_data SLVT data cells, [dict size $swapped] swapped to LVT
 
 # CHECKS
 # Undo swaps until every endpoint and pin keeps its margin. On a setup miss the swapped cells of the worst path go
-# back, slowest first, until about a sixth of their delay covers the shortfall. On a hold miss, and on a miss
-# with no swapped cell on the path, the swapped cells that load the path's nets go back, since a swap lowers
-# their input capacitance.
+# back, slowest first, until about a sixth of their delay covers the shortfall. On a hold miss the swapped cells
+# that load the path's nets go back, since a swap lowers their input capacitance. A miss that comes again, or
+# that has none of these, takes back every swapped cell on the path, on its nets and driving its cells.
 proc eco_power_undo {name} {
   lassign [dict get $::swapped $name] cell master
   replace_cell $cell $master
   dict unset ::swapped $name
 }
 
-proc eco_power_loads {pins} {
+# Swapped cells among the drivers (out) or loads (in) of the nets on the given pins
+proc eco_power_neighbours {pins direction} {
   set names {}
   foreach pin $pins {
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-      set name [get_full_name [get_cells -of_objects $load]]
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == $direction"] {
+      set name [get_full_name [get_cells -of_objects $other]]
       if {[dict exists $::swapped $name]} {
         lappend names $name
       }
@@ -196,24 +197,38 @@ proc eco_power_loads {pins} {
   return [lsort -unique $names]
 }
 
+# Swapped cells on the path, on its nets and driving its cells
+proc eco_power_around {pins} {
+  set names [concat [eco_power_neighbours $pins input] [eco_power_neighbours $pins output]]
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      lappend names {*}[eco_power_neighbours [get_pins -of_objects [get_cells -of_objects $pin] \
+        -filter "direction == input"] output]
+    }
+  }
+  return [lsort -unique $names]
+}
+
 set undone 0
 set repeats [dict create]
 for {set round 1} {$round <= 30} {incr round} {
-  set misses 0
+  set misses {}
   set undo {}
   foreach side {max min} guard [list $setup_guard $hold_guard] before [list $setup_before $hold_before] {
     foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $guard] {
       set endpoint [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
       set floor $guard
       if {[dict exists $before $endpoint]} {
         set floor [expr {min($guard, [dict get $before $endpoint])}]
       }
-      set shortfall [expr {$floor - [get_property $path_end slack]}]
+      set shortfall [expr {$floor - $slack}]
       if {$shortfall <= 0.01} {
         continue
       }
-      incr misses
+      lappend misses [format "%s %s %.2f ps (floor %.2f ps)" [expr {$side eq "max" ? "setup" : "hold"}] $endpoint \
+        $slack $floor]
       set cells {}
       set pins {}
       set previous ""
@@ -229,15 +244,11 @@ for {set round 1} {$round <= 30} {incr round} {
         }
         set previous $arrival
       }
-      # An endpoint that misses again gets all its path's swaps undone
-      dict incr repeats "$side $endpoint"
-      if {[dict get $repeats "$side $endpoint"] > 1} {
-        set shortfall 1e30
-      }
-      if {$side eq "max" && [llength $cells]} {
+      set names {}
+      if {$side eq "max"} {
         set recovered 0
         foreach cell [lsort -real -decreasing -index 1 $cells] {
-          lappend undo [lindex $cell 0]
+          lappend names [lindex $cell 0]
           set recovered [expr {$recovered + [lindex $cell 1] / 6.0}]
           if {$recovered >= $shortfall} {
             break
@@ -245,58 +256,56 @@ for {set round 1} {$round <= 30} {incr round} {
         }
       } else {
         set on_path [lmap cell $cells {lindex $cell 0}]
-        foreach name [eco_power_loads $pins] {
-          if {$side eq "max" || $name ni $on_path} {
-            lappend undo $name
+        foreach name [eco_power_neighbours $pins input] {
+          if {$name ni $on_path} {
+            lappend names $name
           }
         }
       }
+      dict incr repeats "$side $endpoint"
+      if {![llength $names] || [dict get $repeats "$side $endpoint"] > 1} {
+        set names [eco_power_around $pins]
+      }
+      lappend undo {*}$names
     }
   }
 
   # Pins that come nearer the slew limit: their net's driver goes back, or the drivers of its inputs
-  dict for {pin slack} [eco_power_slew_pins $slew_margin] {
-    if {[dict exists $slew_before $pin] && $slack >= [dict get $slew_before $pin] - 0.01} {
+  dict for {name slack} [eco_power_slew_pins $slew_margin] {
+    if {[dict exists $slew_before $name] && $slack >= [dict get $slew_before $name] - 0.01} {
       continue
     }
-    incr misses
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [sta::find_pin $pin]] \
-        -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[dict exists $swapped [get_full_name $cell]]} {
-        lappend undo [get_full_name $cell]
-        continue
-      }
-      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
-            -filter "direction == output"] {
-          set name [get_full_name [get_cells -of_objects $upstream]]
-          if {[dict exists $swapped $name]} {
-            lappend undo $name
-          }
-        }
+    lappend misses [format "slew %s %.2f ps from the tightened limit" $name $slack]
+    set pin [sta::find_pin $name]
+    set names [eco_power_neighbours $pin output]
+    if {![llength $names]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        lappend names {*}[eco_power_around [list $driver]]
       }
     }
+    lappend undo {*}$names
   }
   if {[eco_power_cap_count] > $cap_before} {
     utl::error FLW 885 "A swap to LVT raised the number of pins over their load limit."
   }
 
   set undo [lsort -unique $undo]
-  puts "ECO POWER check round $round: $misses misses, [llength $undo] swaps undone"
-  if {!$misses} {
+  puts "ECO POWER check round $round: [llength $misses] misses, [llength $undo] swaps undone"
+  if {![llength $misses]} {
     break
   }
   if {![llength $undo]} {
-    utl::error FLW 886 "$misses endpoints or pins lost their margin, and no swap on their paths is left to undo."
+    utl::error FLW 886 "[llength $misses] endpoints or pins lost their margin, and no swap near them is left to\
+      undo: [join [lrange $misses 0 4] {; }]"
   }
   foreach name $undo {
     eco_power_undo $name
   }
   incr undone [llength $undo]
 }
-if {$misses} {
-  utl::error FLW 887 "Endpoints or pins still miss their margin after $round rounds of undoing swaps."
+if {[llength $misses]} {
+  utl::error FLW 887 "[llength $misses] endpoints or pins still miss their margin after 30 rounds of undoing swaps:\
+    [join [lrange $misses 0 4] {; }]"
 }
 
 # SUMMARY
