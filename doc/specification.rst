@@ -340,9 +340,15 @@ utilization of 48%. Macros stand upright. The direct banks 0 to 3 and overflow b
 north band; direct banks 4 to 7 and overflow bank 1 form the south band. The two macros of a
 direct bank face each other across a channel that holds the bank logic, and an overflow bank's
 three macros leave two channels. The capture register and the lane pipelines sit at the west
-edge, the crossbar at the centre, and the drain, result register and APB registers at the east
-edge. ``clk`` and ``rst_n`` enter on the north edge near the centre and the scan ports on the
-south edge.
+edge, the crossbar between them and the centre, and the drain, result register and APB registers
+at the east edge. ``clk`` and ``rst_n`` enter on the north edge near the centre and the scan
+ports on the south edge.
+
+The crossbar is placed where the placer puts it, west of the centre (its registers centred at
+x = 53.2 um in the layouts of runs 11 to 16), near the classify stage that feeds it. The plan put
+it at the centre so that the update buses to the east banks stay short. The per-bank slack of
+run 16 shows that they do not need it: crossbar to bank is +196.6 ps at overflow bank 1, the
+farthest bank (218.9 um from the crossbar), and at least +246.9 ps at every direct bank.
 
 Because the crossbar issue stage and the accumulate stage are the same for every bank, the
 farthest bank has the same latency as the nearest. Its update bus crosses up to half the block
@@ -371,7 +377,9 @@ Clock tree
 
 Each clock has one tree from its pin. The clock gates of the RTL are sinks of the tree, and the
 register files' clock pins hang behind their own gates, so the register files and the flip-flops
-are balanced by the same tree. The tree is built from SLVT buffers (BUFx4 to BUFx12) with the clock
+are balanced by the same tree. The tree builder makes two branches of ``clk``, one to the
+clock gates and one to the free-running flip-flops; a BUFx12 at the ``clk`` pin drives both, so
+the pin sees one load and the two branches share their first cell. The tree is built from SLVT buffers (BUFx4 to BUFx12) with the clock
 wires modelled on M5. Timing is repaired after the tree with the port budgets counted from the
 mean clock arrival at the registers.
 
@@ -432,11 +440,19 @@ Power grid and feed points
 --------------------------
 
 VDD and VSS run as M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and
-the mesh on M8 and M9 at a 21.6 um pitch (1.6 um straps). Over each register file, M5 straps at
-2.16 um join the macro's M4 rails to the M6 straps. The block's supply pins are its M9 straps.
+the mesh on M8 and M9 at a 21.6 um pitch (1.6 um straps, a VSS and a VDD strap 2.0 um apart in
+each pair). The mesh is centred on the core: nine pairs on M8 and ten on M9, with the outer pairs
+2.8 um (M8) and 10.8 um (M9) inside the core edges, within half a pitch. Over each register file,
+M5 straps at 2.16 um join the macro's M4 rails to the M6 straps. The block's supply pins are its
+M9 straps.
+
+Release 1.0's mesh started at the west and south core edges and had ten VDD and eleven VSS
+straps on M9, the last VDD strap 20.5 um from the east edge. The count register files of both
+overflow banks there drew VDD only over M8, and at the timer's default activity 16 of the 22 mV
+of the worst VDD drop arose in the mesh.
 
 The chip's grid above feeds the block on every M9 strap. Sign-off takes feed points on each M9
-strap every 43.2 um, centred on the core: five points a strap, 50 for VDD and 55 for VSS. The
+strap every 43.2 um, centred on the core: five points a strap, 50 for VDD and 50 for VSS. The
 points are generated from the floorplan database. The static drop limit is 2.5% of the supply.
 
 Derived budgets
