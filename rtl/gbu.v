@@ -69,6 +69,7 @@ module gbu #(
   wire        hash_only;
   wire        agg_max;
   wire [31:0] base;
+  wire        config_load;
 
   // CAPTURE AND ADMISSION
 
@@ -79,19 +80,21 @@ module gbu #(
   wire         c0_last;
 
   gbu_ingress u_ingress (
-    .clk         (clk),
-    .reset       (reset),
-    .tuple_valid (tuple_valid),
-    .tuple_key   (tuple_key),
-    .tuple_value (tuple_value),
-    .tuple_mask  (tuple_mask),
-    .tuple_last  (tuple_last),
-    .tuple_ready (tuple_ready),
-    .c0_valid    (c0_valid),
-    .c0_mask     (c0_mask),
-    .c0_key      (c0_key),
-    .c0_value    (c0_value),
-    .c0_last     (c0_last)
+    .clk           (clk),
+    .reset         (reset),
+    .test_enable   (scan_en),
+    .accept_enable (accept_enable),
+    .tuple_valid   (tuple_valid),
+    .tuple_key     (tuple_key),
+    .tuple_value   (tuple_value),
+    .tuple_mask    (tuple_mask),
+    .tuple_last    (tuple_last),
+    .tuple_ready   (tuple_ready),
+    .c0_valid      (c0_valid),
+    .c0_mask       (c0_mask),
+    .c0_key        (c0_key),
+    .c0_value      (c0_value),
+    .c0_last       (c0_last)
   );
 
   gbu_admit #(
@@ -99,6 +102,7 @@ module gbu #(
   ) u_admit (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (scan_en),
     .tuple_valid   (tuple_valid),
     .tuple_key     (tuple_key),
     .tuple_mask    (tuple_mask),
@@ -107,6 +111,7 @@ module gbu #(
     .aggregate     (aggregate),
     .hash_only     (hash_only),
     .base          (base),
+    .config_load   (config_load),
     .tuple_ready   (tuple_ready)
   );
 
@@ -355,6 +360,7 @@ module gbu #(
   ) u_ctrl (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_en),
     .command_valid       (command_valid),
     .command_index       (request_index),
     .command_write       (request_write),
@@ -376,6 +382,7 @@ module gbu #(
     .hash_only           (hash_only),
     .agg_max             (agg_max),
     .base                (base),
+    .config_load         (config_load),
     .sample              (sample),
     .decide_start        (decide_start),
     .share               (share),

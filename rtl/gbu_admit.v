@@ -4,6 +4,7 @@ module gbu_admit #(
 ) (
   input          clk,
   input          reset,
+  input          test_enable,
   input          tuple_valid,
   input  [127:0] tuple_key,
   input  [3:0]   tuple_mask,
@@ -12,6 +13,7 @@ module gbu_admit #(
   input          aggregate,
   input          hash_only,
   input  [31:0]  base,
+  input          config_load,
   output         tuple_ready
 );
 
@@ -32,7 +34,17 @@ module gbu_admit #(
   reg [HIGH_BITS-1:0]   base_high_next;
   reg                   direct_enable;
 
-  always @(posedge clk) begin
+  // The controller changes base and hash_only only at the edge that sets config_load
+  wire base_clk;
+
+  gbu_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (config_load | reset),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always @(posedge base_clk) begin
     base_low <= base[OFFSET_BITS-1:0];
     base_high <= base[31:OFFSET_BITS];
     base_high_next <= base[31:OFFSET_BITS] + 1'b1;

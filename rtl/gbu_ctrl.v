@@ -4,6 +4,7 @@ module gbu_ctrl #(
 ) (
   input                     clk,
   input                     reset,
+  input                     test_enable,
   input                     command_valid,
   input      [3:0]          command_index,
   input                     command_write,
@@ -25,6 +26,7 @@ module gbu_ctrl #(
   output reg                hash_only,
   output reg                agg_max,
   output reg [31:0]         base,
+  output reg                config_load,
   output reg                sample,
   output reg                decide_start,
   output reg [7:0]          share,
@@ -76,6 +78,7 @@ module gbu_ctrl #(
   wire start_write = take & command_write & (command_index == INDEX_COMMAND) & command_data[0];
   wire start = start_write & (state == STATE_IDLE);
   wire status_write = take & command_write & (command_index == INDEX_STATUS);
+  wire decided = decide_done & (state == STATE_DECIDE);
 
   // FLUSH
 
@@ -146,8 +149,17 @@ module gbu_ctrl #(
 
   // INIT SWEEP
 
+  wire sweep_clk;
+
+  gbu_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      ((state == STATE_INIT) | reset),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
   // Every bank writes zeros to clear_row while clear_valid is high, one row a cycle
-  always @(posedge clk) begin
+  always @(posedge sweep_clk) begin
     if (reset) begin
       clear_valid <= 1'b1;
       clear_row <= 7'd0;
@@ -159,7 +171,17 @@ module gbu_ctrl #(
 
   // COLUMN CONFIGURATION
 
-  always @(posedge clk) begin
+  // The column registers change only with START, which needs command_valid, or at the end of DECIDE
+  wire column_clk;
+
+  gbu_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (command_valid | decide_done | reset),
+    .test_enable (test_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always @(posedge column_clk) begin
     if (reset) begin
       agg_max <= 1'b0;
       share <= 8'd0;
@@ -170,10 +192,18 @@ module gbu_ctrl #(
       share <= config_share;
       hash_only <= config_base_mode[1];
       base <= (config_base_mode == 2'd1) ? config_base : 32'd0;
-    end else if (decide_done & (state == STATE_DECIDE)) begin
+    end else if (decided) begin
       hash_only <= decided_hash_only;
       base <= decided_base;
     end
+  end
+
+  // The admission unit copies base and hash_only one edge after they change
+  always @(posedge clk) begin
+    if (reset)
+      config_load <= 1'b0;
+    else
+      config_load <= start | decided;
   end
 
   // STATUS
@@ -208,14 +238,35 @@ module gbu_ctrl #(
   wire [2:0] drop0 = {3{overflow_drop[0]}} & overflow_drop_count[2:0];
   wire [2:0] drop1 = {3{overflow_drop[1]}} & overflow_drop_count[5:3];
 
-  always @(posedge clk) begin
-    if (reset | start) begin
+  wire tuple_clk;
+  wire event_clk;
+
+  gbu_clock_gate u_tuple_gate (
+    .clk         (clk),
+    .enable      ((c0_valid & aggregate) | command_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (tuple_clk)
+  );
+
+  gbu_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (group_emitted | drop_any | command_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always @(posedge tuple_clk) begin
+    if (reset | start)
       tuple_count <= 32'd0;
+    else if (c0_valid & aggregate)
+      tuple_count <= tuple_count + {29'd0, lanes};
+  end
+
+  always @(posedge event_clk) begin
+    if (reset | start) begin
       group_count <= 32'd0;
       drop_count <= 32'd0;
     end else begin
-      if (c0_valid & aggregate)
-        tuple_count <= tuple_count + {29'd0, lanes};
       if (group_emitted)
         group_count <= group_count + 32'd1;
       if (drop_any)
@@ -223,12 +274,12 @@ module gbu_ctrl #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge column_clk) begin
     if (reset | start) begin
       sampled_min <= 32'd0;
       sampled_max <= 32'd0;
       sampled_count <= 32'd0;
-    end else if (decide_done & (state == STATE_DECIDE)) begin
+    end else if (decided) begin
       sampled_min <= sample_min;
       sampled_max <= sample_max;
       sampled_count <= sample_count;
@@ -263,7 +314,16 @@ module gbu_ctrl #(
     endcase
   end
 
-  always @(posedge clk) begin
+  wire response_clk;
+
+  gbu_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (command_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk) begin
     if (take) begin
       response_data <= command_write ? 32'd0 : read_value;
       response_error <= start_write & (state != STATE_IDLE);

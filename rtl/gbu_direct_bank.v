@@ -38,7 +38,17 @@ module gbu_direct_bank (
       payload_valid <= update_valid;
   end
 
-  always @(posedge clk) begin
+  // Every use of the payload is qualified by payload_valid, so it loads only with an update
+  wire payload_clk;
+
+  gbu_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (update_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (payload_clk)
+  );
+
+  always @(posedge payload_clk) begin
     payload_row <= update_row;
     payload_sum <= update_sum;
     payload_count <= update_count;
@@ -58,7 +68,16 @@ module gbu_direct_bank (
       zero_valid <= clear_valid | drain_read;
   end
 
-  always @(posedge clk) begin
+  wire zero_clk;
+
+  gbu_clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (clear_valid | drain_read | reset),
+    .test_enable (test_enable),
+    .gated_clk   (zero_clk)
+  );
+
+  always @(posedge zero_clk) begin
     zero_row <= drain_read ? drain_row : clear_row;
   end
 

@@ -2,6 +2,8 @@
 module gbu_ingress (
   input              clk,
   input              reset,
+  input              test_enable,
+  input              accept_enable,
   input              tuple_valid,
   input      [127:0] tuple_key,
   input      [255:0] tuple_value,
@@ -26,8 +28,19 @@ module gbu_ingress (
 
   // CAPTURE
 
-  // The pins leave about 300 ps, so the data flops load every cycle and c0_valid qualifies them
-  always @(posedge clk) begin
+  // The pins leave about 300 ps, so no load enable stands in front of the data flops. They are
+  // clocked while accept_enable is high, as it is in every cycle in which ready can be high, and
+  // c0_valid qualifies them. The admission flops would serve too but add load to tuple_ready.
+  wire capture_clk;
+
+  gbu_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accept_enable | reset),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
     c0_mask <= tuple_mask;
     c0_key <= tuple_key;
     c0_value <= tuple_value;

@@ -46,8 +46,18 @@ module gbu_overflow_bank (
       probe_valid <= update_valid;
   end
 
+  // The probe fields matter only under probe_valid, and odd_index also in the cycle after a drain read
+  wire probe_clk;
+
+  gbu_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (update_valid | drain_read | reset),
+    .test_enable (test_enable),
+    .gated_clk   (probe_clk)
+  );
+
   // A drain read takes the odd pair select, so that one key mux serves the probe and the drain
-  always @(posedge clk) begin
+  always @(posedge probe_clk) begin
     probe_key <= update_key;
     home_odd <= update_pair[0];
     odd_index <= drain_read ? drain_index[6:2] : update_pair[5:1];
@@ -233,7 +243,17 @@ module gbu_overflow_bank (
     end
   endgenerate
 
-  always @(posedge clk) begin
+  // Slots and stash entries are claimed only by a probe and freed only behind a drain read
+  wire table_clk;
+
+  gbu_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (probe_valid | drained | reset),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always @(posedge table_clk) begin
     if (reset)
       slot_valid <= 128'd0;
     else
@@ -261,13 +281,7 @@ module gbu_overflow_bank (
     end
   end
 
-  always @(posedge clk) begin
-    acc_window <= select_window;
-    acc_new <= ~found;
-    acc_stash <= stash_hit | claim_stash;
-    acc_slot <= target_slot;
-  end
-
+  // The accumulate fields matter only under acc_valid
   wire acc_clk;
 
   gbu_clock_gate u_acc_gate (
@@ -276,6 +290,13 @@ module gbu_overflow_bank (
     .test_enable (test_enable),
     .gated_clk   (acc_clk)
   );
+
+  always @(posedge acc_clk) begin
+    acc_window <= select_window;
+    acc_new <= ~found;
+    acc_stash <= stash_hit | claim_stash;
+    acc_slot <= target_slot;
+  end
 
   always @(posedge acc_clk) begin
     acc_sum <= probe_sum;
@@ -376,7 +397,7 @@ module gbu_overflow_bank (
   wire [3:0] stash_clear = {4{stash_drained}} & (4'd1 << drained_index[1:0]);
   wire [3:0] stash_write = acc_stash & {4{write_valid}};
 
-  always @(posedge clk) begin
+  always @(posedge table_clk) begin
     if (reset)
       stash_valid <= 4'd0;
     else
@@ -441,11 +462,20 @@ module gbu_overflow_bank (
     end
   end
 
-  always @(posedge clk) begin
+  wire zero_clk;
+
+  gbu_clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (clear_valid | drain_read | reset),
+    .test_enable (test_enable),
+    .gated_clk   (zero_clk)
+  );
+
+  always @(posedge zero_clk) begin
     zero_row <= drain_read ? drain_index[6:0] : clear_row;
   end
 
-  always @(posedge clk) begin
+  always @(posedge zero_clk) begin
     if (drain_read)
       drained_index <= drain_index;
   end

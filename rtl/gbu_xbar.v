@@ -124,7 +124,17 @@ module gbu_xbar #(
       wire pick_slot = older_pending ? older_slot : !older_slot;
       wire [7:0] select_next = pick_slot ? {lane_pick, 4'b0000} : {4'b0000, lane_pick};
 
-      always @(posedge clk) begin
+      // The selected lane is still in request, so with no request and no beat the selection holds at zero
+      wire bank_clk;
+
+      gbu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (reset | beat_enter | (|request)),
+        .test_enable (test_enable),
+        .gated_clk   (bank_clk)
+      );
+
+      always @(posedge bank_clk) begin
         if (reset) begin
           request <= 8'd0;
           select <= 8'd0;
