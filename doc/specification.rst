@@ -323,11 +323,117 @@ are read by the ``clk`` side only when START is taken, while the START access ho
 DONE and ERROR reach ``irq`` through two-stage synchronizers.
 
 Clock gates (``gbu_clock_gate`` on ICGx1) gate each macro's read and write clock by that port's
-access, and the sampler, drain, crossbar slots and bank registers when idle. The enable of every
-gate that clocks flip-flops includes its domain's synchronized reset, so gated flip-flops see
-clock edges during reset. The macro gates have no reset term, because the macros hold no state
-that a reset clears; the init sweep clears them instead. In test mode the
-gates are forced open by ``scan_en`` and the reset synchronizers are bypassed by ``test_mode``.
+access, and every register group that holds its value, or carries a value that nothing reads,
+while it is idle. Each gate opens at every edge at which its registers take a value that is
+read later, so no gate changes a value that is read. The gates that clock flip-flops are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 30 26
+
+   * - Unit
+     - Gate
+     - Registers
+     - Enable, besides the reset
+   * - ``gbu_ingress``
+     - ``u_capture_gate``
+     - C0 key, value, mask and last
+     - ``accept_enable`` (SAMPLE or AGGREGATE), which holds whenever ``tuple_ready`` can be high
+   * - ``gbu_admit``
+     - ``u_base_gate``
+     - base constants of the range check, ``direct_enable``
+     - ``config_load``, set at the edge at which base or hash-only mode changes
+   * - ``gbu_xbar``
+     - ``g_slot[*].u_gate``
+     - one beat slot
+     - a beat enters the slot
+   * - ``gbu_xbar``
+     - ``g_bank[*].u_gate``
+     - request, select and issue of one bank
+     - a beat enters, or a request of the bank is pending
+   * - ``gbu_direct_bank``
+     - ``u_payload_gate``
+     - payload row, SUM, count and MIN or MAX
+     - ``update_valid``
+   * - ``gbu_direct_bank``
+     - ``u_zero_gate``
+     - row of the next clear
+     - ``clear_valid`` or a drain read
+   * - ``gbu_direct_bank``
+     - ``u_forward_gate``
+     - forwarded row and entry
+     - ``payload_valid``
+   * - ``gbu_overflow_bank``
+     - ``u_probe_gate``
+     - probe key, pair and payload
+     - ``update_valid`` or a drain read
+   * - ``gbu_overflow_bank``
+     - ``u_table_gate``
+     - slot and stash valid bits
+     - ``probe_valid`` or ``drained``
+   * - ``gbu_overflow_bank``
+     - ``u_acc_gate``, ``u_key_forward_gate``
+     - accumulate stage; forwarded key row
+     - ``probe_valid``
+   * - ``gbu_overflow_bank``
+     - ``u_forward_gate``
+     - forwarded slot and entry
+     - a window write
+   * - ``gbu_overflow_bank``
+     - ``u_zero_gate``
+     - row of the next clear, drained index
+     - ``clear_valid`` or a drain read
+   * - ``gbu_overflow_bank``
+     - ``g_pair[*].u_low_gate``, ``u_high_gate``
+     - one odd-pair key
+     - a claim of that slot
+   * - ``gbu_overflow_bank``
+     - ``g_stash[*].u_key_gate``, ``u_entry_gate``
+     - one stash key; its aggregate
+     - a claim of the entry; a write of it
+   * - ``gbu_sampler``
+     - ``u_gate``
+     - every register
+     - SAMPLE, or the decision running
+   * - ``gbu_drain``
+     - ``u_gate``
+     - every register
+     - START of the drain, or the drain active or done
+   * - ``gbu_ctrl``
+     - ``u_sweep_gate``
+     - ``clear_valid``, ``clear_row``
+     - state INIT
+   * - ``gbu_ctrl``
+     - ``u_column_gate``
+     - column configuration, sampled minimum, maximum and count
+     - ``command_valid`` or ``decide_done``
+   * - ``gbu_ctrl``
+     - ``u_tuple_gate``
+     - TUPLE_COUNT
+     - a taken beat in AGGREGATE, or ``command_valid``
+   * - ``gbu_ctrl``
+     - ``u_event_gate``
+     - GROUP_COUNT, DROP_COUNT
+     - a group emitted, a drop, or ``command_valid``
+   * - ``gbu_ctrl``
+     - ``u_response_gate``
+     - response data and error
+     - ``command_valid``
+
+The flip-flops left on the free clock change in most cycles or start a path that allows no gate:
+the valid bit of each stage (``c0_valid``, ``payload_valid``, ``probe_valid`` and the like), the
+column state, the crossbar's slot order, the crossing, and the admission registers that take the
+beat on the pins and count its charges. Those admission registers end the tightest input paths,
+so their clock is left as it is.
+
+A gate's clock pin is clocked up to about 190 ps before its registers (Clock tree), so no enable
+is taken from the late data that it qualifies. The enables come from flip-flops through a few
+gates, except ``group_emitted`` (the drain's hand-over, about seven levels) and the two that
+already drive macro gates (``update_valid`` and a drain read). The enable of every gate that clocks flip-flops
+includes its domain's synchronized reset, so gated flip-flops see clock edges during reset. The
+macro gates have no reset term, because the macros hold no state that a reset clears; the init
+sweep clears them instead. In test mode the gates are forced open by ``scan_en`` and the reset
+synchronizers are bypassed by ``test_mode``.
 
 Full scan uses 16 chains on ``clk`` and one on ``pclk``, stitched by placement in the flow. The
 reset synchronizers are the only flip-flops outside the chains.
