@@ -201,3 +201,13 @@ routed run are sign-off's, on the extracted layout.
      - 0, 0 (88 of 437 windows)
      - 14,429 (sign-off's figure)
      - ``16_release.rst``, ``16_power_breakdown.rst``
+   * - 17
+     - 8bfeb05
+     - release 1.0.1: run 16's folder moved to commit 61e79ba (stamps equal, no stage ran), ``make views``, ``make views-check`` (12 of 12), the hand-off reports, ``signoff run --release``: SIGNOFF PASS on run 16's layout
+     - +8.1
+     - 0
+     - +5.9 ps
+     - 0 (global route, run 16's)
+     - 0, 0 (88 of 437 windows)
+     - 14,429 (sign-off's figure)
+     - ``17_release.rst``, ``17_handoff_sdc.txt``, ``17_ir_report.txt``
