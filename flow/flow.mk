@@ -143,13 +143,25 @@ $(FLOW_BUILD)/$(ECO_VARIANT)_route.done: $(FLOW_BUILD)/$(ECO_VARIANT)_repair.don
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_route.sdc
 	touch $@
 
-# The last setup misses on the routed layout go to SLVT twins of their cells (flow/eco_vt.tcl), which keeps
-# the routing; then the final report and the GDS.
-FLOW_INPUTS_eco_vt = flow/eco_vt.tcl constraints/gbu_func.sdc
+# The last setup misses on the routed layout go to SLVT twins of their cells (flow/eco_vt.tcl), and then the
+# SLVT data cells that keep their margin go back to LVT twins (flow/eco_power.tcl). Both keep the routing. The
+# final report and the GDS follow.
+FLOW_INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_power.tcl flow/spef.tcl constraints/gbu_func.sdc
 ECO_VT_MARGIN ?= 10
 ECO_VT_SLEW_MARGIN ?= 25
+# A swap may take an endpoint's setup slack down to 15 ps and its hold slack to 10 ps, or keep it where it was
+# when it was already lower. Timing with both corners loaded reads setup about 1 ps better than sign-off.
+ECO_POWER_SETUP_GUARD ?= 15
+ECO_POWER_HOLD_GUARD ?= 10
+ECO_POWER_SLEW_MARGIN ?= 25
+FLOW_SETTINGS_eco_vt = $(ECO_VT_MARGIN) $(ECO_VT_SLEW_MARGIN) $(ECO_POWER_SETUP_GUARD) $(ECO_POWER_HOLD_GUARD) \
+  $(ECO_POWER_SLEW_MARGIN)
 $(FLOW_BUILD)/$(ECO_VARIANT).done: $(FLOW_BUILD)/$(ECO_VARIANT)_route.done $(FLOW_BUILD)/stamps/eco_vt.sha
 	$(ECO_ORFS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_vt.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_vt.sdc
+	$(ECO_ORFS) ECO_POWER_SETUP_GUARD=$(ECO_POWER_SETUP_GUARD) ECO_POWER_HOLD_GUARD=$(ECO_POWER_HOLD_GUARD) \
+	  ECO_POWER_SLEW_MARGIN=$(ECO_POWER_SLEW_MARGIN) run RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=5_eco_power
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds

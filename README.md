@@ -20,7 +20,14 @@ north and the scan ports on the south. The ruler is 50 um.
 
 ## Status
 
-**Signed off and released as 1.0 (commit 509ae77).** `make signoff` on a clean checkout of
+**Signed off and released as 1.0 (commit 509ae77), with its hand-off views and reports
+re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure in this file
+comes from that layout (run 16) unless it names another run. The commits on main after 61e79ba
+hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a centred power
+grid, a clock tree without dummy loads, a root buffer at the `clk` pin and an ECO power step. No
+layout of that work has been signed off.
+
+Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
 at `gbu`**: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to
 judge. `make views` and the hand-off reports followed in the same folder, and `signoff run
@@ -45,7 +52,9 @@ a branch net a clock buffer of its own. It splits nets whose slew comes near the
 RTL freeze is declared at commit 8bfeb05 (the admission registers of run 05): 95,268 cells after
 synthesis, and an outline of 48% utilization at an aspect ratio near 1.2, frozen in
 `flow/config.mk` as a die of 225.504 x 187.920 um (42,376 um2) around a core of
-221.184 x 183.600 um (40,609 um2). The RTL has not changed since.
+221.184 x 183.600 um (40,609 um2). Releases 1.0 and 1.0.1 carry that RTL. For release 1.1 the
+RTL takes 39 more clock gates (commit 2769ca9), which the power breakdown of run 16 called for
+(`runs/16_power_breakdown.rst`). The outline stays frozen.
 
 ## Targets and measured results
 
@@ -190,6 +199,55 @@ The commits after 509ae77 hold run 16's record and the documents that name it, a
 input of the layout or of sign-off: `flow/bank_table.mk` names run 16 by default in the table
 it writes, `make timing-excerpt` writes the timing excerpt in runs/, and the hand-off timing
 report holds the shift mode's clock gates open.
+
+## Release 1.0.1
+
+**Release 1.0.1 is commit 61e79ba**, on release 1.0's layout (run 17, `runs/17_release.rst`). It
+changes the hand-off views, the hand-off reports and the documents, and no input of the layout
+or of sign-off. Run 16's folder was moved to that commit, its content stamps came out equal and
+no stage ran; `make views`, `make views-check`, `make timing-reports` and `make ir-report`
+followed, and `signoff run signoff/gbu.toml --release` passed (30 passed, the record check 16 of
+16).
+
+What changed:
+
+- Each mode's SDC stands alone. It names the reference register's clock pin of the port budgets
+  in place of the sign-off library's procedure. Timed in OpenSTA at each corner without that
+  library, its worst setup and hold equal sign-off's within 1.6 ps (functional setup at TT,
+  where sign-off takes another reference register).
+- The Liberty models carry `VDD` and `VSS` as `pg_pin` groups with a `voltage_map`; their arcs
+  are release 1.0's.
+- `make views-check` reads back 12 views, the SDCs timed among them.
+- `make ir-report` gives the workload's case (1.40% on VDD at typical, sign-off 1.37%) beside the
+  default-activity case (3.15%, over the limit), and the estimate from release 1.0 is withdrawn.
+- The design review names run 16's figures, and `make power-table` writes the power breakdown.
+
+What stays open: the west-edge pin order awaits the scanner owners' acceptance; the margins are
+small; hold at the chain heads is left to the ECO; the default-activity IR case is above 2.5%,
+with its worst point beyond the last VDD strap at the east edge; the crossbar sits west of
+centre.
+
+## Release 1.1
+
+Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
+release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`) with every other target
+held, and to mend the layout findings of release 1.0. Its changes are on main, and no layout of
+them has been signed off. What is in, and how far each was judged:
+
+- RTL: 39 clock gates on the register groups that release 1.0 clocked every cycle (2,387 of
+  its 2,516 free-running flip-flops; about 5.2 mW estimated from run 16's toggle rates). Bench,
+  mutants, coverage, the latency bench, the reset simulation and the RTL-to-netlist proof pass on
+  it; no layout of it has been timed.
+- Power grid: the M8 and M9 mesh centred on the core, ten VDD and ten VSS straps on M9, 50 feed
+  points a net.
+- Clock tree: a root buffer at the `clk` pin and no dummy loads.
+- Constraints after the tree: `scan_in` 10 ps early for hold, as the tuple inputs.
+- ECO: a power step that swaps SLVT data cells to their LVT twins where every endpoint keeps its
+  margin (on run 16's layout 0.14 mW less at TT, SLVT from 10.8% to 5.0% of cells, leakage at SS
+  down 14%, timing unchanged; `runs/18_vt_power_recovery.rst`).
+- The specification places the crossbar where the layout puts it, west of centre, with run 16's
+  per-bank slack in support.
+- The flow scripts carry no run history, and every FLW message has a number of its own.
 
 ## Building
 
