@@ -179,3 +179,32 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        wire and moved by 45 ps in run 14's route
      - Sign-off slew: none over at any corner in runs 15 and 16 (worst 297.9 ps at FF, 318.2 ps at SS on
        a clock gate's output, which the split leaves alone)
+   * - On the workload the free clock branch draws 7.40 mW, 31.9% of the standard-cell power,
+       for 2,516 flip-flops clocked every cycle: bank payload and probe registers, overflow
+       valid bits, crossbar selection, the capture register, counters and configuration, most
+       of which hold their value or carry one that nothing reads (power breakdown of run 16)
+     - Serious
+     - 39 more clock gates, one per such register group. Each opens at every edge at which its
+       registers take a value that is read, and its enable includes the synchronized reset
+       (specification, Clocking and crossings). About 140 ``clk`` flip-flops stay free, the
+       admission registers on the tuple pins among them
+     - Sign-off ``rtl`` on the synthesized netlist, bench, mutants, coverage, ``make latency``,
+       ``make reset-xsim``; a lock-step simulation against release 1.0's RTL from random
+       power-up states (16 seeds of a million cycles with resets of both domains, 0 output
+       mismatches, outside the repository). Power and setup at SS come from the next layout's
+       sign-off, which has not run
+   * - The first version of that change put the overflow banks' pair index (``home_odd``,
+       ``odd_index``) behind the probe gate. In run 16 these registers start all 102 gate-enable
+       paths under 50 ps of setup at SS (the key write gate at +14.5 ps), which pass only
+       because the useful skew clocks them up to three buffers earlier; behind a gate they
+       could be clocked no earlier than its output, about 320 to 370 ps against 352.5 ps
+     - Serious
+     - The pair index stays on the free clock (12 flip-flops a bank, about 0.035 mW)
+     - The lock-step simulation of the fix; the useful-skew lines of the clock step's log and
+       sign-off setup at SS on those gate enables, on the next layout
+   * - The specification's account of the enables left out the deepest ones, and its table put
+       the pair index behind the probe gate while the clock tree section still gave it useful
+       skew
+     - Minor
+     - Both sections name the pair index and the key gates' enables
+     - The specification, Clocking and crossings and Clock tree, as they stand at release 1.1

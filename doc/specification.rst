@@ -365,7 +365,7 @@ read later, so no gate changes a value that is read. The gates that clock flip-f
      - ``payload_valid``
    * - ``gbu_overflow_bank``
      - ``u_probe_gate``
-     - probe key, pair and payload
+     - probe key and payload
      - ``update_valid`` or a drain read
    * - ``gbu_overflow_bank``
      - ``u_table_gate``
@@ -422,14 +422,20 @@ read later, so no gate changes a value that is read. The gates that clock flip-f
 
 The flip-flops left on the free clock change in most cycles or start a path that allows no gate:
 the valid bit of each stage (``c0_valid``, ``payload_valid``, ``probe_valid`` and the like), the
-column state, the crossbar's slot order, the crossing, and the admission registers that take the
-beat on the pins and count its charges. Those admission registers end the tightest input paths,
-so their clock is left as it is.
+column state, the crossbar's slot order, the crossing, the overflow banks' pair index
+(``home_odd``, ``odd_index``), and the admission registers that take the beat on the pins and
+count its charges. The admission registers end the tightest input paths, so their clock is left
+as it is. The pair index launches the enables of the key register file's write gate and of the
+odd-pair and stash key gates, the deepest enables of the design, and those paths meet setup
+only because the pair index takes its clock up to three buffers earlier (Clock tree). Behind a
+gate of its own it could be clocked no earlier than that gate's output.
 
 A gate's clock pin is clocked up to about 190 ps before its registers (Clock tree), so no enable
-is taken from the late data that it qualifies. The enables come from flip-flops through a few
-gates, except ``group_emitted`` (the drain's hand-over, about seven levels) and the two that
-already drive macro gates (``update_valid`` and a drain read). The enable of every gate that clocks flip-flops
+is taken from the late data that it qualifies. The enables of the new gates come from flip-flops
+through a few gates, except ``group_emitted`` (the drain's hand-over, about seven levels) and the
+two that already drive macro gates (``update_valid`` and a drain read). The deepest enables are
+older: those of the key write gate and the odd-pair and stash key gates, through a 32-way key
+select and compare. The enable of every gate that clocks flip-flops
 includes its domain's synchronized reset, so gated flip-flops see clock edges during reset. The
 macro gates have no reset term, because the macros hold no state that a reset clears; the init
 sweep clears them instead. In test mode the gates are forced open by ``scan_en`` and the reset

@@ -57,10 +57,14 @@ module gbu_overflow_bank (
   );
 
   // A drain read takes the odd pair select, so that one key mux serves the probe and the drain
-  always @(posedge probe_clk) begin
-    probe_key <= update_key;
+  // The pair index launches the key-gate enables and takes useful skew on the free clock
+  always @(posedge clk) begin
     home_odd <= update_pair[0];
     odd_index <= drain_read ? drain_index[6:2] : update_pair[5:1];
+  end
+
+  always @(posedge probe_clk) begin
+    probe_key <= update_key;
     probe_sum <= update_sum;
     probe_count <= update_count;
     probe_minmax <= update_minmax;
