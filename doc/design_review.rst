@@ -186,7 +186,7 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Serious
      - 39 more clock gates, one per such register group. Each opens at every edge at which its
        registers take a value that is read, and its enable includes the synchronized reset
-       (specification, Clocking and crossings). About 140 ``clk`` flip-flops stay free, the
+       (specification, Clocking and crossings). About 170 ``clk`` flip-flops stay free, the
        admission registers on the tuple pins among them
      - Sign-off ``rtl`` on the synthesized netlist, bench, mutants, coverage, ``make latency``,
        ``make reset-xsim``; a lock-step simulation against release 1.0's RTL from random
