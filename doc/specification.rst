@@ -491,8 +491,9 @@ Each clock has one tree from its pin. The clock gates of the RTL are sinks of th
 register files' clock pins hang behind their own gates, so the register files and the flip-flops
 are balanced by the same tree. The tree builder makes two branches of ``clk``, one to the
 clock gates and one to the free-running flip-flops; a BUFx12 at the ``clk`` pin drives both, so
-the pin sees one load and the two branches share their first cell. The tree is built from SLVT buffers (BUFx4 to BUFx12) with the clock
-wires modelled on M5. Timing is repaired after the tree with the port budgets counted from the
+the pin sees one load and the two branches share their first cell. The tree is built from SLVT
+buffers (BUFx4 to BUFx12) above the leaves and LVT BUFx12 at the leaves, without dummy loads,
+with the clock wires modelled on M5. Timing is repaired after the tree with the port budgets counted from the
 mean clock arrival at the registers.
 
 Each register on a port path of the functional mode takes its clock within a window of the mean
@@ -517,9 +518,15 @@ Aims of the tree, and why:
   that launches a path to a gate's enable with negative slack takes its clock one buffer higher,
   up to three buffers, while the paths into it keep 100 ps at SS; port registers and the
   register files keep their clock (``flow/useful_skew.tcl``).
-- SLVT rather than LVT buffers: in a trial on run 06's placement (run 10) they took the mean
-  insertion at SS from 498 to 433 ps and the spread between the 5th and 95th percentile of the
-  flip-flops from 76 to 51 ps, as estimated after the tree.
+- SLVT rather than LVT buffers above the leaves: in a trial on run 06's placement (run 10) an
+  all-SLVT tree took the mean insertion at SS from 498 to 433 ps and the spread between the 5th
+  and 95th percentile of the flip-flops from 76 to 51 ps, as estimated after the tree.
+- LVT leaves and no dummy loads, for power: the leaves drive most of the tree's load. On the
+  trial placements of release 1.1 (run 19) the tree's power on the workload fell by about
+  2.2 mW, as estimated after the tree, while the latest flip-flop's insertion at SS rose by 4 ps
+  (492 to 496 ps). Swapping
+  the leaves after the tree instead left the free branch 15 ps early against the gated ones,
+  which the tree builder balances when it places LVT leaves itself.
 
 The signed-off layout of release 1.0 (run 16, which repeats run 15's layout; the flow's tree, with the ECO) has 407.1 ps of mean
 insertion and 126.0 ps between the earliest and the latest flip-flop of ``clk`` at SS, and port
