@@ -86,3 +86,10 @@ reason = "written only while no access is in flight (APB holds pready low for th
 scheme = "qualified"
 from = ["u_ctrl.response_data", "u_ctrl.response_error"]
 reason = "loaded in clk at the edge where the acknowledge rises and held until the next command, and taken in pclk only under response_valid, which follows the synchronised acknowledge"
+
+# GOALS OF RELEASE 1.1
+# Standard-cell power on the workload at TT at least 10% below release 1.0's 23.214 mW (run 16).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.89
