@@ -230,24 +230,35 @@ centre.
 ## Release 1.1
 
 Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
-release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`) with every other target
-held, and to mend the layout findings of release 1.0. Its changes are on main, and no layout of
-them has been signed off. What is in, and how far each was judged:
+release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
+`signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
+1.0. Its changes are on main. No layout of them has been signed off; run 20, a clean checkout's
+`make signoff`, was started on commit f8da689 and had not finished when these figures were
+written. What is in, and how far each was judged:
 
-- RTL: 39 clock gates on the register groups that release 1.0 clocked every cycle (2,387 of
-  its 2,516 free-running flip-flops; about 5.2 mW estimated from run 16's toggle rates). Bench,
-  mutants, coverage, the latency bench, the reset simulation and the RTL-to-netlist proof pass on
-  it; no layout of it has been timed.
+- RTL: 39 clock gates on register groups that release 1.0 clocked every cycle, called for by the
+  power breakdown of run 16 (`runs/16_power_breakdown.rst`): 2,363 of its 2,516 free-running
+  flip-flops, about 5.2 mW estimated from run 16's toggle rates. The overflow banks' pair index
+  stays on the free clock, since it launches the key gates' enables and needs its useful skew
+  (design review). Bench, mutants, coverage, the latency bench, the reset simulation and the
+  RTL-to-netlist proof passed on the first version, and a lock-step simulation against release
+  1.0's RTL on both versions.
 - Power grid: the M8 and M9 mesh centred on the core, ten VDD and ten VSS straps on M9, 50 feed
   points a net.
-- Clock tree: a root buffer at the `clk` pin and no dummy loads.
+- Clock tree: a root buffer at the `clk` pin, LVT BUFx12 leaves and no dummy loads (about 2.2 mW
+  less on the workload after the tree, `runs/19_release_1_1_trials.rst`).
 - Constraints after the tree: `scan_in` 10 ps early for hold, as the tuple inputs.
-- ECO: a power step that swaps SLVT data cells to their LVT twins where every endpoint keeps its
-  margin (on run 16's layout 0.14 mW less at TT, SLVT from 10.8% to 5.0% of cells, leakage at SS
-  down 14%, timing unchanged; `runs/18_vt_power_recovery.rst`).
+- ECO: a power step after the threshold-voltage step that swaps SLVT data cells to their LVT
+  twins where every endpoint keeps its margin (on run 16's layout 0.14 mW less at TT, SLVT from
+  10.8% to 5.0% of cells, leakage at SS down 14%, timing unchanged;
+  `runs/18_vt_power_recovery.rst`).
 - The specification places the crossbar where the layout puts it, west of centre, with run 16's
   per-bank slack in support.
 - The flow scripts carry no run history, and every FLW message has a number of its own.
+
+At global route, trial 1 (grid, root buffer, scan inputs) gave -0.19 ps of setup against run
+16's -0.44 ps, and trial 2 (with the clock gates, before the pair-index change) met setup with no
+overflow (`runs/19_release_1_1_trials.rst`).
 
 ## Building
 
