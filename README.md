@@ -168,8 +168,9 @@ Open:
   mesh. The grid is to be centred in the next layout. Sign-off's `ir` check on the workload is
   the judge and passes.
 - The crossbar's registers sit west of the die's centre (centre at x = 53.2 um in the
-  layouts of runs 11, 14, 15 and 16), where the specification puts the crossbar at the centre; the
-  per-bank slack shows no loss from it.
+  layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
+  crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
+  (release 1.1) now places the crossbar where the layout puts it.
 
 ## Release 1.0
 
