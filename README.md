@@ -279,6 +279,11 @@ checks and sign-off, in 2 h 39 min, and run 16, after the stop, went on from the
 not finished. Make `build/` a link to a
 scratch folder if the checkout should stay small.
 
+Release 1.0 is rebuilt from its own commit: a clean clone checked out at 509ae77, an empty
+build folder, and `make signoff`, then `make views` and the hand-off reports (at 61e79ba for
+release 1.0.1's views and reports, whose layout inputs are 509ae77's). Main's flow and RTL differ
+from both.
+
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: bench, mutants, coverage, latency, reset simulation, flow through global placement with its checks, and the early sign-off run. This is the test command. |
