@@ -231,3 +231,13 @@ routed run are sign-off's, on the extracted layout.
      -
      - not read
      - ``19_release_1_1_trials.rst``
+   * - 20
+     - b1c8d74
+     - release 1.1: clean checkout of f8da689, ``make signoff`` from an empty folder; global route reached, detailed route running at the time of the record
+     - -7.59 (flow's, global route)
+     - -21.27
+     - not read
+     - 0 (global route)
+     -
+     - not read
+     - ``20_release_1_1.rst``

@@ -1,0 +1,66 @@
+Release 1.1: a clean checkout's make signoff (in progress)
+==========================================================
+
+A clean clone of commit f8da689 with an empty build folder, ``make signoff`` at eight threads
+from 20:30:05 (UTC, 2026-12-26), beside other runs until about 21:10. The commits after
+f8da689 on main change documents and records only, so the stage inputs are f8da689's.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reached
+   * - Synthesis to detailed placement
+     - about 20:58
+   * - Clock tree and its repair (``cts.done``)
+     - before 21:10
+   * - Global route and its repair
+     - 21:28, 58 min after the start
+   * - Detailed route
+     - running when this record was written
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 20
+   * - Worst setup after the tree's repair (flow's, SS)
+     - +10.1 ps
+     - -0.3 ps
+   * - Worst hold after the tree's repair (flow's, FF)
+     - -26.2 ps
+     - -3.5 ps
+   * - Scan-link hold buffers
+     - 2,480
+     - 2,335
+   * - Hold buffers at load pins before global route's repair
+     - 308
+     - 295
+   * - Worst setup / TNS after global route (``5_global_route.rpt``)
+     - -0.44 / -0.44 ps
+     - -7.59 / -21.27 ps
+   * - Cells swapped to SLVT by global route's repair
+     - 510
+     - 762
+   * - Global-route overflow
+     - 0
+     - 0
+
+The repair ended at ``u_admit.lane_above[0]``, the admission input path from ``tuple_key[4]``
+that is also release 1.0's worst path. Read with placement parasitics, the reference register
+of the port budgets (``g_overflow[0].u_overflow_bank.g_stash[3].key[23]``, on a gated branch)
+takes its clock at 452.3 ps and the capture register at 410.6 ps, 41.7 ps earlier, against 35 ps
+in run 16. With 39 more gates almost every flip-flop is on a gated branch, so the mean arrival
+is the gated branches', while the admission registers stay on the free branch, which the tree
+builder balances against the clock gates' pins. The ECO's threshold-voltage step took such paths
+from -32 to +5 ps in run 11; if it does not close this one, the input-capture registers go to
+the late side of their port window.
+
+Not yet run: the detailed route, the ECO, the project's checks and sign-off.
