@@ -13,12 +13,14 @@ Times
 
    * - Stage
      - Reached
-   * - Synthesis to detailed placement
-     - about 20:58
-   * - Clock tree and its repair (``cts.done``)
-     - before 21:10
+   * - Synthesis, floorplan (``1_2_yosys.log`` to ``2_4_floorplan_pdn.log``)
+     - 20:33:40
+   * - Global placement, resizing, detailed placement
+     - 20:48:26
+   * - Clock tree and its repair
+     - 21:04:13
    * - Global route and its repair
-     - 21:28, 58 min after the start
+     - 21:31:22, 61 min after the start
    * - Detailed route
      - running when this record was written
 

@@ -260,7 +260,7 @@ written. What is in, and how far each was judged:
 At global route, trial 1 (grid, root buffer, scan inputs) gave -0.19 ps of setup against run
 16's -0.44 ps, and trials 2 and 3 (with the clock gates, before the pair-index change) came
 within 1.5 ps with no overflow (`runs/19_release_1_1_trials.rst`). Run 20 reached global route
-58 min after its start with -7.59 ps of setup (TNS -21.3 ps) and no overflow, and went on into
+61 min after its start with -7.59 ps of setup (TNS -21.3 ps) and no overflow, and went on into
 the detailed route. Its worst path is again `tuple_key[4]` to `u_admit.lane_above[0]`. With
 nearly every flip-flop now behind a gate, the mean clock arrival that the port budgets count
 from is the gated branches', and the admission registers on the free branch take their clock
