@@ -213,14 +213,14 @@ routed run are sign-off's, on the extracted layout.
      - ``17_release.rst``, ``17_handoff_sdc.txt``, ``17_ir_report.txt``
    * - 18
      - 8bfeb05
-     - experiments on run 16's routed layout for release 1.1: the ECO power step (SLVT data cells to LVT where timing allows), the clock tree's cells to LVT
+     - experiments on run 16's routed layout for release 1.1: the ECO power step (SLVT data cells to LVT where timing allows), the clock tree's cells to LVT, and an ECO route of the changed nets only (not finished)
      - +8.1
      - 0
      - +5.9 ps
      -
      -
      - 14,429 (run 16's)
-     - ``18_vt_power_recovery.rst``
+     - ``18_vt_power_recovery.rst``, ``18_eco_incremental_route.rst``
    * - 19
      - 2769ca9 (trials 2, 3); 8bfeb05 (trial 1)
      - release 1.1 trials to global route: centred grid, clock root buffer, ``scan_in`` hold; clock-tree variants after the tree; the new clock gates

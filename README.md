@@ -257,6 +257,13 @@ written. What is in, and how far each was judged:
   per-bank slack in support.
 - The flow scripts carry no run history, and every FLW message has a number of its own.
 
+Not yet in: the ECO's route back to the changed nets. A trial on run 16's repair database found
+why the incremental route took 25 to 40 minutes an iteration over the whole die and stopped on
+pins without access point at tile borders, nowhere near the changes, and changed the route step
+to hold every unchanged net as fixed wiring and give unchanged open nets their base wires back
+(`runs/18_eco_incremental_route.rst`, `runs/18_eco_route_trial.patch`). Its last attempts had
+not finished, so the flow on main still routes every net again when the repair changed any.
+
 At global route, trial 1 (grid, root buffer, scan inputs) gave -0.19 ps of setup against run
 16's -0.44 ps, and trials 2 and 3 (with the clock gates, before the pair-index change) came
 within 1.5 ps with no overflow (`runs/19_release_1_1_trials.rst`). Run 20 reached global route
