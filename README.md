@@ -241,9 +241,16 @@ written. What is in, and how far each was judged:
   power breakdown of run 16 (`runs/16_power_breakdown.rst`): 2,363 of its 2,516 free-running
   flip-flops, about 5.2 mW estimated from run 16's toggle rates. The overflow banks' pair index
   stays on the free clock, since it launches the key gates' enables and needs its useful skew
-  (design review). Bench, mutants, coverage, the latency bench, the reset simulation and the
-  RTL-to-netlist proof passed on the first version, and a lock-step simulation against release
-  1.0's RTL on both versions.
+  (design review). Bench, mutants, coverage, the latency bench and the reset simulation pass on
+  it (CI on commit 00340a4), the RTL-to-netlist proof passed on the first version, and a
+  lock-step simulation against release 1.0's RTL passed on both versions. Two weaknesses are
+  known. A mutant that drops the reset term from the crossbar's bank gates survives a scratch
+  mutant run: from the rare power-up state with a bank's request at zero and its select or issue
+  not, that gate would stay closed through reset, and the locked bench cannot reach that state.
+  And under Verilator the kit's model of the reset synchronizer's flip-flop releases one edge
+  early, so from a random start the init sweep leaves row 0 of each direct bank uncleared in the
+  project's own Verilator runs (release 1.0's RTL too); sign-off's gate-level bench, with
+  Liberty models, passed.
 - Power grid: the M8 and M9 mesh centred on the core, ten VDD and ten VSS straps on M9, 50 feed
   points a net.
 - Clock tree: a root buffer at the `clk` pin, LVT BUFx12 leaves and no dummy loads (about 2.2 mW
