@@ -22,7 +22,7 @@ Times
    * - Global route and its repair
      - 21:31:22, 61 min after the start
    * - Detailed route
-     - running when this record was written
+     - running when this record was written (third iteration at 22:39)
 
 Global route
 ------------
@@ -65,4 +65,8 @@ builder balances against the clock gates' pins. The ECO's threshold-voltage step
 from -32 to +5 ps in run 11; if it does not close this one, the input-capture registers go to
 the late side of their port window.
 
-Not yet run: the detailed route, the ECO, the project's checks and sign-off.
+The detailed route started at 21:32:56. Its first two iterations left 37,560 and 6,620
+violations (run 16: 39,479 and 6,372), and it was in its third when this record was written,
+at about 37 GB.
+
+Not yet run: the rest of the detailed route, the ECO, the project's checks and sign-off.
