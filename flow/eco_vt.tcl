@@ -49,8 +49,25 @@ proc eco_vt_twin {inst} {
   return $twin
 }
 
-# SETUP
+# CLOCK GATES NEAR THE SLEW LIMIT
+# An ICGx1 drives a register file's clock pin (25 fF) at 313 to 322 ps at the slow corner, against the kit's
+# 320 ps. Its SLVT twin has the same layout and drives that pin at about 277 ps. The gates go first, so that the
+# setup and hold steps below time their sinks with the new clock arrivals.
 eco_vt_report "before the swaps"
+set slew_limit 320
+set gates 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*_ASAP7_75t_L"] \
+    -filter "lib_pin_name == GCLK"] {
+  if {[get_property $pin slew_max] > $slew_limit - $::env(ECO_VT_SLEW_MARGIN)} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    replace_cell [$inst getName] [regsub {_L$} [[$inst getMaster] getName] _SL]
+    incr gates
+  }
+}
+puts "ECO VT: $gates clock gates within $::env(ECO_VT_SLEW_MARGIN) ps of the slew limit swapped to SLVT"
+utl::metric_int "eco__vt_clock_gates" $gates
+
+# SETUP
 set swapped [dict create]
 for {set round 1} {$round <= 10} {incr round} {
   set candidates [dict create]
@@ -99,7 +116,6 @@ proc eco_vt_slew_pins {} {
 }
 
 # search below the kit's limit
-set slew_limit 320
 set_max_transition [expr {$slew_limit - $::env(ECO_VT_SLEW_MARGIN)}] [current_design]
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [dict create]
