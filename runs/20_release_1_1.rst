@@ -21,8 +21,15 @@ Times
      - 21:04:13
    * - Global route and its repair
      - 21:31:22, 61 min after the start
-   * - Detailed route
-     - running when this record was written (third iteration at 22:39)
+   * - Detailed route (``5_2_route.log``: 1 h 51 min, peak 36.9 GB, no violation left)
+     - 23:28:28
+   * - Final report of the base layout
+     - 23:36:33
+   * - ECO clock and repair steps
+     - 23:41:37, 3 h 11 min after the start
+   * - ECO route
+     - stopped with the machine at its first iteration; started again from the content stamps
+       at 00:13:23 (2026-12-27), every earlier stage kept
 
 Global route
 ------------
@@ -66,7 +73,33 @@ from -32 to +5 ps in run 11; if it does not close this one, the input-capture re
 the late side of their port window.
 
 The detailed route started at 21:32:56. Its first two iterations left 37,560 and 6,620
-violations (run 16: 39,479 and 6,372), and it was in its third when this record was written,
-at about 37 GB.
+violations (run 16: 39,479 and 6,372), and it ended with none after 1 h 51 min (821,141 um of
+wire, no antenna violation).
 
-Not yet run: the rest of the detailed route, the ECO, the project's checks and sign-off.
+Base layout and ECO
+-------------------
+
+The final report of the base layout (``6_finish.rpt``, OpenROAD's extraction) gives one setup
+miss and one slew miss:
+
+.. code-block:: text
+
+   tns max -1.63
+   worst slack max -1.63
+   g_overflow[1].u_overflow_bank.u_sram_key.u_read_gate.u_icg/GCLK  320.00  321.76   -1.76 (VIOLATED)
+
+The ECO's clock step buffered 27 register clock pins over 55 ps of slew at SS (worst setup then
++1.71 ps), and its repair step added 113 hold buffers and split four nets near the slew limit,
+leaving +1.00 ps setup and +7.88 ps hold on the base parasitics. The repair cannot mend the slew
+miss, since the pin drives a clock net. Every one of the 44 register-file clock gates (ICGx1,
+LVT, 25 fF of macro clock pin) reads 313 to 322 ps at SS on this layout, so release 1.0's slew
+margin of 1.8 ps was this structure's. Read on the same database, the SLVT twin of the gate
+(same layout) drives the pin at 277.1 ps (ICGx2: 165.2 ps, a larger cell), and swapping all 44
+left setup at +1.00 ps, took hold to +8.98 ps and left no pin over its slew limit. The ECO's
+threshold-voltage step now makes that swap first (commit 37801c9), before its setup and hold
+steps. The run's checkout was moved to that commit before its ECO route ended, so the ECO route
+and every stage before it keep their inputs, and the threshold-voltage step takes the new
+script.
+
+Not yet run: the ECO route, the threshold-voltage and power steps, the project's checks and
+sign-off.
