@@ -314,7 +314,7 @@ Scan shift in OpenSTA
 
 The shift SDC holds ``scan_en`` at 1, and with it the test enable (SE) of every clock gate. OpenSTA
 passes no clock edge through a gate whose SE is held at 1. With that SDC alone, the registers
-behind the 206 gates get no clock, and neither does the ``clk`` reference pin. The gates' clock
+behind the 245 gates get no clock, and neither does the ``clk`` reference pin. The gates' clock
 arcs do not depend on SE, so after reading the SDC we hold each SE at 0, and the clock then
 reaches every register as in shift:
 

@@ -550,9 +550,11 @@ slowest load comes within 50 ps of the slew limit is split, the far half of its 
 buffer of their own, since such a net's slew comes from its wire and moves with the route; hold
 misses take buffers at their own pins to 10 ps of slack. If these changed any net, it routes every net again from the guides,
 since routing only the changed nets stopped on pins without access point in every run that tried
-it (runs 08, 10 and 12); if none, the routing stands. It then swaps the cells on the paths within 10 ps of
-failing at SS, and the drivers of pins within 25 ps of the slew limit, to their SLVT twins, which
-leaves the routing as it is. Setup is mended by that swap alone: in run 11 a setup repair before
+it (runs 08, 10 and 12); if none, the routing stands. It then swaps to their SLVT twins, which
+leaves the routing as it is, first each clock gate whose output comes within 25 ps of the slew
+limit (the register files' gates, an ICGx1 on a 25 fF clock pin, read 313 to 322 ps at SS in
+run 20), then the cells on the paths within 10 ps of failing at SS, and the drivers of pins
+within 25 ps of the slew limit. Setup is mended by that swap alone: in run 11 a setup repair before
 the route was given away by the full route.
 
 Power grid and feed points
