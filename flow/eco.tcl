@@ -22,7 +22,8 @@
 # nets are routed again), ECO_ROUTE_ALL_ABOVE (every net is routed again when the clock and repair steps opened
 # more nets than this), ECO_CLOCK_SLEW (ps at the slow corner above which a flip-flop's clock pin is buffered),
 # ECO_SLEW_LIMIT (the kit's slew limit, ps), ECO_SPLIT_MARGIN and ECO_SPLIT_LOADS (a net with this many loads
-# or more whose slowest load comes within the margin of the limit is split).
+# or more whose slowest load comes within the margin of the limit is split), ECO_SPLIT_WIRE (ps that a net's
+# wire adds to its driver's slew, above which it is split too).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 switch $::env(ECO_STEP) {
@@ -198,6 +199,7 @@ if {$::env(ECO_STEP) eq "clock"} {
   set touched {}
   set inserted 0
   set swapped 0
+  set advanced_ports 0
   foreach record [eco_port_offsets $flop_pins $port_registers $means] {
     lassign $record clock pin offset
     set limit [expr {[gbu_port_window $clock] - $guard}]
@@ -223,7 +225,33 @@ if {$::env(ECO_STEP) eq "clock"} {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
       set master [[$driver getInst] getMaster]
       if {[string match *_SL [$master getName]]} {
-        puts [format "ECO clock: %s late %+.1f ps, %s is SLVT already" $name $offset [[$driver getInst] getName]]
+        # Late on an SLVT buffer: the clock from that buffer's input net, one buffer earlier, while the register
+        # stays inside the window's early side
+        set start $offset
+        set levels 0
+        while {$levels < 2 && $offset > $limit} {
+          set db_pin [sta::sta_to_db_pin $pin]
+          set leaf [$db_pin getNet]
+          set buffer [[$leaf getFirstOutput] getInst]
+          if {![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+          }
+          set parent [[$buffer findITerm A] getNet]
+          $db_pin disconnect
+          $db_pin connect $parent
+          set moved [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
+          if {$moved < -$limit} {
+            $db_pin disconnect
+            $db_pin connect $leaf
+            break
+          }
+          lappend touched $leaf $parent
+          set offset $moved
+          incr levels
+        }
+        incr advanced_ports $levels
+        puts [format "ECO clock: %s late %+.1f ps, SLVT driver, %d buffers earlier: %+.1f ps" $name $start $levels \
+          $offset]
       } elseif {[regsub {_L$} [$master getName] _SL faster] && [get_lib_cells -quiet */$faster] ne ""} {
         replace_cell [[$driver getInst] getName] $faster
         foreach iterm [[$driver getInst] getITerms] {
@@ -238,7 +266,7 @@ if {$::env(ECO_STEP) eq "clock"} {
       }
     }
   }
-  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped"
+  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped, $advanced_ports levels moved up"
 
   # CLOCK SLEW AT THE REGISTERS
   # The specification holds the clock slew at each register under 60 ps at the typical corner. A flip-flop whose
@@ -542,7 +570,9 @@ if {$::env(ECO_STEP) eq "repair"} {
   # it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN
   # ps of the limit at either corner is split: the half of its loads farthest from the driver is driven by a
   # new buffer at their centre (the driver's own master when it is a buffer, else a BUFx4), and the near half
-  # and that buffer stay on the driver.
+  # and that buffer stay on the driver. A net whose wire adds ECO_SPLIT_WIRE ps or more to its driver's slew is
+  # split too, however far from the limit: run 20's full route took net13812 (80 loads on an SLVT BUFx24 off
+  # overflow bank 1's pair index, 27 ps at the driver) from 262.7 to 403.8 ps at its slowest load.
   proc eco_net_slew {net} {
     set worst 0
     foreach iterm [$net getITerms] {
@@ -573,7 +603,12 @@ if {$::env(ECO_STEP) eq "repair"} {
       continue
     }
     set slew [eco_net_slew $net]
-    if {$slew >= $split_limit} {
+    set driver_pin [get_pins -quiet [string map {[ \\[ ] \\]} [$driver getName]]]
+    set wire_slew 0
+    if {$driver_pin ne ""} {
+      set wire_slew [expr {$slew - [get_property $driver_pin slew_max]}]
+    }
+    if {$slew >= $split_limit || $wire_slew >= $::env(ECO_SPLIT_WIRE)} {
       lappend split_nets [list $net $driver $slew]
     }
   }
@@ -617,7 +652,8 @@ if {$::env(ECO_STEP) eq "repair"} {
       [llength $loads] $slew [llength $far] $master $x $y [eco_net_slew $net]]
     incr split
   }
-  puts "ECO split: $split nets within $::env(ECO_SPLIT_MARGIN) ps of the slew limit split"
+  puts "ECO split: $split nets within $::env(ECO_SPLIT_MARGIN) ps of the slew limit or with $::env(ECO_SPLIT_WIRE) ps\
+    from their wire split"
 
   if {$::env(ECO_REROUTE_SETUP)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
