@@ -435,6 +435,82 @@ if {$::env(ECO_STEP) eq "repair"} {
     dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
 
+  # HOLD BUFFERS AHEAD OF AN EARLIER CLOCK
+  # A port register that the clock step took earlier keeps the hold buffers that its inputs got for the late
+  # clock (run 20: ten on tuple_valid to u_ingress.c0_valid, whose clock then came 57 ps earlier, for -25 ps of
+  # setup). On each path that misses setup, the hold buffers are taken out from the endpoint back, while the
+  # endpoint's hold slack less their delay keeps ECO_HOLD_MARGIN ps, until the path has ECO_HOLD_MARGIN ps of
+  # setup slack.
+  proc eco_pin_delay {input output property} {
+    set delay 0
+    foreach edge {rise fall} {
+      set late [get_property $output ${property}_$edge]
+      set early [get_property $input ${property}_$edge]
+      if {$late ne "" && $early ne "" && $late - $early > $delay} {
+        set delay [expr {$late - $early}]
+      }
+    }
+    return $delay
+  }
+  # The paths are read out first, since a later timing query frees them.
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set outputs {}
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [list [get_full_name $endpoint] [get_property $path_end slack] $outputs]
+  }
+  set unbuffered {}
+  foreach miss $misses {
+    lassign $miss endpoint slack outputs
+    set setup $slack
+    set hold [get_property [get_pins $endpoint] slack_min]
+    set count 0
+    foreach name $outputs {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_name $cell]
+      if {![string match hold* $cell_name] || ![string match BUF* [get_property $cell ref_name]]
+          || [lsearch -exact $unbuffered $cell_name] >= 0} {
+        continue
+      }
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set hold_delay [eco_pin_delay $input $pin arrival_min]
+      if {$hold - $hold_delay < $::env(ECO_HOLD_MARGIN)} {
+        break
+      }
+      lappend unbuffered $cell_name
+      incr count
+      set hold [expr {$hold - $hold_delay}]
+      set setup [expr {$setup + [eco_pin_delay $input $pin arrival_max]}]
+      if {$setup >= $::env(ECO_HOLD_MARGIN)} {
+        break
+      }
+    }
+    puts [format "ECO unbuffer: %s setup %+.1f ps, estimated %+.1f ps with %d hold buffers out, hold %+.1f ps" \
+      $endpoint $slack $setup $count $hold]
+  }
+  # remove_buffers with no argument, or one that matches nothing, takes out every buffer
+  if {[llength $unbuffered]} {
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers {*}$unbuffered
+    set removed [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}]
+    if {$removed != [llength $unbuffered]} {
+      utl::error FLW 811 "remove_buffers took out $removed cells for [llength $unbuffered] hold buffers."
+    }
+    report_worst_slack -max -digits 2
+    report_worst_slack -min -digits 2
+  }
+  puts "ECO unbuffer: [llength $unbuffered] hold buffers removed"
+
   # SLEW
   # repair_design judges each net by the resizer's own estimate, which with extracted parasitics loaded is the
   # wire-load model (EST-0027): it misses the slew of long routed nets. So the driver of each net that the timer,
