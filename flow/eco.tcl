@@ -506,6 +506,10 @@ if {$::env(ECO_STEP) eq "repair"} {
     if {$removed != [llength $unbuffered]} {
       utl::error FLW 811 "remove_buffers took out $removed cells for [llength $unbuffered] hold buffers."
     }
+    # The global router routes the merged nets before the timer asks for their parasitics, which otherwise
+    # stops with GRT-0703.
+    global_route -end_incremental
+    global_route -start_incremental
     report_worst_slack -max -digits 2
     report_worst_slack -min -digits 2
   }
