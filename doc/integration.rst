@@ -207,8 +207,9 @@ Power
 Supplies are ``VDD`` and ``VSS``. The router puts signal wires on M2 to M7, below the
 specification's top signal layer M7, and M8 and M9 carry the power grid. The block's supply pins are its M9
 straps (10 for ``VDD`` and 11 for ``VSS``, in run 16's abstract LEF as in run 06's layout). The IR analysis feeds every strap
-at points 43.2 um apart, five a strap, so the chip's grid must feed each strap at least as
-densely. Each register-file macro is charged 2.5 mW at 1 GHz in that analysis, on top of the
+at points 43.2 um apart, five a strap, each where the strap crosses an M8 strap of its own net
+(``signoff/gbu_power.toml``), so the chip's grid must feed each strap at least as densely and
+over those crossings. Release 1.1's mesh has ten VDD and ten VSS straps on M9. Each register-file macro is charged 2.5 mW at 1 GHz in that analysis, on top of the
 power of its clock pins on the workload, and the macro clocks are gated by access.
 
 Hand-off views

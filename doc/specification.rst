@@ -572,9 +572,13 @@ straps on M9, the last VDD strap 20.5 um from the east edge. The count register 
 overflow banks there drew VDD only over M8, and at the timer's default activity 16 of the 22 mV
 of the worst VDD drop arose in the mesh.
 
-The chip's grid above feeds the block on every M9 strap. Sign-off takes feed points on each M9
-strap every 43.2 um, centred on the core: five points a strap, 50 for VDD and 50 for VSS. The
-points are generated from the floorplan database. The static drop limit is 2.5% of the supply.
+The chip's grid above feeds the block on every M9 strap, where it crosses the same net's M8
+straps. Sign-off takes feed points on every other such crossing, 43.2 um apart and centred on the
+core: five points a strap, 50 for VDD and 50 for VSS, each on the via stack from M9 down to the
+mesh. The points are generated from the floorplan database. In run 20's sign-off, points halfway
+between a VDD and a VSS row (1.8 um off each net's via rows) gave 1.23% on VDD and 3.93% on VSS,
+where the current of each VSS point ran 20 um along its strap to the next row; on the
+crossings the same layout gave 1.10% on VSS. The static drop limit is 2.5% of the supply.
 
 Derived budgets
 ---------------

@@ -1,10 +1,10 @@
 # POWER FEED POINTS
-# Every M9 strap is fed at points 43.2 um apart, centred on the core, where the chip's grid above reaches the
-# block.
+# Each net's M9 straps are fed where they cross every other M8 strap of the same net, 43.2 um apart and centred on
+# the core, so that each point sits on the via stack down to the mesh. Points between the M8 rows of a net
+# (1.8 um off its via rows) read VSS at 3.93% in run 20's sign-off, against 1.10% on the crossings.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set pitch 43.2
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
@@ -16,26 +16,52 @@ foreach net_name {VDD VSS} {
   if {$net eq "NULL"} {
     utl::error FLW 971 "the database has no net $net_name"
   }
-  # points along each M9 strap
-  set points {}
+  set straps {}
+  set rows {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia]} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set bottom [expr {[$box yMin] / $dbu}]
-      set top [expr {[$box yMax] / $dbu}]
-      set first [expr {$middle - $pitch * floor(($middle - $bottom) / $pitch)}]
-      for {set y $first} {$y <= $top} {set y [expr {$y + $pitch}]} {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu}] \
+          [expr {[$box yMax] / $dbu}]]
+      } elseif {$layer eq "M8"} {
+        lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    utl::error FLW 970 "$net_name has no M9 strap"
+  }
+  if {[llength $rows] == 0} {
+    utl::error FLW 812 "$net_name has no M8 strap"
+  }
+
+  # every other M8 row, counted from the one nearest the core's middle
+  set rows [lsort -real -unique $rows]
+  set nearest 0
+  for {set index 1} {$index < [llength $rows]} {incr index} {
+    if {abs([lindex $rows $index] - $middle) < abs([lindex $rows $nearest] - $middle)} {
+      set nearest $index
+    }
+  }
+  set fed {}
+  for {set index [expr {$nearest % 2}]} {$index < [llength $rows]} {incr index 2} {
+    lappend fed [lindex $rows $index]
+  }
+
+  set points {}
+  foreach strap $straps {
+    lassign $strap x bottom top
+    foreach y $fed {
+      if {$y >= $bottom && $y <= $top} {
         lappend points [format {["M9", %.3f, %.3f]} $x $y]
       }
     }
   }
-  if {[llength $points] == 0} {
-    utl::error FLW 970 "$net_name has no M9 strap"
-  }
   puts $output "sources.$net_name = \[\n  [join [lsort -dictionary $points] ",\n  "],\n\]"
-  puts "$net_name: [llength $points] feed points"
+  puts "$net_name: [llength $points] feed points on [llength $fed] of [llength $rows] M8 rows"
 }
 close $output
