@@ -407,7 +407,6 @@ if {$::env(ECO_STEP) eq "repair"} {
   eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_BASE)/6_final.spef
   eco_report "before repair"
   remove_fillers
-  global_route -start_incremental
 
   # What each signal and clock net connects, and where each of its instances stands, before the repair
   proc eco_signature {} {
@@ -498,7 +497,14 @@ if {$::env(ECO_STEP) eq "repair"} {
     puts [format "ECO unbuffer: %s setup %+.1f ps, estimated %+.1f ps with %d hold buffers out, hold %+.1f ps" \
       $endpoint $slack $setup $count $hold]
   }
-  # remove_buffers with no argument, or one that matches nothing, takes out every buffer
+  # The buffers come out before the global router's incremental session, which stops with GRT-0703 on a net
+  # that a removal merged. The merged nets then take new names inside the session, so that the router gives
+  # them guides of their own. remove_buffers with no argument, or one that matches nothing, takes out every
+  # buffer.
+  set merged_names {}
+  foreach name $unbuffered {
+    lappend merged_names [[[[[ord::get_db_block] findInst $name] findITerm A] getNet] getName]
+  }
   if {[llength $unbuffered]} {
     set cells_before [llength [[ord::get_db_block] getInsts]]
     remove_buffers {*}$unbuffered
@@ -506,8 +512,21 @@ if {$::env(ECO_STEP) eq "repair"} {
     if {$removed != [llength $unbuffered]} {
       utl::error FLW 811 "remove_buffers took out $removed cells for [llength $unbuffered] hold buffers."
     }
-    # The global router routes the merged nets before the timer asks for their parasitics, which otherwise
-    # stops with GRT-0703.
+  }
+  global_route -start_incremental
+  foreach name [lsort -unique $merged_names] {
+    set old [[ord::get_db_block] findNet $name]
+    if {$old eq "NULL"} {
+      continue
+    }
+    set fresh [odb::dbNet_create [ord::get_db_block] ${name}_unbuffered]
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $old
+  }
+  if {[llength $unbuffered]} {
     global_route -end_incremental
     global_route -start_incremental
     report_worst_slack -max -digits 2
