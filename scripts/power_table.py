@@ -427,19 +427,19 @@ def unit_of_name(name):
 
 # Flow-added cells, by the names that the flow's steps give them (flow/*.tcl and the resizer's own prefixes)
 ADDED = [
-    (re.compile(r"^(clkbuf_|clkload\d+$|delaybuf_\d+_)"), "clock tree"),
+    (re.compile(r"^(clkbuf_|clkload\d+$|delaybuf_\d+_|clkroot\d+$)"), "clock tree"),
     (re.compile(r"^scan_hold_\d+$"), "scan-link hold"),
     (re.compile(r"^hold_load_\d+$"), "load-pin hold"),
     (re.compile(r"^hold\d+$"), "resizer hold"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^(place|wire|load_slew)\d+$"), "slew and wire"),
-    (re.compile(r"^(rebuffer|split|clone)\d+$"), "setup repair"),
+    (re.compile(r"^(rebuffer\d+|split\d*|clone\d+)$"), "setup repair"),
     (re.compile(r"^scan_(in|out)_buffer_\d+$"), "scan ports"),
     (re.compile(r"^eco_"), "ECO"),
 ]
 ADDED_CAUSES = {
-    "clock tree": ("``clkbuf_*``, ``clkload*``, ``delaybuf_*``", "``clock_tree_synthesis``: buffers, dummy loads "
-                   "and latency delay buffers"),
+    "clock tree": ("``clkbuf_*``, ``clkload*``, ``delaybuf_*``, ``clkroot*``", "``clock_tree_synthesis``: "
+                   "buffers, dummy loads and latency delay buffers, and the root buffer of ``flow/post_cts.tcl``"),
     "scan-link hold": ("``scan_hold_*``", "``flow/scan_hold.tcl`` in the clock step"),
     "load-pin hold": ("``hold_load_*``", "``flow/hold_load.tcl`` before the repair at global route"),
     "resizer hold": ("``hold*``", "``repair_timing`` hold repair, after the clock tree and at global route"),
@@ -466,7 +466,7 @@ def added_cause(name, cell):
 CLASSES = ["flip-flops", "clock gates", "clock tree", "hold buffers", "repair and port buffers",
            "combinational logic", "tie cells", "taps and fill", "register-file macros"]
 HOLD_NAMES = re.compile(r"^(hold\d+|hold_load_\d+|scan_hold_\d+)$")
-REPAIR_NAMES = re.compile(r"^(place|wire|load_slew|rebuffer|split|clone|input|output)\d+$"
+REPAIR_NAMES = re.compile(r"^(place|wire|load_slew|rebuffer|split|clone|input|output)\d+$|^split$"
                           r"|^eco_split_|^scan_(in|out)_buffer_")
 
 
@@ -774,16 +774,23 @@ def build(args):
     for name in flops:
         typical_flops.add(typical[name])
         signoff_flops.add(rows[name])
-    free_branch = sorted((name for name in rows if re.match(r"delaybuf_(7[4-9]|80)_clk$", name)),
-                         key=lambda name: int(re.search(r"\d+", name).group()))
-    if len(free_branch) != 7:
-        raise InputError(f"{args.instances}: {len(free_branch)} of the delay buffers delaybuf_74 to delaybuf_80")
-    chain = [name for name in free_branch]
-    if netlist.pins[chain[0]]["A"] != ["clk"] or any(
-            [load for load, _ in graph.loads.get(graph.output_nets(first)[0], [])] != [second]
-            for first, second in zip(chain, chain[1:])):
-        raise InputError(f"{free_branch[0]} to {free_branch[-1]} are not one chain from the clock port clk")
-    branch_tree, branch_gates, branch_sinks, _ = trace_clock_tree(graph, graph.output_nets(chain[-1])[0])
+    # The free branch's delay chain: delaybuf_* cells in series from the clk port, or from the root buffer
+    # (clkroot*) that the port drives.
+    root_net = "clk"
+    root_loads = [load for load, _ in graph.loads.get(root_net, [])]
+    if len(root_loads) == 1 and root_loads[0].startswith("clkroot"):
+        root_net = graph.output_nets(root_loads[0])[0]
+    free_branch = []
+    net = root_net
+    while True:
+        chain_loads = [load for load, _ in graph.loads.get(net, []) if load.startswith("delaybuf_")]
+        if len(chain_loads) != 1 or (free_branch and len(graph.loads.get(net, [])) != 1):
+            break
+        free_branch.append(chain_loads[0])
+        net = graph.output_nets(chain_loads[0])[0]
+    if not free_branch:
+        raise InputError(f"{args.netlist}: no delay buffer chain starts at the clock port clk or its root buffer")
+    branch_tree, branch_gates, branch_sinks, _ = trace_clock_tree(graph, graph.output_nets(free_branch[-1])[0])
     branch_flops = [name for (name, _), gate in branch_sinks.items() if name in flops and gate is None]
     branch_cells = Power()
     for name in branch_tree:
@@ -1029,8 +1036,9 @@ def build(args):
         branch.add(rows[name])
     gates_below = f"{len(branch_gates)} clock gates" if branch_gates else "no clock gate"
     free_below = f"{other_delay_free} register clock pins" if other_delay_free else "no register clock pin"
-    out(f"The seven delay buffers ``{free_branch[0]}`` to ``{free_branch[-1]}`` run in one chain from the "
-        f"port ``clk`` to the free branch ``clk_regs``, which clocks {len(branch_flops):,} flip-flops and "
+    chain_start = "port ``clk``" if root_net == "clk" else "root buffer at the port ``clk``"
+    out(f"The {len(free_branch)} delay buffers ``{free_branch[0]}`` to ``{free_branch[-1]}`` run in one chain from "
+        f"the {chain_start} to the free branch ``clk_regs``, which clocks {len(branch_flops):,} flip-flops and "
         f"{gates_below}. Together they draw {mw(branch.total)} mW ({mw(branch.internal)} "
         f"internal, {mw(branch.switching)} switching, {mw(branch.leakage)} leakage), "
         f"{share(branch.total, std_base)} of the standard-cell power. The other {other_delay.cells} delay buffers "
