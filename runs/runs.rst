@@ -233,11 +233,21 @@ routed run are sign-off's, on the extracted layout.
      - ``19_release_1_1_trials.rst``
    * - 20
      - b1c8d74
-     - release 1.1: clean checkout of f8da689, ``make signoff`` from an empty folder; global route reached, detailed route running at the time of the record
-     - -7.59 (flow's, global route)
-     - -21.27
-     - not read
+     - release 1.1: clean checkout of f8da689 (ECO threshold-voltage step of 37801c9), ``make signoff`` from an empty folder; SIGNOFF FAIL (ir, slack, clocks, electrical); standard cells 16.42 mW on the workload
+     - -21.4
+     - -123.4
+     - -5.7 ps
      - 0 (global route)
+     - 0 (router), 0 (deck, 88 windows)
+     - 14,299
+     - ``20_release_1_1.rst``, ``20_power_breakdown.rst``
+   * - 21
+     - b1c8d74
+     - the ECO again on run 20's base layout, with the late port registers taken earlier, hold buffers out of the paths that then miss setup, wire-bound nets split, and feed points on each net's crossings (commit 0443dee); running at the time of the record
      -
-     - not read
-     - ``20_release_1_1.rst``
+     -
+     -
+     -
+     -
+     -
+     - ``21_eco_rerun.rst``

@@ -1,0 +1,48 @@
+Run 21: the ECO again on run 20's base layout
+=============================================
+
+A clone of main at commit 0443dee, with run 20's ``build/gbu`` copied in, ``make signoff`` at
+eight threads. The base stages' content stamps came out equal to run 20's, so only the ECO, the
+project's checks and sign-off run again. The flow is deterministic at a fixed thread count (run
+16 repeated run 15's layout byte for byte), so a clean checkout of the same commit rebuilds run
+20's base layout and then this ECO.
+
+What the ECO does differently from run 20 (``runs/20_release_1_1.rst``):
+
+- The clock step takes each late port register on an SLVT clock buffer up to two buffers
+  earlier, inside the window's early side.
+- The repair step takes hold buffers out of each path that misses setup while its endpoint keeps
+  10 ps of hold, and splits nets whose wire adds 180 ps or more to the driver's slew.
+- The threshold-voltage step swaps clock gates within 25 ps of the slew limit to SLVT first.
+- Sign-off's feed points sit on each net's M8 and M9 crossings.
+
+Two attempts stopped in the repair step and were started again after a fix: the first when
+``remove_buffers`` ran inside the global router's incremental session (GRT-0703), the second
+when a second buffer came out in a new session (GRT-0703 again). The third, from 03:18:22, is
+the run recorded here.
+
+Clock and repair steps
+----------------------
+
+.. code-block:: text
+
+   ECO clock: g_direct[7].u_direct_bank.busy$_SDFF_PP0_/CLK late +66.0 ps, SLVT driver, 1 buffers earlier: +9.2 ps
+   ECO clock: u_ingress.c0_valid$_SDFF_PP0_/CLK late +71.1 ps, SLVT driver, 1 buffers earlier: +9.2 ps
+   ECO clock: 0 buffers inserted, 0 drivers swapped, 7 levels moved up
+   ECO clock slew: 24 registers over 55 ps buffered
+   ECO before repair
+   worst slack max -24.32
+   worst slack min -27.59
+   ECO unbuffer: u_ingress.c0_valid$_SDFF_PP0_/D setup -24.3 ps, estimated +19.8 ps with 2 hold buffers out, hold +54.1 ps
+   worst slack max 1.00
+   ECO split: net13812 (80 loads, 262.7 ps): 40 far loads to a BUFx24_ASAP7_75t_SL at (169.1, 70.7) um, now 138.6 ps
+   ECO split: 6 nets within 50 ps of the slew limit or with 180 ps from their wire split
+   Hold at the load pin: 116 buffers
+   worst slack max 1.00
+   worst slack min 7.88
+
+No port register is left outside its window on the base parasitics. The ECO route started at
+about 03:24 and routes every net again.
+
+Not yet run at the time of this record: the ECO route, the threshold-voltage and power steps,
+the project's checks and sign-off.
