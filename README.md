@@ -24,8 +24,11 @@ north and the scan ports on the south. The ruler is 50 um.
 re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure in this file
 comes from that layout (run 16) unless it names another run. The commits on main after 61e79ba
 hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a centred power
-grid, a clock tree without dummy loads, a root buffer at the `clk` pin and an ECO power step. No
-layout of that work has been signed off.
+grid, a clock tree without dummy loads, a root buffer at the `clk` pin, an ECO power step, and
+the ECO and feed-point changes that run 20 called for. No layout of that work has been signed
+off. Run 20, a clean checkout's `make signoff`, met the power goal (16.42 mW of standard cells
+against 23.21 mW) and ended SIGNOFF FAIL on four checks; run 21, the changed ECO on run 20's
+base layout, was running when this file was written.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -171,6 +174,15 @@ Open:
   layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
+- Release 1.1 is not signed off (Release 1.1): run 20 met the power goal and failed ir, slack,
+  clocks and electrical. Its fixes are on main, and run 21 runs them on run 20's base layout. A
+  register's clock slew at TT and one scan link's hold moved over their limits in the ECO's
+  full route, and nothing in the flow mends them before sign-off.
+- The ECO still routes every net again when its repair changed any (Release 1.1), which makes
+  the sign-off figures move with the route and keeps `make signoff` at about 6 h.
+- The base flow leaves the register files' clock gates (ICGx1, LVT, 25 fF of macro clock pin)
+  at 313 to 322 ps of slew at SS against 320 ps; the ECO's threshold-voltage step swaps them to
+  SLVT. A stronger gate in the register-file wrapper would mend it in the RTL.
 
 ## Release 1.0
 
@@ -233,54 +245,89 @@ centre.
 Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
 release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
 `signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
-1.0. Its changes are on main. No layout of them has been signed off; run 20, a clean checkout's
-`make signoff`, was started on commit f8da689 and had not finished when these figures were
-written. What is in, and how far each was judged:
+1.0. It is not released: no layout of it has passed sign-off yet.
+
+Run 20 (`runs/20_release_1_1.rst`) is a clean checkout of commit f8da689 (with the ECO
+threshold-voltage step of 37801c9) built by `make signoff` from an empty folder. Its sign-off
+met the power goal, 16.42 mW of standard cells against the goal of 20.89 mW, 29.3% under release
+1.0, and ended **SIGNOFF FAIL** on ir, slack, clocks and electrical. Its power by class, against
+release 1.0 (`runs/16_power_breakdown.rst`, `runs/20_power_breakdown.rst`, TT, workload):
+
+| Class | Release 1.0, run 16 (mW) | Run 20 (mW) |
+|---|---|---|
+| Flip-flops | 7.27 | 4.81 |
+| Clock tree | 9.27 | 5.67 |
+| Clock gates | 0.18 | 0.22 |
+| Hold, repair and port buffers | 2.11 | 1.83 |
+| Combinational logic | 4.38 | 3.89 |
+| Standard cells | 23.21 | 16.42 |
+| Total with the register files | 98.7 | 91.95 |
+
+The margins of both, from sign-off (run 20 is not signed off):
+
+| Figure | Release 1.0 (run 16) | Run 20 |
+|---|---|---|
+| Setup at SS | +8.1 ps | -21.4 ps (11 endpoints, overflow bank 1's pair index to its key gates) |
+| Hold at FF | +5.9 ps | -5.7 ps (one scan link) |
+| Port-register skew, limit 50 ps | 44.3 ps | 91.0 ps (`u_ingress.c0_valid`, late) |
+| Clock slew at TT, limit 60 ps | 43.5 ps | 64.7 ps (one register) |
+| Slew, limit 320 ps | 318.2 ps | 406.7 ps (49 loads of one net) |
+| Static IR drop, limit 2.5% | 1.37% VDD, 1.09% VSS | 1.23% VDD, 3.93% VSS |
+
+What is in, and how far each was judged:
 
 - RTL: 39 clock gates on register groups that release 1.0 clocked every cycle, called for by the
-  power breakdown of run 16 (`runs/16_power_breakdown.rst`): 2,363 of its 2,516 free-running
-  flip-flops, about 5.2 mW estimated from run 16's toggle rates. The overflow banks' pair index
-  stays on the free clock, since it launches the key gates' enables and needs its useful skew
-  (design review). Bench, mutants, coverage, the latency bench and the reset simulation pass on
-  it (CI on commit 00340a4), the RTL-to-netlist proof passed on the first version, and a
-  lock-step simulation against release 1.0's RTL passed on both versions. Two weaknesses are
-  known. A mutant that drops the reset term from the crossbar's bank gates survives a scratch
-  mutant run: from the rare power-up state with a bank's request at zero and its select or issue
-  not, that gate would stay closed through reset, and the locked bench cannot reach that state.
-  And under Verilator the kit's model of the reset synchronizer's flip-flop releases one edge
-  early, so from a random start the init sweep leaves row 0 of each direct bank uncleared in the
-  project's own Verilator runs (release 1.0's RTL too); sign-off's gate-level bench, with
-  Liberty models, passed.
-- Power grid: the M8 and M9 mesh centred on the core, ten VDD and ten VSS straps on M9, 50 feed
-  points a net.
-- Clock tree: a root buffer at the `clk` pin, LVT BUFx12 leaves and no dummy loads (about 2.2 mW
-  less on the workload after the tree, `runs/19_release_1_1_trials.rst`).
+  power breakdown of run 16: 2,363 of its 2,516 free-running flip-flops. The overflow banks'
+  pair index stays on the free clock, since it launches the key gates' enables and needs its
+  useful skew (design review). Bench, mutants, coverage, the latency bench and the reset
+  simulation pass on it (CI), the RTL-to-netlist proof passed on the first version, and a
+  lock-step simulation against release 1.0's RTL passed on both versions. Run 20's sign-off
+  passed bench, coverage, mutants, equivalence and the gate-level bench on it. Two weaknesses
+  are known. A mutant that drops the reset term from the crossbar's bank gates survives a
+  scratch mutant run: from the rare power-up state with a bank's request at zero and its select
+  or issue not, that gate would stay closed through reset, and the locked bench cannot reach
+  that state. And under Verilator the kit's model of the reset synchronizer's flip-flop releases
+  one edge early, so from a random start the init sweep leaves row 0 of each direct bank
+  uncleared in the project's own Verilator runs (release 1.0's RTL too); sign-off's gate-level
+  bench, with Liberty models, passed.
+- Power grid: the M8 and M9 mesh centred on the core, ten VDD and ten VSS straps on M9. Run 20's
+  sign-off read VSS at 3.93% with the feed points halfway between the VDD and VSS M8 rows,
+  although the grid is symmetric; a psm run of the same layout with the VSS points on the VSS
+  crossings read 1.10%. The feed points now sit on each net's own M8 and M9 crossings.
+- Clock tree: a root buffer at the `clk` pin, LVT BUFx12 leaves and no dummy loads.
 - Constraints after the tree: `scan_in` 10 ps early for hold, as the tuple inputs.
-- ECO: a power step after the threshold-voltage step that swaps SLVT data cells to their LVT
-  twins where every endpoint keeps its margin (on run 16's layout 0.14 mW less at TT, SLVT from
-  10.8% to 5.0% of cells, leakage at SS down 14%, timing unchanged;
-  `runs/18_vt_power_recovery.rst`).
+- ECO: the register files' clock gates go to SLVT twins when within 25 ps of the slew limit (313
+  to 322 ps at SS in run 20), late port registers take their clock up to two buffers earlier,
+  hold buffers come out of paths that then miss setup, nets whose wire adds 180 ps to their
+  driver's slew are split, and a power step swaps SLVT data cells to LVT twins where every
+  endpoint keeps its margin (6,099 of 8,090 in run 20).
 - The specification places the crossbar where the layout puts it, west of centre, with run 16's
   per-bank slack in support.
 - The flow scripts carry no run history, and every FLW message has a number of its own.
+
+Run 20's misses and where they stand: the slew and setup misses came from one net of 80 loads
+whose wire the ECO's full route redrew (262.7 ps before, 403.8 ps after), now split before the
+route; the port-register skew came from registers late on the free branch, now taken earlier;
+the VSS drop from the feed points, now moved. Two are not mended and depend on the route: one
+register's clock slew at TT and one scan link's hold. Run 21 (`runs/21_eco_rerun.rst`) runs
+the changed ECO on run 20's base layout.
 
 Not yet in: the ECO's route back to the changed nets. A trial on run 16's repair database found
 why the incremental route took 25 to 40 minutes an iteration over the whole die and stopped on
 pins without access point at tile borders, nowhere near the changes, and changed the route step
 to hold every unchanged net as fixed wiring and give unchanged open nets their base wires back
 (`runs/18_eco_incremental_route.rst`, `runs/18_eco_route_trial.patch`). Its last attempts had
-not finished, so the flow on main still routes every net again when the repair changed any.
+not finished, so the flow on main still routes every net again when the repair changed any. Run
+20 shows the cost: that full route moved one net's slew by 141 ps and one clock pin's slew over
+its limit.
 
-At global route, trial 1 (grid, root buffer, scan inputs) gave -0.19 ps of setup against run
-16's -0.44 ps, and trials 2 and 3 (with the clock gates, before the pair-index change) came
-within 1.5 ps with no overflow (`runs/19_release_1_1_trials.rst`). Run 20 reached global route
-61 min after its start with -7.59 ps of setup (TNS -21.3 ps) and no overflow, and went on into
-the detailed route. Its worst path is again `tuple_key[4]` to `u_admit.lane_above[0]`. With
-nearly every flip-flop now behind a gate, the mean clock arrival that the port budgets count
-from is the gated branches', and the admission registers on the free branch take their clock
-41.7 ps before the reference register (35 ps in run 16), as estimated with placement
-parasitics. Placing those input-capture registers on the late side of their window is the next
-step, if the ECO's threshold-voltage step does not close the path.
+Run time of run 20 by stage, from the logs' dates: synthesis to detailed placement 18 min,
+clock tree 16 min, global route 27 min, detailed route 1 h 51 min (base flow 2 h 58 min to its
+route, 3 h 6 min to its final report), the ECO's clock and repair steps 5 min, its full route
+step 2 h 9 min after a machine stop (2 h 2 min of detailed route), the threshold-voltage and
+power steps, final report and GDS 14 min, and the project's checks with sign-off 31 min: about
+6 h 5 min without the stop, just over the aim of 6 h, of which the two detailed routes are 3 h
+53 min.
 
 ## Building
 
