@@ -150,9 +150,9 @@ Closed:
 Open:
 
 - The west-edge pin order awaits the scanner owners' acceptance, which the project cannot give.
-- The sign-off margins are small (Status). None of them has been worked on since run 15 passed.
-  The admission input path is all SLVT. The clock gate whose output is 1.8 ps under the slew
-  limit at SS drives a register file's clock pin, and the ECO does not size clock gates.
+- Release 1.0's sign-off margins are small (Status). On its layout the admission input path is
+  all SLVT, and the clock gate whose output is 1.8 ps under the slew limit at SS drives a
+  register file's clock pin; release 1.1's ECO swaps such gates to SLVT.
 - Hold at the chain heads. On the base layout the first flip-flop of each chain misses hold from
   its `scan_in` pin, which the ECO mends with buffers. The flow's constraints after the tree take
   the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
