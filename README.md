@@ -153,10 +153,11 @@ Open:
 - Release 1.0's sign-off margins are small (Status). On its layout the admission input path is
   all SLVT, and the clock gate whose output is 1.8 ps under the slew limit at SS drives a
   register file's clock pin; release 1.1's ECO swaps such gates to SLVT.
-- Hold at the chain heads. On the base layout the first flip-flop of each chain misses hold from
-  its `scan_in` pin, which the ECO mends with buffers. The flow's constraints after the tree take
-  the tuple inputs 10 ps earlier for hold, but not `scan_in`. Changing that changes the base
-  flow, so it waits for a run that rebuilds it.
+- Hold at the chain heads, in release 1.0's flow. On its base layout the first flip-flop of each
+  chain misses hold from its `scan_in` pin, which the ECO mends with buffers. Release 1.1's flow
+  takes `scan_in` 10 ps early for hold after the tree, as the tuple inputs, and on run 20's base
+  layout every path from a `scan_in` pin met hold at FF by 30.9 ps or more in shift mode
+  (OpenSTA on that layout's SPEF from the flow's final report, with the gates' SE pins held at 0).
 - The hand-off IR report's second case, at the timer's default activity, is above the
   specification's 2.5%: 3.15% on VDD at typical, 3.79% on VDD and 2.66% on VSS at slow, for
   258.7 mW (`runs/17_ir_report.txt`, run 16's layout). Its first case, on the activity of
