@@ -542,13 +542,17 @@ The flow has an ECO on the routed layout. Each of its steps reads the layout's S
 constraints, so that the port budgets count from the same reference register as in sign-off.
 It reads the arrivals at the slow corner and moves the
 port registers that stand more than the window less 5 ps from the mean (a clock buffer in front
-of an early register's clock pin, the SLVT twin of the buffer that drives a late one), and gives
-a clock buffer of its own to any flip-flop whose clock slew at SS is over 55 ps. On the
-extracted layout it repairs hold where an endpoint misses, and slew and load where a pin is over
-its limit by more than 10 ps or its driver has no SLVT twin; a net of eight loads or more whose
-slowest load comes within 50 ps of the slew limit is split, the far half of its loads taking a
-buffer of their own, since such a net's slew comes from its wire and moves with the route; hold
-misses take buffers at their own pins to 10 ps of slack. If these changed any net, it routes every net again from the guides,
+of an early register's clock pin, the SLVT twin of the buffer that drives a late one, or, where
+that buffer is SLVT already, the clock from up to two buffers higher while the register stays
+inside the window), and gives a clock buffer of its own to any flip-flop whose clock slew at SS
+is over 55 ps. On the extracted layout it takes hold buffers out of each path that misses setup
+while the endpoint keeps 10 ps of hold (a register taken earlier keeps the hold buffers of its
+late clock), repairs hold where an endpoint misses, and slew and load where a pin is over its
+limit by more than 10 ps or its driver has no SLVT twin. A net of eight loads or more whose
+slowest load comes within 50 ps of the slew limit, or whose wire adds 180 ps to its driver's
+slew, is split, the far half of its loads taking a buffer of their own, since such a net's slew
+comes from its wire and moves with the route. Hold misses take buffers at their own pins to 10
+ps of slack. If these changed any net, it routes every net again from the guides,
 since routing only the changed nets stopped on pins without access point in every run that tried
 it (runs 08, 10 and 12); if none, the routing stands. It then swaps to their SLVT twins, which
 leaves the routing as it is, first each clock gate whose output comes within 25 ps of the slew
