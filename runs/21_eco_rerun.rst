@@ -42,7 +42,42 @@ Clock and repair steps
    worst slack min 7.88
 
 No port register is left outside its window on the base parasitics. The ECO route started at
-about 03:24 and routes every net again.
+about 03:24 and routed every net again.
 
-Not yet run at the time of this record: the ECO route, the threshold-voltage and power steps,
-the project's checks and sign-off.
+The route and the threshold-voltage step
+----------------------------------------
+
+The detailed route ended with no violation at about 05:58, 2 h 34 min after the start of the
+step. Its own timing on the new parasitics (``5_eco_route.log``) left no slew miss, but setup
+far worse than run 20's:
+
+.. code-block:: text
+
+   ECO after repair
+   worst slack max -74.62
+   worst slack min -4.12
+   tns max -5418.3
+   ECO VT: 44 clock gates within 25 ps of the slew limit swapped to SLVT
+   ECO VT round 5: 15 cells swapped to SLVT, worst setup -21.63 ps
+   ECO VT: 0 pins over the slew limit after the swaps
+
+Every one of the worst endpoints is an enable of overflow bank 0's key gates, from its pair
+index. The new rule for wire-bound nets split ``_048132_``, the INVx13 that drives 47 gates of
+that bank's 32-way select (266.1 ps at its slowest load, 192 ps of it from the wire). Its
+driver is not a buffer, so the far half went to a BUFx4, which takes 112.3 ps on the routed
+layout, and a BUFx2 behind it 83.2 ps:
+
+.. code-block:: text
+
+   70.52  452.63 ^ g_overflow[0].u_overflow_bank.odd_index[1]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
+   24.06  528.39 v _116296_/Y (INVx13_ASAP7_75t_L)
+  112.26  640.65 v eco_split_120368/Y (BUFx4_ASAP7_75t_SL)
+   83.17  723.82 v place13054/Y (BUFx2_ASAP7_75t_SL)
+         1321.07   data arrival time
+          -74.62   slack (VIOLATED)
+
+That path had -1.6 ps on the base layout. The split rule needs the setup slack through the net
+and a buffer sized for the far half's load, which the repair step does not yet weigh; the
+threshold-voltage step cannot recover 75 ps. The moves of the late port registers and the
+removal of hold buffers did what run 20 called for on the base parasitics; whether they hold
+after the route is sign-off's to say.
