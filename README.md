@@ -27,8 +27,10 @@ hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a
 grid, a clock tree without dummy loads, a root buffer at the `clk` pin, an ECO power step, and
 the ECO and feed-point changes that run 20 called for. No layout of that work has been signed
 off. Run 20, a clean checkout's `make signoff`, met the power goal (16.42 mW of standard cells
-against 23.21 mW) and ended SIGNOFF FAIL on four checks; run 21, the changed ECO on run 20's
-base layout, was running when this file was written.
+against 23.21 mW) and ended SIGNOFF FAIL on four checks. Run 21, the changed ECO on run 20's
+base layout, ended its route with -74.6 ps of setup (-21.6 ps after the threshold-voltage
+step) from the ECO's new split of a pair-index net, and its sign-off was running when this file
+was written.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -176,9 +178,10 @@ Open:
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
 - Release 1.1 is not signed off (Release 1.1): run 20 met the power goal and failed ir, slack,
-  clocks and electrical. Its fixes are on main, and run 21 runs them on run 20's base layout. A
-  register's clock slew at TT and one scan link's hold moved over their limits in the ECO's
-  full route, and nothing in the flow mends them before sign-off.
+  clocks and electrical. Its fixes are on main. Run 21 ran them on run 20's base layout and
+  missed setup after its route from the ECO's split of a pair-index net onto a weak buffer. A
+  register's clock slew at TT and one scan link's hold moved over their limits in run 20's full
+  route, and nothing in the flow mends them before sign-off.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
   the sign-off figures move with the route and keeps `make signoff` at about 6 h.
 - The base flow leaves the register files' clock gates (ICGx1, LVT, 25 fF of macro clock pin)
@@ -310,8 +313,12 @@ Run 20's misses and where they stand: the slew and setup misses came from one ne
 whose wire the ECO's full route redrew (262.7 ps before, 403.8 ps after), now split before the
 route; the port-register skew came from registers late on the free branch, now taken earlier;
 the VSS drop from the feed points, now moved. Two are not mended and depend on the route: one
-register's clock slew at TT and one scan link's hold. Run 21 (`runs/21_eco_rerun.rst`) runs
-the changed ECO on run 20's base layout.
+register's clock slew at TT and one scan link's hold. Run 21 (`runs/21_eco_rerun.rst`) ran
+the changed ECO on run 20's base layout. After its route no pin was over the slew limit, but
+setup fell to -74.6 ps (-21.6 ps after the threshold-voltage step): the new rule for wire-bound
+nets split `_048132_`, an INVx13 on overflow bank 0's pair-index select, and its far half went
+to a BUFx4 that takes 112 ps on the gate-enable path. The split has to weigh the setup slack
+through the net and size its buffer for the load, which it does not yet do.
 
 Not yet in: the ECO's route back to the changed nets. A trial on run 16's repair database found
 why the incremental route took 25 to 40 minutes an iteration over the whole die and stopped on
