@@ -79,5 +79,23 @@ layout, and a BUFx2 behind it 83.2 ps:
 That path had -1.6 ps on the base layout. The split rule needs the setup slack through the net
 and a buffer sized for the far half's load, which the repair step does not yet weigh; the
 threshold-voltage step cannot recover 75 ps. The moves of the late port registers and the
-removal of hold buffers did what run 20 called for on the base parasitics; whether they hold
-after the route is sign-off's to say.
+removal of hold buffers did what run 20 called for on the base parasitics; with the power step
+stopped, sign-off did not judge whether they hold after the route.
+
+The power step stopped the run
+------------------------------
+
+The ECO power step then swapped SLVT data cells back to LVT and undid the swaps near every
+endpoint that lost its margin, for 13 rounds, and stopped with the flow's own error when 17
+endpoints that were already failing stayed 0.06 ps under the figure they started from:
+
+.. code-block:: text
+
+   ECO POWER check round 13: 17 misses, 0 swaps undone
+   [ERROR FLW-0886] 17 endpoints or pins lost their margin, and no swap near them is left to undo:
+     setup g_overflow[0].u_overflow_bank.g_pair[24].u_high_gate.u_icg/ENA -21.69 ps (floor -21.63 ps)
+
+So ``make signoff`` ended at the ECO (status 2, at about 06:25), and sign-off did not run on
+this layout. An endpoint below its guard is held to its starting figure exactly, which leaves no
+room for the few hundredths of a picosecond that swaps farther away move it; the step needs a
+small tolerance there. Neither fix was tried in this run.

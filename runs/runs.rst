@@ -243,7 +243,7 @@ routed run are sign-off's, on the extracted layout.
      - ``20_release_1_1.rst``, ``20_power_breakdown.rst``
    * - 21
      - b1c8d74
-     - the ECO again on run 20's base layout, with the late port registers taken earlier, hold buffers out of the paths that then miss setup, wire-bound nets split, and feed points on each net's crossings (commit 0443dee); ECO route and threshold-voltage step done, sign-off running at the time of the record
+     - the ECO again on run 20's base layout, with the late port registers taken earlier, hold buffers out of the paths that then miss setup, wire-bound nets split, and feed points on each net's crossings (commit 0443dee); ECO route and threshold-voltage step done, then the ECO power step stopped (FLW-0886), so no sign-off
      - -21.6 (flow's, after the threshold-voltage step)
      - not read
      - -4.1 ps (flow's, after the route)

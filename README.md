@@ -29,8 +29,8 @@ the ECO and feed-point changes that run 20 called for. No layout of that work ha
 off. Run 20, a clean checkout's `make signoff`, met the power goal (16.42 mW of standard cells
 against 23.21 mW) and ended SIGNOFF FAIL on four checks. Run 21, the changed ECO on run 20's
 base layout, ended its route with -74.6 ps of setup (-21.6 ps after the threshold-voltage
-step) from the ECO's new split of a pair-index net, and its sign-off was running when this file
-was written.
+step) from the ECO's new split of a pair-index net; its ECO power step then stopped on its own
+check (FLW-0886), so sign-off did not run on it.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -179,7 +179,8 @@ Open:
   (release 1.1) now places the crossbar where the layout puts it.
 - Release 1.1 is not signed off (Release 1.1): run 20 met the power goal and failed ir, slack,
   clocks and electrical. Its fixes are on main. Run 21 ran them on run 20's base layout and
-  missed setup after its route from the ECO's split of a pair-index net onto a weak buffer. A
+  missed setup after its route from the ECO's split of a pair-index net onto a weak buffer, and
+  its ECO power step stopped on failing endpoints that moved by 0.06 ps (no tolerance). A
   register's clock slew at TT and one scan link's hold moved over their limits in run 20's full
   route, and nothing in the flow mends them before sign-off.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
@@ -318,7 +319,9 @@ the changed ECO on run 20's base layout. After its route no pin was over the sle
 setup fell to -74.6 ps (-21.6 ps after the threshold-voltage step): the new rule for wire-bound
 nets split `_048132_`, an INVx13 on overflow bank 0's pair-index select, and its far half went
 to a BUFx4 that takes 112 ps on the gate-enable path. The split has to weigh the setup slack
-through the net and size its buffer for the load, which it does not yet do.
+through the net and size its buffer for the load, which it does not yet do. The ECO power step
+then stopped the run (FLW-0886): 17 endpoints that were already failing stayed 0.06 ps under
+their starting figure, which the step holds exactly, so sign-off did not run on run 21.
 
 Not yet in: the ECO's route back to the changed nets. A trial on run 16's repair database found
 why the incremental route took 25 to 40 minutes an iteration over the whole die and stopped on
