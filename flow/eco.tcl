@@ -1,29 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# The last port-register skew, setup, hold and slew misses of the routed design are mended on its extracted
-# parasitics, and the design is routed again. Three steps, each in a session of its own and each saving a
-# database (ECO_STEP):
-#   clock:  port registers whose clock arrives too far from the mean at the slow corner are moved towards it,
-#           flip-flops whose clock slew is too long get a clock buffer of their own, and registers that launch
-#           setup misses are clocked one buffer earlier, with the slow corner alone loaded: 5_eco_clock.odb;
-#   repair: slew, setup and hold are repaired at both corners, nets near the slew limit are split, and the
-#           guides of the nets whose pins changed or moved are routed again globally: 5_eco_repair.odb;
-#   route:  the nets without wires are routed, and the fill put back: 6_1_fill.odb and 6_1_fill.sdc of this
-#           flow variant, which the flow's final report and GDS steps then take.
-# A step that finds nothing to mend changes nothing, and when neither the clock nor the repair step has changed a
-# net, the route step keeps the base layout's wires and only puts the fill back: the layout then goes to the
-# threshold-voltage step (flow/eco_vt.tcl) as the base flow routed it.
-# Settings: ECO_BASE (the base flow's results, from this variant's), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
-# ECO_REROUTE_SETUP (1: setup misses are mended here, by clock moves and repair_timing; 0: they are left to the
-# threshold-voltage step, which needs no new routing), ECO_SLEW_TO_VT (ps: a pin over its slew limit by no more
-# than this, whose driver has an SLVT twin, is left to the threshold-voltage step),
-# ECO_HOLD_SETUP_KEEP (ps of setup that an endpoint keeps after its hold buffers), ECO_SKEW_GUARD (ps kept
-# inside the port-register window), ECO_SKEW_CAPTURE (ps that the paths into a register
-# keep when its clock is taken one buffer earlier), ECO_NEIGHBOUR_HALO (um around a changed cell whose cells'
-# nets are routed again), ECO_ROUTE_ALL_ABOVE (every net is routed again when the clock and repair steps opened
-# more nets than this), ECO_CLOCK_SLEW (ps at the slow corner above which a flip-flop's clock pin is buffered),
-# ECO_SLEW_LIMIT (the kit's slew limit, ps), ECO_SPLIT_MARGIN and ECO_SPLIT_LOADS (a net with this many loads
-# or more whose slowest load comes within the margin of the limit is split), ECO_SPLIT_WIRE (ps that a net's
-# wire adds to its driver's slew, above which it is split too).
+# Each step (ECO_STEP) runs in a session of its own and saves a database. The settings are described in
+# flow/flow.mk.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 switch $::env(ECO_STEP) {
@@ -43,9 +20,8 @@ switch $::env(ECO_STEP) {
 
 # The port budgets count from the mean clock arrival at the registers (as after the tree), which
 # at_mean_arrival measures when the constraints are read; so each step reads them again after the layout's
-# parasitics (eco_constraints), as sign-off does. Read before the SPEF, they took another reference register
-# than sign-off's (run 14: the hold repair then saw the admission inputs' hold 25 ps too short and buffered
-# u_admit.lane_above[0], whose setup sign-off then found 10.7 ps short). The clock step measures the port
+# parasitics (eco_constraints), as sign-off does. Read before the SPEF, they take another reference register
+# than sign-off's, and the admission inputs' hold then reads 25 ps too short. The clock step measures the port
 # registers of the functional mode, where scan_en is held low, so it reads that mode's constraints; the
 # others read the flow's, which leave scan_en free so that the shift paths get hold repair.
 set ::clock_tree_built 1
@@ -195,6 +171,16 @@ if {$::env(ECO_STEP) eq "clock"} {
   }
   set means [eco_clock_means $flop_pins]
 
+  # Clock pins over the slew limit of the clock step, read before any change: a net that a change touches loses
+  # its extracted parasitics in this session, and the other pins on it then read without their wire.
+  set slow_clock_pins {}
+  foreach pin $flop_pins {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow_clock_pins [list $pin $slew [[sta::sta_to_db_pin $pin] getNet]]
+    }
+  }
+
   global_route -start_incremental
   set touched {}
   set inserted 0
@@ -271,19 +257,19 @@ if {$::env(ECO_STEP) eq "clock"} {
   # CLOCK SLEW AT THE REGISTERS
   # The specification holds the clock slew at each register under 60 ps at the typical corner. A flip-flop whose
   # clock pin sees more than ECO_CLOCK_SLEW ps at the slow corner, where slews are longest, gets a clock buffer
-  # at its own location, which drives it over a short wire of its own (run 14: the tree hung
-  # u_drain.read_source[3] on a branch net with 32.7 fF of wire, 100 ps at the slow corner and 88.4 ps at the
-  # typical in sign-off, where every other register stayed under 50 ps at the slow corner). The buffer moves the
+  # at its own location, which drives it over a short wire of its own. Such a pin hangs on a branch net with
+  # tens of fF of wire, where the leaves around it stay under 50 ps at the slow corner. The buffer moves the
   # register's clock about one buffer later, to the level of the leaves around it; the repair step then mends
   # the hold that this costs.
   set sharpened 0
-  foreach pin $flop_pins {
-    set slew [get_property $pin slew_max_rise]
-    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
-      continue
-    }
+  foreach record $slow_clock_pins {
+    lassign $record pin slew net
     set name [get_full_name $pin]
     set db_pin [sta::sta_to_db_pin $pin]
+    if {[$db_pin getNet] ne $net} {
+      puts [format "ECO clock slew: %s %.1f ps at the slow corner, moved by the window step, left" $name $slew]
+      continue
+    }
     set location [[$db_pin getInst] getLocation]
     set x [ord::dbu_to_microns [lindex $location 0]]
     set y [ord::dbu_to_microns [lindex $location 1]]
@@ -343,9 +329,8 @@ if {$::env(ECO_STEP) eq "clock"} {
     }
     return $worst
   }
-  # Run 11 showed that the threshold-voltage step mends such misses without new routing, while the routing
-  # that a clock move needs gave away what the repair had estimated; so the moves are made only with
-  # ECO_REROUTE_SETUP = 1.
+  # The threshold-voltage step mends such misses without new routing, while the routing that a clock move
+  # needs can give away what the repair estimated; so the moves are made only with ECO_REROUTE_SETUP = 1.
   set advanced 0
   set capture_floor $::env(ECO_SKEW_CAPTURE)
   set setup_launchers {}
@@ -436,8 +421,7 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   # HOLD BUFFERS AHEAD OF AN EARLIER CLOCK
   # A port register that the clock step took earlier keeps the hold buffers that its inputs got for the late
-  # clock (run 20: ten on tuple_valid to u_ingress.c0_valid, whose clock then came 57 ps earlier, for -25 ps of
-  # setup). On each path that misses setup, the hold buffers are taken out from the endpoint back, while the
+  # clock, up to ten on one tuple input. On each path that misses setup, the hold buffers are taken out from the endpoint back, while the
   # endpoint's hold slack less their delay keeps ECO_HOLD_MARGIN ps, until the path has ECO_HOLD_MARGIN ps of
   # setup slack.
   proc eco_pin_delay {input output property} {
@@ -663,24 +647,26 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   # NETS NEAR THE SLEW LIMIT
   # The route step draws every wire again, and the slew at the far loads of a net that spreads over tens of
-  # microns moves with its wire: run 14's route took the 64 loads of net14684 (an SLVT BUFx10 off overflow bank
-  # 0's pair index, input slew 26 ps, 29 fF of wire) from 285 ps at the fast corner on the base layout to 330.5
-  # ps, over the kit's 320 ps. That slew comes from the wire, so neither a larger drive nor an SLVT twin mends
-  # it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN
-  # ps of the limit at either corner is split: the half of its loads farthest from the driver is driven by a
-  # new buffer at their centre (the driver's own master when it is a buffer, else a BUFx4), and the near half
-  # and that buffer stay on the driver. A net whose wire adds ECO_SPLIT_WIRE ps or more to its driver's slew is
-  # split too, however far from the limit: run 20's full route took net13812 (80 loads on an SLVT BUFx24 off
-  # overflow bank 1's pair index, 27 ps at the driver) from 262.7 to 403.8 ps at its slowest load.
+  # microns moves with its wire, by up to 140 ps on one 80-load net. That slew comes from the wire, so neither a
+  # larger drive nor an SLVT twin mends it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest
+  # load comes within ECO_SPLIT_MARGIN ps of the limit at either corner, or whose wire adds ECO_SPLIT_WIRE ps or
+  # more to its driver's slew, is split: the half of its loads farthest from the driver moves to a new net at
+  # their centre. An inverter is cloned there from the same input, which keeps the far half's logic depth; a
+  # buffer inserted behind the inverter took 112 ps on the routed layout of an overflow bank's pair-index select,
+  # a path without slack. Behind a buffer the far half gets another of the same master, and behind any other cell
+  # a BUFx12f.
+  proc eco_sta_pin {name} {
+    return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
   proc eco_net_slew {net} {
     set worst 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [get_pins -quiet [$iterm getName]]
+      set pin [eco_sta_pin [$iterm getName]]
       if {$pin eq ""} {
-        continue
+        utl::error FLW 813 "The timer has no pin [$iterm getName] of net [$net getName]."
       }
       foreach property {slew_max_rise slew_max_fall} {
         set slew [get_property $pin $property]
@@ -702,7 +688,7 @@ if {$::env(ECO_STEP) eq "repair"} {
       continue
     }
     set slew [eco_net_slew $net]
-    set driver_pin [get_pins -quiet [string map {[ \\[ ] \\]} [$driver getName]]]
+    set driver_pin [eco_sta_pin [$driver getName]]
     set wire_slew 0
     if {$driver_pin ne ""} {
       set wire_slew [expr {$slew - [get_property $driver_pin slew_max]}]
@@ -712,10 +698,12 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   set split 0
+  set block [ord::get_db_block]
   foreach record $split_nets {
     lassign $record net driver slew
     set name [$net getName]
-    set origin [[$driver getInst] getLocation]
+    set driver_inst [$driver getInst]
+    set origin [$driver_inst getLocation]
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -723,7 +711,7 @@ if {$::env(ECO_STEP) eq "repair"} {
       }
       set location [[$iterm getInst] getLocation]
       set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
-      lappend loads [list $distance [get_pins [$iterm getName]] $location]
+      lappend loads [list $distance $iterm $location]
     }
     if {[llength $loads] < $::env(ECO_SPLIT_LOADS)} {
       continue
@@ -732,23 +720,51 @@ if {$::env(ECO_STEP) eq "repair"} {
     set far [lrange $loads [expr {[llength $loads] / 2}] end]
     set x 0
     set y 0
-    set pins {}
+    set far_iterms {}
     foreach load $far {
-      lassign $load distance pin location
+      lassign $load distance iterm location
       set x [expr {$x + [lindex $location 0]}]
       set y [expr {$y + [lindex $location 1]}]
-      lappend pins $pin
+      lappend far_iterms $iterm
     }
-    set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
-    set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
-    set master [[[$driver getInst] getMaster] getName]
-    if {![string match BUF* $master]} {
-      set master BUFx4_ASAP7_75t_SL
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set master [[$driver_inst getMaster] getName]
+    set inputs {}
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
     }
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_split_$split -net_name eco_split_net_$split
-    puts [format "ECO split: %s (%d loads, %.1f ps): %d far loads to a %s at (%.1f, %.1f) um, now %.1f ps" $name \
-      [llength $loads] $slew [llength $far] $master $x $y [eco_net_slew $net]]
+    if {[string match INV* $master] && [llength $inputs] == 1} {
+      set clone [odb::dbInst_create $block [$driver_inst getMaster] eco_split_$split]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      set input [lindex $inputs 0]
+      [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      set far_net [odb::dbNet_create $block eco_split_net_$split]
+      [$clone findITerm [[$driver getMTerm] getName]] connect $far_net
+      foreach iterm $far_iterms {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      set how "a clone of the $master"
+    } else {
+      if {![string match BUF* $master]} {
+        set master BUFx12f_ASAP7_75t_SL
+      }
+      set pins {}
+      foreach iterm $far_iterms {
+        lappend pins [eco_sta_pin [$iterm getName]]
+      }
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_split_$split -net_name eco_split_net_$split
+      set how "a $master"
+    }
+    puts [format "ECO split: %s (%d loads, %.1f ps): %d far loads to %s at (%.1f, %.1f) um, now %.1f ps" $name \
+      [llength $loads] $slew [llength $far] $how [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [eco_net_slew $net]]
     incr split
   }
   puts "ECO split: $split nets within $::env(ECO_SPLIT_MARGIN) ps of the slew limit or with $::env(ECO_SPLIT_WIRE) ps\
@@ -762,8 +778,8 @@ if {$::env(ECO_STEP) eq "repair"} {
   # Hold is repaired, to ECO_HOLD_MARGIN, only where an endpoint misses at some corner: a layout that meets hold
   # on its extracted parasitics is not routed again for margin alone. The buffers go in front of each endpoint's
   # own pin (flow/hold_load.tcl), so that only the nets of those pins change: the resizer's own hold repair, which
-  # buffers at the driver, stalled on the tuple inputs' capture flops, whose inputs also feed the admission
-  # compare (run 12), and each net it changes is routed again.
+  # buffers at the driver, stalls on the tuple inputs' capture flops, whose inputs also feed the admission
+  # compare, and each net it changes is routed again.
   set hold_worst [sta::worst_slack_cmd min]
   if {$hold_worst < 0} {
     puts [format "ECO hold: worst %.2f ps, repaired to a margin of %s ps" [sta::time_sta_ui $hold_worst] \
@@ -842,9 +858,9 @@ if {$::env(ECO_STEP) eq "repair"} {
 # The nets that the clock and repair steps changed have no wires and new guides; every other net keeps its
 # routed wires, patches included, and the detailed router draws only the open ones. When the two steps opened
 # more than ECO_ROUTE_ALL_ABOVE nets, every signal and clock net is opened and routed from the guides instead,
-# as run 07 did after an incremental route that had started from wires without their patches, and as runs 08
-# and 10 needed after incremental routes of some 10,000 nets stopped on pins without access point. When the
-# clock and repair steps opened no net, nothing is routed. The clock and repair steps each wrote how many nets they opened (eco_clock_nets.txt, eco_repair_nets.txt).
+# since incremental routes of some thousands of nets stop on pins of untouched nets without access point. When
+# the clock and repair steps opened no net, nothing is routed. Each of them wrote how many nets it opened
+# (eco_clock_nets.txt, eco_repair_nets.txt).
 set changed_nets 0
 foreach step {clock repair} {
   set count_file $::env(RESULTS_DIR)/eco_${step}_nets.txt

@@ -7,7 +7,7 @@
 set start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-foreach name {ECO_POWER_SETUP_GUARD ECO_POWER_HOLD_GUARD ECO_POWER_SLEW_MARGIN} {
+foreach name {ECO_POWER_SETUP_GUARD ECO_POWER_HOLD_GUARD ECO_POWER_SLEW_MARGIN ECO_POWER_TOLERANCE} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     utl::error FLW 880 "$name must be set to a number of ps."
   }
@@ -219,12 +219,20 @@ for {set round 1} {$round <= 30} {incr round} {
         -slack_max $guard] {
       set endpoint [get_full_name [get_property $path_end endpoint]]
       set slack [get_property $path_end slack]
+      # An endpoint already under the guard is held to its own figure, less ECO_POWER_TOLERANCE ps while that
+      # stays positive: swaps farther away move it by hundredths of a ps, which no undo near it recovers.
       set floor $guard
-      if {[dict exists $before $endpoint]} {
-        set floor [expr {min($guard, [dict get $before $endpoint])}]
+      set tolerance 0.01
+      if {[dict exists $before $endpoint] && [dict get $before $endpoint] < $guard} {
+        set floor [dict get $before $endpoint]
+        if {$floor < 0} {
+          set tolerance $::env(ECO_POWER_TOLERANCE)
+        } else {
+          set tolerance [expr {max(0.01, min($::env(ECO_POWER_TOLERANCE), $floor))}]
+        }
       }
       set shortfall [expr {$floor - $slack}]
-      if {$shortfall <= 0.01} {
+      if {$shortfall <= $tolerance} {
         continue
       }
       lappend misses [format "%s %s %.2f ps (floor %.2f ps)" [expr {$side eq "max" ? "setup" : "hold"}] $endpoint \

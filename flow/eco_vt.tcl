@@ -67,6 +67,36 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
 puts "ECO VT: $gates clock gates within $::env(ECO_VT_SLEW_MARGIN) ps of the slew limit swapped to SLVT"
 utl::metric_int "eco__vt_clock_gates" $gates
 
+# CLOCK SLEW AT THE REGISTERS
+# The route draws the tree's wires again, and a leaf with a long wire can then pass the specification's clock
+# slew limit, which the clock step held at ECO_CLOCK_SLEW ps at the slow corner on the base layout. The leaf
+# driver of each flip-flop over it goes to its SLVT twin, which drives the same wire about a fifth faster and
+# moves its registers' clock a few ps earlier; the setup and hold steps below time the new arrivals.
+set leaf_swaps 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    continue
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regsub {_L$} $master _SL twin] && [get_lib_cells -quiet */$twin] ne ""} {
+      replace_cell [get_full_name $cell] $twin
+      incr leaf_swaps
+      puts [format "ECO VT clock slew: %s %.1f ps, %s now %s: %.1f ps" [get_full_name $pin] $slew \
+        [get_full_name $cell] $twin [get_property $pin slew_max_rise]]
+    } else {
+      puts [format "ECO VT clock slew: %s %.1f ps, driver %s has no faster twin" [get_full_name $pin] $slew $master]
+    }
+  }
+}
+puts "ECO VT: $leaf_swaps clock drivers swapped to SLVT for the slew at their registers"
+utl::metric_int "eco__vt_clock_drivers" $leaf_swaps
+
 # SETUP
 set swapped [dict create]
 for {set round 1} {$round <= 10} {incr round} {

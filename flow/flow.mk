@@ -82,37 +82,37 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/$(ECO_VARIANT)
 # The route step routes every net again from the guides when the clock and repair steps opened more than
 # ECO_ROUTE_ALL_ABOVE nets, and otherwise only the opened nets, with the retries below for pins without access
-# point. The incremental route has never finished on this design: with the 10,144 changed nets and their
-# neighbours it stopped twice in the router's third iteration on a pin of an untouched net without access point
-# (DRT-1231), on a different pin each time (runs 08 and 10), and with 2,022 nets it stopped in the first and the
-# third iteration of two attempts, each iteration taking 25 to 35 min over the whole die (run 12), while the full
-# route took 2 h 06 min at 39 GB (run 11) and was clean. So any change is routed in full.
+# point. Incremental routes of this design, from 2,000 to 10,000 changed nets and their neighbours, stopped in
+# the router's first to third iteration on a pin of an untouched net without access point (DRT-1231), each
+# iteration taking 25 to 35 min over the whole die, while the full route takes about 2 h at 37 GB and ends clean.
+# So any change is routed in full.
 ECO_ROUTE_ALL_ABOVE ?= 0
 # Setup misses are left to the threshold-voltage step (ECO_REROUTE_SETUP = 0), and so are pins over the slew
-# limit by up to ECO_SLEW_TO_VT ps whose driver has an SLVT twin: in run 11 that step took setup from -32.1 to
-# +5.4 ps and 11 pins over the limit (up to 7.9 ps) to none, without new routing, while the full route that the
-# clock and repair steps' setup work needed gave away what the repair had estimated. The clock and repair steps
-# then change the layout only for a port register outside its window, a hold miss, or a slew or load miss that
-# a swap cannot mend; with no change, no net is routed again.
+# limit by up to ECO_SLEW_TO_VT ps whose driver has an SLVT twin. That step mends them without new routing,
+# while the full route that setup work in the clock and repair steps needs gives away what their repair
+# estimated. The clock and repair steps then change the layout only for a port register outside its window, a
+# hold miss, or a slew or load miss that a swap cannot mend; with no change, no net is routed again.
 ECO_REROUTE_SETUP ?= 0
-# Hold misses get buffers at their own pins up to 10 ps of slack, where the endpoint keeps 10 ps of setup. The
-# margin covers the full route that follows, which draws every wire again: in run 11 the worst hold went from
-# the repair's estimate of +15.0 ps to +6.4 ps at the fast corner after that route and the threshold-voltage
-# step. On run 12's base layout 372 endpoints were under 10 ps and 1,690 under 15 ps.
+ECO_SLEW_TO_VT ?= 10
+# Hold misses get buffers at their own pins up to ECO_HOLD_MARGIN ps of slack, where the endpoint keeps
+# ECO_HOLD_SETUP_KEEP ps of setup. The margin covers part of the full route that follows, which draws every wire
+# again, clock nets included.
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_KEEP ?= 10
-ECO_SLEW_TO_VT ?= 10
-# A flip-flop whose clock slew at the slow corner is over ECO_CLOCK_SLEW ps gets a clock buffer of its own: the
-# specification's limit is 60 ps at the typical corner, and on run 14's base layout one register had 100 ps at
-# the slow corner (88.4 ps at the typical in sign-off) while every other stayed under 50 ps.
-ECO_CLOCK_SLEW ?= 55
+# A flip-flop whose clock slew at the slow corner is over ECO_CLOCK_SLEW ps gets a clock buffer of its own in the
+# clock step, and after the route the SLVT twin of its leaf driver where it has one. The specification's limit is
+# 60 ps at the typical corner, which reads about 0.92 of the slow corner's slew, and a full route has moved one
+# pin's slow-corner slew by 10 ps.
+ECO_CLOCK_SLEW ?= 50
 # A signal net of ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN ps of the
-# kit's 320 ps slew limit is split in two: run 14's full route moved one such net by 45 ps (285 to 330.5 ps at
-# the fast corner).
+# kit's 320 ps slew limit is split in two, and so is one whose wire adds ECO_SPLIT_WIRE ps to its driver's slew:
+# the slew at the far loads of such a net follows the route's shape.
 ECO_SPLIT_MARGIN ?= 50
 ECO_SPLIT_LOADS ?= 8
-# So is a net whose wire adds ECO_SPLIT_WIRE ps to its driver's slew: such a net's slew follows the route's shape.
 ECO_SPLIT_WIRE ?= 180
+# ECO_SETUP_MARGIN (ps) is the repair's setup target, ECO_SKEW_GUARD (ps) is kept inside the port-register
+# window, ECO_SKEW_CAPTURE (ps) is what the paths into a register keep when its clock is taken one buffer
+# earlier, and the nets on the cells within ECO_NEIGHBOUR_HALO um of a changed cell are routed again.
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=../base ECO_SETUP_MARGIN=20 \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) \
   ECO_SKEW_GUARD=5 ECO_SKEW_CAPTURE=100 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ALL_ABOVE=$(ECO_ROUTE_ALL_ABOVE) \
@@ -157,14 +157,17 @@ ECO_VT_SLEW_MARGIN ?= 25
 ECO_POWER_SETUP_GUARD ?= 15
 ECO_POWER_HOLD_GUARD ?= 10
 ECO_POWER_SLEW_MARGIN ?= 25
+# An endpoint already under its guard may lose up to ECO_POWER_TOLERANCE ps, while it stays positive.
+ECO_POWER_TOLERANCE ?= 0.5
 FLOW_SETTINGS_eco_vt = $(ECO_VT_MARGIN) $(ECO_VT_SLEW_MARGIN) $(ECO_POWER_SETUP_GUARD) $(ECO_POWER_HOLD_GUARD) \
-  $(ECO_POWER_SLEW_MARGIN)
+  $(ECO_POWER_SLEW_MARGIN) $(ECO_POWER_TOLERANCE) $(ECO_CLOCK_SLEW)
 $(FLOW_BUILD)/$(ECO_VARIANT).done: $(FLOW_BUILD)/$(ECO_VARIANT)_route.done $(FLOW_BUILD)/stamps/eco_vt.sha
 	$(ECO_ORFS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_vt.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_vt.sdc
 	$(ECO_ORFS) ECO_POWER_SETUP_GUARD=$(ECO_POWER_SETUP_GUARD) ECO_POWER_HOLD_GUARD=$(ECO_POWER_HOLD_GUARD) \
-	  ECO_POWER_SLEW_MARGIN=$(ECO_POWER_SLEW_MARGIN) run RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=5_eco_power
+	  ECO_POWER_SLEW_MARGIN=$(ECO_POWER_SLEW_MARGIN) ECO_POWER_TOLERANCE=$(ECO_POWER_TOLERANCE) \
+	  run RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=5_eco_power
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds

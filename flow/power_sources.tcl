@@ -1,7 +1,7 @@
 # POWER FEED POINTS
 # Each net's M9 straps are fed where they cross every other M8 strap of the same net, 43.2 um apart and centred on
 # the core, so that each point sits on the via stack down to the mesh. Points between the M8 rows of a net
-# (1.8 um off its via rows) read VSS at 3.93% in run 20's sign-off, against 1.10% on the crossings.
+# (1.8 um off its via rows) read VSS at 3.93% at sign-off, against 1.10% on the crossings.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -72,7 +72,7 @@ READBACK_PARTS = $(words $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS)) $(VIEW_CO
 # The netlist sessions time each mode at each corner with the hand-off SDC, where the sign-off tool's constraint
 # library cannot be reached (a mount namespace of their own with an empty folder over its directory, which needs
 # root), and compare worst setup and hold with the sign-off report of the same layout. The hand-off SDC takes
-# one reference register for all corners, sign-off the nearest at each corner. On run 16's layout their arrivals
+# one reference register for all corners, sign-off the nearest at each corner. On release 1.0's layout their arrivals
 # differ by up to 1.7 ps at the typical corner, so a figure may differ from sign-off's by READBACK_TOLERANCE ps.
 SIGNOFF_LIBRARY = /opt/signoff/sdc.tcl
 VIEWS_SIGNOFF_REPORT ?= build/signoff/full/report.json
