@@ -655,8 +655,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   # buffer inserted behind the inverter took 112 ps on the routed layout of an overflow bank's pair-index select,
   # a path without slack. Behind a buffer the far half gets another of the same master, and behind any other cell
   # a BUFx12f.
+  # A name from the database can carry its brackets escaped or plain
   proc eco_sta_pin {name} {
-    return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $pin
   }
   proc eco_net_slew {net} {
     set worst 0
