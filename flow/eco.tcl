@@ -171,6 +171,84 @@ if {$::env(ECO_STEP) eq "clock"} {
   }
   set means [eco_clock_means $flop_pins]
 
+  # CLOCK TAPS
+  # The first clock gate above a clock net, or its clock port when none: nets of one branch carry the same
+  # gating.
+  proc eco_clock_branch {net} {
+    for {set level 0} {$level < 64} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          return [$bterm getName]
+        }
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+  # The buffer-driven clock nets of each branch
+  set clock_nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend clock_nets [eco_clock_branch $net] $net
+  }
+  # Manhattan distance (dbu) from a point to the nearest cell on a net
+  proc eco_net_distance {net x y} {
+    set nearest 1e12
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set nearest [expr {min($nearest, abs($ix - $x) + abs($iy - $y))}]
+    }
+    return $nearest
+  }
+  # The clock pin from a tap net through count new SLVT BUFx4 at the register: {buffers nets}
+  proc eco_tap_clock {db_pin tap count x y prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set buffers {}
+    set nets {}
+    set source $tap
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      set source [odb::dbNet_create $block ${prefix}_net_$index]
+      $source setSigType CLOCK
+      [$buffer findITerm Y] connect $source
+      lappend buffers $buffer
+      lappend nets $source
+    }
+    $db_pin disconnect
+    $db_pin connect $source
+    return [list $buffers $nets]
+  }
+  proc eco_tap_undo {db_pin leaf created} {
+    $db_pin disconnect
+    $db_pin connect $leaf
+    foreach buffer [lindex $created 0] {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net [lindex $created 1] {
+      odb::dbNet_destroy $net
+    }
+  }
+
   # Clock pins over the slew limit of the clock step, read before any change: a net that a change touches loses
   # its extracted parasitics in this session, and the other pins on it then read without their wire.
   set slow_clock_pins {}
@@ -211,33 +289,50 @@ if {$::env(ECO_STEP) eq "clock"} {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
       set master [[$driver getInst] getMaster]
       if {[string match *_SL [$master getName]]} {
-        # Late on an SLVT buffer: the clock from that buffer's input net, one buffer earlier, while the register
-        # stays inside the window's early side
+        # Late on an SLVT buffer: the register takes its clock from an earlier net of the same branch that passes
+        # within ECO_TAP_DISTANCE um of it, directly or through one or two clock buffers of its own at the
+        # register, whichever first brings it inside the window. Taking the clock from the leaf's own input net
+        # instead hangs a far register on a long upper-level net (150 ps of slew at the slow corner in a
+        # placement estimate). The short wire to the tap is not counted here.
         set start $offset
-        set levels 0
-        while {$levels < 2 && $offset > $limit} {
-          set db_pin [sta::sta_to_db_pin $pin]
-          set leaf [$db_pin getNet]
-          set buffer [[$leaf getFirstOutput] getInst]
-          if {![string match BUF* [[$buffer getMaster] getName]]} {
-            break
+        set db_pin [sta::sta_to_db_pin $pin]
+        set leaf [$db_pin getNet]
+        set branch [eco_clock_branch $leaf]
+        lassign [[$db_pin getInst] getLocation] x y
+        set taps {}
+        foreach tap [dict get $clock_nets $branch] {
+          if {$tap eq $leaf} {
+            continue
           }
-          set parent [[$buffer findITerm A] getNet]
-          $db_pin disconnect
-          $db_pin connect $parent
-          set moved [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
-          if {$moved < -$limit} {
-            $db_pin disconnect
-            $db_pin connect $leaf
-            break
+          set distance [eco_net_distance $tap $x $y]
+          if {$distance <= [ord::microns_to_dbu $::env(ECO_TAP_DISTANCE)]} {
+            lappend taps [list $distance $tap]
           }
-          lappend touched $leaf $parent
-          set offset $moved
-          incr levels
         }
-        incr advanced_ports $levels
-        puts [format "ECO clock: %s late %+.1f ps, SLVT driver, %d buffers earlier: %+.1f ps" $name $start $levels \
-          $offset]
+        set done ""
+        foreach record [lsort -integer -index 0 $taps] {
+          set tap [lindex $record 1]
+          for {set count 0} {$count <= 2 && $done eq ""} {incr count} {
+            set created [eco_tap_clock $db_pin $tap $count $x $y eco_skew_tap_$inserted]
+            set moved [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
+            if {abs($moved) <= $limit} {
+              set done [format "%s through %d buffers: %+.1f ps" [$tap getName] $count $moved]
+              lappend touched $leaf $tap {*}[lindex $created 1]
+              incr inserted $count
+              set offset $moved
+            } else {
+              eco_tap_undo $db_pin $leaf $created
+            }
+          }
+          if {$done ne ""} {
+            break
+          }
+        }
+        if {$done eq ""} {
+          set done "no tap within $::env(ECO_TAP_DISTANCE) um brings it inside, left"
+        }
+        incr advanced_ports [expr {$offset != $start}]
+        puts [format "ECO clock: %s late %+.1f ps, SLVT driver, clock from %s" $name $start $done]
       } elseif {[regsub {_L$} [$master getName] _SL faster] && [get_lib_cells -quiet */$faster] ne ""} {
         replace_cell [[$driver getInst] getName] $faster
         foreach iterm [[$driver getInst] getITerms] {
