@@ -291,47 +291,41 @@ if {$::env(ECO_STEP) eq "clock"} {
       if {[string match *_SL [$master getName]]} {
         # Late on an SLVT buffer: the register takes its clock from an earlier net of the same branch that passes
         # within ECO_TAP_DISTANCE um of it, directly or through one or two clock buffers of its own at the
-        # register, whichever first brings it inside the window. Taking the clock from the leaf's own input net
-        # instead hangs a far register on a long upper-level net (150 ps of slew at the slow corner in a
-        # placement estimate). The short wire to the tap is not counted here.
+        # register. Of the choices that bring it ECO_TAP_INSIDE ps inside the window, the latest is taken, since
+        # it moves the register's paths least. Taking the clock from the leaf's own input net instead hangs a far
+        # register on a long upper-level net (150 ps of slew at the slow corner in a placement estimate). The
+        # short wire to the tap is not counted here.
         set start $offset
         set db_pin [sta::sta_to_db_pin $pin]
         set leaf [$db_pin getNet]
         set branch [eco_clock_branch $leaf]
         lassign [[$db_pin getInst] getLocation] x y
-        set taps {}
+        set inside [expr {$limit - $::env(ECO_TAP_INSIDE)}]
+        set best ""
         foreach tap [dict get $clock_nets $branch] {
-          if {$tap eq $leaf} {
+          if {$tap eq $leaf || [eco_net_distance $tap $x $y] > [ord::microns_to_dbu $::env(ECO_TAP_DISTANCE)]} {
             continue
           }
-          set distance [eco_net_distance $tap $x $y]
-          if {$distance <= [ord::microns_to_dbu $::env(ECO_TAP_DISTANCE)]} {
-            lappend taps [list $distance $tap]
-          }
-        }
-        set done ""
-        foreach record [lsort -integer -index 0 $taps] {
-          set tap [lindex $record 1]
-          for {set count 0} {$count <= 2 && $done eq ""} {incr count} {
+          for {set count 0} {$count <= 2} {incr count} {
             set created [eco_tap_clock $db_pin $tap $count $x $y eco_skew_tap_$inserted]
             set moved [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
-            if {abs($moved) <= $limit} {
-              set done [format "%s through %d buffers: %+.1f ps" [$tap getName] $count $moved]
-              lappend touched $leaf $tap {*}[lindex $created 1]
-              incr inserted $count
-              set offset $moved
-            } else {
-              eco_tap_undo $db_pin $leaf $created
+            eco_tap_undo $db_pin $leaf $created
+            if {abs($moved) <= $inside && ($best eq "" || $moved > [lindex $best 0])} {
+              set best [list $moved $tap $count]
             }
           }
-          if {$done ne ""} {
-            break
-          }
         }
-        if {$done eq ""} {
+        if {$best eq ""} {
           set done "no tap within $::env(ECO_TAP_DISTANCE) um brings it inside, left"
+        } else {
+          lassign $best moved tap count
+          set created [eco_tap_clock $db_pin $tap $count $x $y eco_skew_tap_$inserted]
+          set offset [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
+          lappend touched $leaf $tap {*}[lindex $created 1]
+          incr inserted $count
+          incr advanced_ports
+          set done [format "%s through %d buffers: %+.1f ps" [$tap getName] $count $offset]
         }
-        incr advanced_ports [expr {$offset != $start}]
         puts [format "ECO clock: %s late %+.1f ps, SLVT driver, clock from %s" $name $start $done]
       } elseif {[regsub {_L$} [$master getName] _SL faster] && [get_lib_cells -quiet */$faster] ne ""} {
         replace_cell [[$driver getInst] getName] $faster
@@ -347,7 +341,7 @@ if {$::env(ECO_STEP) eq "clock"} {
       }
     }
   }
-  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped, $advanced_ports levels moved up"
+  puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped, $advanced_ports registers on an earlier tap"
 
   # CLOCK SLEW AT THE REGISTERS
   # The specification holds the clock slew at each register under 60 ps at the typical corner. A flip-flop whose

@@ -77,7 +77,7 @@ $(FLOW_BUILD)/final.done: $(FLOW_BUILD)/route.done $(FLOW_BUILD)/stamps/final.sh
 FLOW_INPUTS_eco = flow/eco.tcl flow/clock_sinks.tcl flow/hold_load.tcl constraints/gbu_func.sdc constraints/gbu_flow.sdc
 # The ECO's settings count as its inputs too (the other stages take theirs from files).
 FLOW_SETTINGS_eco = $(ECO_REROUTE_SETUP) $(ECO_SLEW_TO_VT) $(ECO_ROUTE_ALL_ABOVE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_KEEP) \
-  $(ECO_CLOCK_SLEW) $(ECO_SPLIT_MARGIN) $(ECO_SPLIT_LOADS) $(ECO_SPLIT_WIRE) $(ECO_TAP_DISTANCE)
+  $(ECO_CLOCK_SLEW) $(ECO_SPLIT_MARGIN) $(ECO_SPLIT_LOADS) $(ECO_SPLIT_WIRE) $(ECO_TAP_DISTANCE) $(ECO_TAP_INSIDE)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/$(ECO_VARIANT)
 # The route step routes every net again from the guides when the clock and repair steps opened more than
@@ -110,8 +110,11 @@ ECO_CLOCK_SLEW ?= 50
 ECO_SPLIT_MARGIN ?= 50
 ECO_SPLIT_LOADS ?= 8
 ECO_SPLIT_WIRE ?= 180
-# A late port register on an SLVT leaf takes its clock from a net of its branch within ECO_TAP_DISTANCE um.
+# A late port register on an SLVT leaf takes its clock from a net of its branch within ECO_TAP_DISTANCE um, so
+# that it lands ECO_TAP_INSIDE ps inside the port-register window: the full route has moved clock arrivals by 10
+# to 17 ps.
 ECO_TAP_DISTANCE ?= 25
+ECO_TAP_INSIDE ?= 15
 # ECO_SETUP_MARGIN (ps) is the repair's setup target, ECO_SKEW_GUARD (ps) is kept inside the port-register
 # window, ECO_SKEW_CAPTURE (ps) is what the paths into a register keep when its clock is taken one buffer
 # earlier, and the nets on the cells within ECO_NEIGHBOUR_HALO um of a changed cell are routed again.
@@ -120,7 +123,7 @@ ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=../base ECO_SETUP_M
   ECO_SKEW_GUARD=5 ECO_SKEW_CAPTURE=100 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ALL_ABOVE=$(ECO_ROUTE_ALL_ABOVE) \
   ECO_REROUTE_SETUP=$(ECO_REROUTE_SETUP) ECO_SLEW_TO_VT=$(ECO_SLEW_TO_VT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   ECO_SLEW_LIMIT=320 ECO_SPLIT_MARGIN=$(ECO_SPLIT_MARGIN) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
-  ECO_SPLIT_WIRE=$(ECO_SPLIT_WIRE) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE)
+  ECO_SPLIT_WIRE=$(ECO_SPLIT_WIRE) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE) ECO_TAP_INSIDE=$(ECO_TAP_INSIDE)
 
 $(FLOW_BUILD)/$(ECO_VARIANT)_clock.done: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/stamps/eco.sha
 	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/gbu/$(ECO_VARIANT) $(FLOW_BUILD)/reports/asap7/gbu/$(ECO_VARIANT)
