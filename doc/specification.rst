@@ -540,26 +540,42 @@ registers within 45.8 ps at SS.
 
 The flow has an ECO on the routed layout. Each of its steps reads the layout's SPEF before the
 constraints, so that the port budgets count from the same reference register as in sign-off.
-It reads the arrivals at the slow corner and moves the
-port registers that stand more than the window less 5 ps from the mean (a clock buffer in front
-of an early register's clock pin, the SLVT twin of the buffer that drives a late one, or, where
-that buffer is SLVT already, the clock from up to two buffers higher while the register stays
-inside the window), and gives a clock buffer of its own to any flip-flop whose clock slew at SS
-is over 55 ps. On the extracted layout it takes hold buffers out of each path that misses setup
+The clock step reads the arrivals at the slow corner and moves each port register that stands
+more than the window less 5 ps from the mean. An early register gets a clock buffer in front of
+its clock pin, and a late one the SLVT twin of the buffer that drives it. Where that buffer is
+SLVT already, the register takes its clock from an earlier net of its own branch (the same clock
+gate, or none) that passes within 25 um, directly or through one or two clock buffers of its own,
+choosing the latest arrival that lands at least 15 ps inside the window. Taking the clock from
+the leaf's input net instead hung a register 88 um from that net's driver, with about 150 ps of
+slew at SS in a placement estimate. Then every flip-flop whose clock slew at SS is over 50 ps on
+the base layout gets a clock buffer of its own. These pins are read before any change, since a
+net that a change touches loses its extracted parasitics in that session. On run 20's base
+layout 36 flip-flops were over, from 51.9 to 104.5 ps; 34 took a buffer, and the two that the
+window step had moved kept their new taps.
+
+On the extracted layout the repair step takes hold buffers out of each path that misses setup
 while the endpoint keeps 10 ps of hold (a register taken earlier keeps the hold buffers of its
 late clock), repairs hold where an endpoint misses, and slew and load where a pin is over its
 limit by more than 10 ps or its driver has no SLVT twin. A net of eight loads or more whose
-slowest load comes within 50 ps of the slew limit, or whose wire adds 180 ps to its driver's
-slew, is split, the far half of its loads taking a buffer of their own, since such a net's slew
-comes from its wire and moves with the route. Hold misses take buffers at their own pins to 10
-ps of slack. If these changed any net, it routes every net again from the guides,
-since routing only the changed nets stopped on pins without access point in every run that tried
-it (runs 08, 10 and 12); if none, the routing stands. It then swaps to their SLVT twins, which
-leaves the routing as it is, first each clock gate whose output comes within 25 ps of the slew
-limit (the register files' gates, an ICGx1 on a 25 fF clock pin, read 313 to 322 ps at SS in
-run 20), then the cells on the paths within 10 ps of failing at SS, and the drivers of pins
-within 25 ps of the slew limit. Setup is mended by that swap alone: in run 11 a setup repair before
-the route was given away by the full route.
+slowest load comes within 50 ps of the slew limit is split, and so is a buffer's net whose wire
+adds 180 ps to its driver's slew, since such a net's slew comes from its wire and moves with the
+route. The half of its loads farthest from the driver moves to a new buffer at their centre (the
+driver's own master behind a buffer, a BUFx12f behind any other cell). The wire rule leaves other
+drivers alone: in run 21 a BUFx4 behind an inverter on an overflow bank's pair-index select took
+112 ps on the routed layout, and a clone of the inverter, tried on the same database, doubled the
+load on the NOR2x1 in front of it. Hold misses
+take buffers at their own pins to 10 ps of slack. If these changed any net, it routes every net
+again from the guides, since routing only the changed nets stopped on pins without access point
+in every run that tried it (runs 08, 10 and 12); if none, the routing stands.
+
+The threshold-voltage step then swaps cells to their SLVT twins, which leaves the routing as it
+is: first each clock gate whose output comes within 25 ps of the slew limit (the register files'
+gates, an ICGx1 on a 25 fF clock pin, read 313 to 322 ps at SS in run 20), then the leaf driver of
+any flip-flop whose clock slew at SS is over 50 ps after the route, then the cells on the paths
+within 10 ps of failing at SS, and the drivers of pins within 25 ps of the slew limit. Setup is
+mended by that swap alone: in run 11 a setup repair before the route was given away by the full
+route. The power step swaps SLVT data cells back to LVT where every endpoint keeps 15 ps of setup
+and 10 ps of hold, or the slack it had when that was less, less 0.5 ps while it stays positive.
 
 Power grid and feed points
 --------------------------

@@ -738,13 +738,12 @@ if {$::env(ECO_STEP) eq "repair"} {
   # The route step draws every wire again, and the slew at the far loads of a net that spreads over tens of
   # microns moves with its wire, by up to 140 ps on one 80-load net. That slew comes from the wire, so neither a
   # larger drive nor an SLVT twin mends it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest
-  # load comes within ECO_SPLIT_MARGIN ps of the limit at either corner, or whose wire adds ECO_SPLIT_WIRE ps or
-  # more to its driver's slew, is split: the half of its loads farthest from the driver moves to a new net at
-  # their centre. An inverter is cloned there from the same input, which keeps the far half's logic depth; a
-  # buffer inserted behind the inverter took 112 ps on the routed layout of an overflow bank's pair-index select,
-  # a path without slack. Behind a buffer the far half gets another of the same master, and behind any other cell
-  # a BUFx12f.
-  # A name from the database can carry its brackets escaped or plain
+  # load comes within ECO_SPLIT_MARGIN ps of the limit at either corner is split, and so is a buffer's net whose
+  # wire adds ECO_SPLIT_WIRE ps or more to its driver's slew: the half of its loads farthest from the driver
+  # moves to a new buffer at their centre, the driver's own master behind a buffer and a BUFx12f behind any other
+  # cell. The wire rule leaves other drivers alone: behind an inverter on an overflow bank's pair-index select,
+  # a path without slack, a BUFx4 took 112 ps on the routed layout, and a clone of the inverter doubled the load
+  # on the NOR2x1 in front of it.
   proc eco_sta_pin {name} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -787,12 +786,12 @@ if {$::env(ECO_STEP) eq "repair"} {
     if {$driver_pin ne ""} {
       set wire_slew [expr {$slew - [get_property $driver_pin slew_max]}]
     }
-    if {$slew >= $split_limit || $wire_slew >= $::env(ECO_SPLIT_WIRE)} {
+    set buffer [string match BUF* [[[$driver getInst] getMaster] getName]]
+    if {$slew >= $split_limit || ($buffer && $wire_slew >= $::env(ECO_SPLIT_WIRE))} {
       lappend split_nets [list $net $driver $slew]
     }
   }
   set split 0
-  set block [ord::get_db_block]
   foreach record $split_nets {
     lassign $record net driver slew
     set name [$net getName]
@@ -824,38 +823,17 @@ if {$::env(ECO_STEP) eq "repair"} {
     set x [expr {$x / [llength $far]}]
     set y [expr {$y / [llength $far]}]
     set master [[$driver_inst getMaster] getName]
-    set inputs {}
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
+    if {![string match BUF* $master]} {
+      set master BUFx12f_ASAP7_75t_SL
     }
-    if {[string match INV* $master] && [llength $inputs] == 1} {
-      set clone [odb::dbInst_create $block [$driver_inst getMaster] eco_split_$split]
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      set input [lindex $inputs 0]
-      [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
-      set far_net [odb::dbNet_create $block eco_split_net_$split]
-      [$clone findITerm [[$driver getMTerm] getName]] connect $far_net
-      foreach iterm $far_iterms {
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-      set how "a clone of the $master"
-    } else {
-      if {![string match BUF* $master]} {
-        set master BUFx12f_ASAP7_75t_SL
-      }
-      set pins {}
-      foreach iterm $far_iterms {
-        lappend pins [eco_sta_pin [$iterm getName]]
-      }
-      insert_buffer -buffer_cell $master -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_split_$split -net_name eco_split_net_$split
-      set how "a $master"
+    set pins {}
+    foreach iterm $far_iterms {
+      lappend pins [eco_sta_pin [$iterm getName]]
     }
+    insert_buffer -buffer_cell $master -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    set how "a $master"
     puts [format "ECO split: %s (%d loads, %.1f ps): %d far loads to %s at (%.1f, %.1f) um, now %.1f ps" $name \
       [llength $loads] $slew [llength $far] $how [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
       [eco_net_slew $net]]

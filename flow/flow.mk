@@ -105,8 +105,8 @@ ECO_HOLD_SETUP_KEEP ?= 10
 # pin's slow-corner slew by 10 ps.
 ECO_CLOCK_SLEW ?= 50
 # A signal net of ECO_SPLIT_LOADS loads or more whose slowest load comes within ECO_SPLIT_MARGIN ps of the
-# kit's 320 ps slew limit is split in two, and so is one whose wire adds ECO_SPLIT_WIRE ps to its driver's slew:
-# the slew at the far loads of such a net follows the route's shape.
+# kit's 320 ps slew limit is split in two, and so is a buffer's net whose wire adds ECO_SPLIT_WIRE ps to its
+# driver's slew: the slew at the far loads of such a net follows the route's shape.
 ECO_SPLIT_MARGIN ?= 50
 ECO_SPLIT_LOADS ?= 8
 ECO_SPLIT_WIRE ?= 180
