@@ -562,7 +562,7 @@ adds 180 ps to its driver's slew, since such a net's slew comes from its wire an
 route. The half of its loads farthest from the driver moves to a new buffer at their centre (the
 driver's own master behind a buffer, a BUFx12f behind any other cell). The wire rule leaves other
 drivers alone: in run 21 a BUFx4 behind an inverter on an overflow bank's pair-index select took
-112 ps on the routed layout, and a clone of the inverter, tried on the same database, doubled the
+112 ps on the routed layout, and a clone of the inverter, tried on run 20's base layout, doubled the
 load on the NOR2x1 in front of it. Hold misses
 take buffers at their own pins to 10 ps of slack. If these changed any net, it routes every net
 again from the guides, since routing only the changed nets stopped on pins without access point

@@ -74,7 +74,7 @@ utl::metric_int "eco__vt_clock_gates" $gates
 # moves its registers' clock a few ps earlier; the setup and hold steps below time the new arrivals.
 set leaf_swaps 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
   set slew [get_property $pin slew_max_rise]
@@ -85,7 +85,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {[regsub {_L$} $master _SL twin] && [get_lib_cells -quiet */$twin] ne ""} {
-      replace_cell [get_full_name $cell] $twin
+      replace_cell [[sta::sta_to_db_inst $cell] getName] $twin
       incr leaf_swaps
       puts [format "ECO VT clock slew: %s %.1f ps, %s now %s: %.1f ps" [get_full_name $pin] $slew \
         [get_full_name $cell] $twin [get_property $pin slew_max_rise]]

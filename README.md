@@ -302,10 +302,13 @@ What is in, and how far each was judged:
 - Clock tree: a root buffer at the `clk` pin, LVT BUFx12 leaves and no dummy loads.
 - Constraints after the tree: `scan_in` 10 ps early for hold, as the tuple inputs.
 - ECO: the register files' clock gates go to SLVT twins when within 25 ps of the slew limit (313
-  to 322 ps at SS in run 20), late port registers take their clock up to two buffers earlier,
-  hold buffers come out of paths that then miss setup, nets whose wire adds 180 ps to their
-  driver's slew are split, and a power step swaps SLVT data cells to LVT twins where every
-  endpoint keeps its margin (6,099 of 8,090 in run 20).
+  to 322 ps at SS in run 20); a late port register on an SLVT leaf takes its clock from a nearby
+  earlier net of its own branch; every flip-flop over 50 ps of clock slew at SS, read before any
+  change, gets a clock buffer of its own; hold buffers come out of paths that then miss setup;
+  buffers' nets whose wire adds 180 ps to their slew are split; after the route a flip-flop still
+  over 50 ps gets the SLVT twin of its leaf driver where there is one; and a power step swaps
+  SLVT data cells to LVT twins where every endpoint keeps its margin (6,099 of 8,090 in run 20),
+  with 0.5 ps of tolerance on endpoints already under it.
 - The specification places the crossbar where the layout puts it, west of centre, with run 16's
   per-bank slack in support.
 - The flow scripts carry no run history, and every FLW message has a number of its own.
