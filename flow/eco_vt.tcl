@@ -195,6 +195,73 @@ foreach path_end $hold_paths {
     }
   }
 }
+
+# HOLD MISSES AFTER THE ROUTE
+# The full route draws the free branch's upper clock nets again, and a scan link that had 11.5 ps of hold on the
+# base layout lost 13 to 17 ps from an earlier launch clock in two runs. An endpoint that still misses hold takes a
+# later launch clock: the SLVT buffers on its launch register's clock path, from the register up to the first
+# clock gate, are tried one at a time at their LVT twins, and the first that leaves fewer hold misses, no lower
+# worst setup, and no clock pin on its net over 60 ps at the slow corner is kept.
+proc eco_vt_hold_misses {} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end startpoint]]
+  }
+  return $misses
+}
+set later 0
+foreach miss [eco_vt_hold_misses] {
+  lassign $miss endpoint start
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set misses [llength [eco_vt_hold_misses]]
+  set setup [sta::worst_slack_cmd max]
+  set net [[sta::sta_to_db_pin $start] getNet]
+  set kept ""
+  for {set level 0} {$level < 32 && $net ne "NULL" && $kept eq ""} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    set next [[$inst findITerm A] getNet]
+    if {[regsub {_SL$} $master _L twin]} {
+      replace_cell [$inst getName] $twin
+      set sharp 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+          set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName]]]
+        }
+        if {$pin eq "" || ([get_property $pin is_clock] && [get_property $pin slew_max_rise] > 60)} {
+          set sharp 0
+        }
+      }
+      if {$sharp && [llength [eco_vt_hold_misses]] < $misses && [sta::worst_slack_cmd max] >= $setup - 1e-14} {
+        set kept [format "%s now %s, hold %.2f ps" [$inst getName] $twin [get_property [get_pins $endpoint] slack_min]]
+        incr later
+      } else {
+        replace_cell [$inst getName] $master
+      }
+    }
+    set net $next
+  }
+  if {$kept eq ""} {
+    set kept "no launch clock buffer mends it"
+  }
+  puts "ECO VT hold: $endpoint, $kept"
+}
+puts "ECO VT: $later launch clock buffers swapped to LVT for hold"
+utl::metric_int "eco__vt_hold_clock_buffers" $later
+
 puts "ECO VT: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
 utl::metric_int "eco__vt_swaps" [dict size $swapped]
 eco_vt_report "after the swaps"
