@@ -574,7 +574,12 @@ gates, an ICGx1 on a 25 fF clock pin, read 313 to 322 ps at SS in run 20), then 
 any flip-flop whose clock slew at SS is over 50 ps after the route, then the cells on the paths
 within 10 ps of failing at SS, and the drivers of pins within 25 ps of the slew limit. Setup is
 mended by that swap alone: in run 11 a setup repair before the route was given away by the full
-route. The power step swaps SLVT data cells back to LVT where every endpoint keeps 15 ps of setup
+route. An endpoint that still misses hold takes a later launch clock: the SLVT buffers on its
+launch register's clock path, up to the first clock gate, are tried one at a time at their LVT
+twins, and the first that leaves fewer hold misses, no lower worst setup and no register clock
+pin on its net over 60 ps at SS is kept. The full route had taken one scan link from +11.5 ps of
+hold on the base layout to -5.7 ps in run 20 and -2.1 ps in run 22, each time from an earlier
+launch clock on the free branch's upper nets. The power step swaps SLVT data cells back to LVT where every endpoint keeps 15 ps of setup
 and 10 ps of hold, or the slack it had when that was less, less 0.5 ps while it stays positive.
 
 Power grid and feed points

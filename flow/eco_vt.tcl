@@ -217,7 +217,12 @@ foreach miss [eco_vt_hold_misses] {
   }
   set misses [llength [eco_vt_hold_misses]]
   set setup [sta::worst_slack_cmd max]
-  set net [[sta::sta_to_db_pin $start] getNet]
+  set net "NULL"
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+  }
   set kept ""
   for {set level 0} {$level < 32 && $net ne "NULL" && $kept eq ""} {incr level} {
     set driver [$net getFirstOutput]
