@@ -251,3 +251,13 @@ routed run are sign-off's, on the extracted layout.
      - 0 (router)
      - not read
      - ``21_eco_rerun.rst``
+   * - 22
+     - b1c8d74
+     - the ECO a third time on run 20's base layout (commit c0b49fe): late port registers on nearby earlier taps, clock-slew pins read before any change, the wire rule on buffers' nets only, post-route hold swap of a launch clock buffer, power-step tolerance; SIGNOFF PASS; standard cells 16.46 mW on the workload
+     - +0.46
+     - 0
+     - +0.76 ps
+     - 0 (global route, run 20)
+     - 0 (router), 0 (deck, 88 windows)
+     - 14,300
+     - ``22_eco_third_attempt.rst``

@@ -25,12 +25,15 @@ re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure i
 comes from that layout (run 16) unless it names another run. The commits on main after 61e79ba
 hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a centred power
 grid, a clock tree without dummy loads, a root buffer at the `clk` pin, an ECO power step, and
-the ECO and feed-point changes that run 20 called for. No layout of that work has been signed
-off. Run 20, a clean checkout's `make signoff`, met the power goal (16.42 mW of standard cells
-against 23.21 mW) and ended SIGNOFF FAIL on four checks. Run 21, the changed ECO on run 20's
-base layout, ended its route with -74.6 ps of setup (-21.6 ps after the threshold-voltage
-step) from the ECO's new split of a pair-index net; its ECO power step then stopped on its own
-check (FLW-0886), so sign-off did not run on it.
+the ECO and feed-point changes that runs 20 to 22 called for.
+
+Release 1.1's layout is signed off but not yet released. Run 22 (`runs/22_eco_third_attempt.rst`,
+commit c0b49fe) ended **SIGNOFF PASS at `gbu`** with 16.46 mW of standard cells on the workload,
+29.1% under release 1.0's 23.21 mW, but with setup +0.46 ps at SS and hold +0.76 ps at FF. Its
+base stages are run 20's, a clean checkout of f8da689 built from an empty folder, whose stage
+inputs equal c0b49fe's; only the ECO, the checks and sign-off ran in run 22. No run has yet
+built the release-1.1 commit from an empty folder, which release 1.1 needs. Run 20 (that
+clean checkout with the ECO as it then was) and run 21 (the next ECO) failed.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -177,14 +180,14 @@ Open:
   layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
-- Release 1.1 is not signed off (Release 1.1): run 20 met the power goal and failed ir, slack,
-  clocks and electrical. Its fixes are on main. Run 21 ran them on run 20's base layout and
-  missed setup after its route from the ECO's split of a pair-index net onto a weak buffer, and
-  its ECO power step stopped on failing endpoints that moved by 0.06 ps (no tolerance). A
-  register's clock slew at TT and one scan link's hold moved over their limits in run 20's full
-  route, and nothing in the flow mends them before sign-off.
+- Release 1.1 is signed off on run 22's layout, not yet from an empty folder, and not released
+  (Release 1.1). Its setup (+0.46 ps at SS) and hold (+0.76 ps at FF) margins are under 1 ps,
+  against release 1.0's +8.1 and +5.9 ps.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
-  the sign-off figures move with the route and keeps `make signoff` at about 6 h.
+  the sign-off figures move with the route: run 22's route took one scan link from +11.5 ps of
+  hold to -2.1 ps and 14 register clock pins over the clock step's 50 ps at SS (up to 61.4 ps).
+  With the ECO, a clean
+  checkout's `make signoff` would take about 6 h 36 min, over the aim of 6 h.
 - The base flow leaves the register files' clock gates (ICGx1, LVT, 25 fF of macro clock pin)
   at 313 to 322 ps of slew at SS against 320 ps; the ECO's threshold-voltage step swaps them to
   SLVT. A stronger gate in the register-file wrapper would mend it in the RTL.
@@ -250,13 +253,17 @@ centre.
 Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
 release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
 `signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
-1.0. It is not released: no layout of it has passed sign-off yet.
+1.0. Its layout is signed off (run 22) but not released, since no run has built its commit
+from an empty folder yet.
 
 Run 20 (`runs/20_release_1_1.rst`) is a clean checkout of commit f8da689 (with the ECO
 threshold-voltage step of 37801c9) built by `make signoff` from an empty folder. Its sign-off
-met the power goal, 16.42 mW of standard cells against the goal of 20.89 mW, 29.3% under release
-1.0, and ended **SIGNOFF FAIL** on ir, slack, clocks and electrical. Its power by class, against
-release 1.0 (`runs/16_power_breakdown.rst`, `runs/20_power_breakdown.rst`, TT, workload):
+met the power goal and ended SIGNOFF FAIL on ir, slack, clocks and electrical. Run 21 ran the
+next ECO on run 20's base layout and stopped in its power step. Run 22
+(`runs/22_eco_third_attempt.rst`) ran the ECO of commit c0b49fe on the same base layout and
+ended **SIGNOFF PASS at `gbu`**, with 16.46 mW of standard cells against the goal of 20.89 mW,
+29.1% under release 1.0. Power by class, against release 1.0 (`runs/16_power_breakdown.rst`,
+`runs/20_power_breakdown.rst`, TT, workload):
 
 | Class | Release 1.0, run 16 (mW) | Run 20 (mW) |
 |---|---|---|
@@ -268,16 +275,21 @@ release 1.0 (`runs/16_power_breakdown.rst`, `runs/20_power_breakdown.rst`, TT, w
 | Standard cells | 23.21 | 16.42 |
 | Total with the register files | 98.7 | 91.95 |
 
-The margins of both, from sign-off (run 20 is not signed off):
+The margins, from sign-off (run 20 is not signed off):
 
-| Figure | Release 1.0 (run 16) | Run 20 |
-|---|---|---|
-| Setup at SS | +8.1 ps | -21.4 ps (11 endpoints, overflow bank 1's pair index to its key gates) |
-| Hold at FF | +5.9 ps | -5.7 ps (one scan link) |
-| Port-register skew, limit 50 ps | 44.3 ps | 91.0 ps (`u_ingress.c0_valid`, late) |
-| Clock slew at TT, limit 60 ps | 43.5 ps | 64.7 ps (one register) |
-| Slew, limit 320 ps | 318.2 ps | 406.7 ps (49 loads of one net) |
-| Static IR drop, limit 2.5% | 1.37% VDD, 1.09% VSS | 1.23% VDD, 3.93% VSS |
+| Figure | Release 1.0 (run 16) | Run 20 | Run 22 |
+|---|---|---|---|
+| Setup at SS | +8.1 ps | -21.4 ps (11 endpoints, overflow bank 1's pair index to its key gates) | +0.46 ps (`tuple_ready`) |
+| Hold at FF | +5.9 ps | -5.7 ps (one scan link) | +0.76 ps (one scan link) |
+| Port-register skew, limit 50 ps | 44.3 ps | 91.0 ps (`u_ingress.c0_valid`, late) | 31.5 ps |
+| Clock slew at TT, limit 60 ps | 43.5 ps | 64.7 ps (one register) | 56.1 ps |
+| Slew, limit 320 ps | 318.2 ps | 406.7 ps (49 loads of one net) | 288.7 ps |
+| Static IR drop, limit 2.5% | 1.37% VDD, 1.09% VSS | 1.23% VDD, 3.93% VSS | 1.26% VDD, 1.10% VSS |
+| Standard-cell power at TT | 23.21 mW | 16.42 mW | 16.46 mW |
+| SLVT share of cells | 10.8% | not read | 3.6% |
+
+The power was bought with margin: setup at SS falls from +8.1 to +0.46 ps and hold at FF from
++5.9 to +0.76 ps, while slew and port-register skew gain margin.
 
 What is in, and how far each was judged:
 
@@ -315,25 +327,27 @@ What is in, and how far each was judged:
 
 Run 20's misses and where they stand: the slew and setup misses came from one net of 80 loads
 whose wire the ECO's full route redrew (262.7 ps before, 403.8 ps after), now split before the
-route; the port-register skew came from registers late on the free branch, now taken earlier;
-the VSS drop from the feed points, now moved. Two are not mended and depend on the route: one
-register's clock slew at TT and one scan link's hold. Run 21 (`runs/21_eco_rerun.rst`) ran
-the changed ECO on run 20's base layout. After its route no pin was over the slew limit, but
-setup fell to -74.6 ps (-21.6 ps after the threshold-voltage step): the new rule for wire-bound
-nets split `_048132_`, an INVx13 on overflow bank 0's pair-index select, and its far half went
-to a BUFx4 that takes 112 ps on the gate-enable path. The split has to weigh the setup slack
-through the net and size its buffer for the load, which it does not yet do. The ECO power step
-then stopped the run (FLW-0886): 17 endpoints that were already failing stayed 0.06 ps under
-their starting figure, which the step holds exactly, so sign-off did not run on run 21.
+route; the port-register skew came from registers late on the free branch; the VSS drop from
+the feed points, now moved. Run 21 took the late port registers to their leaf's input net and
+split an inverter's net onto a BUFx4, which cost 74.6 ps of setup after its route; its power
+step then stopped on 0.06 ps. Run 22 mended each of these at its cause: a late port register
+now takes its clock from a nearby earlier net of its own branch (in run 21's way, three of them
+read 101 to 155 ps of clock slew at SS in a placement estimate), the clock step reads every
+register's clock slew before it changes any (it had missed one at 60.2 ps, the register that
+run 20's sign-off then failed at TT), the wire rule splits only buffers' nets, and the power
+step has 0.5 ps of tolerance. After run 22's route one scan link missed hold by 2.1 ps, as in
+run 20 (there 5.7 ps), from an earlier launch clock on the free branch; the threshold-voltage
+step now takes such a link's launch clock buffer to its LVT twin where that costs no setup, and
+here that gave +0.93 ps.
 
 Not yet in: the ECO's route back to the changed nets. A trial on run 16's repair database found
 why the incremental route took 25 to 40 minutes an iteration over the whole die and stopped on
 pins without access point at tile borders, nowhere near the changes, and changed the route step
 to hold every unchanged net as fixed wiring and give unchanged open nets their base wires back
 (`runs/18_eco_incremental_route.rst`, `runs/18_eco_route_trial.patch`). Its last attempts had
-not finished, so the flow on main still routes every net again when the repair changed any. Run
-20 shows the cost: that full route moved one net's slew by 141 ps and one clock pin's slew over
-its limit.
+not finished, so the flow on main still routes every net again when the repair changed any. Runs
+20 and 22 show the cost: that full route moved one net's slew by 141 ps, clock pins' slew by up to
+10 ps and one scan link's hold by 13 to 17 ps.
 
 Run time of run 20 by stage, from the logs' dates: synthesis to detailed placement 18 min,
 clock tree 16 min, global route 27 min, detailed route 1 h 51 min (base flow 2 h 58 min to its
@@ -341,7 +355,9 @@ route, 3 h 6 min to its final report), the ECO's clock and repair steps 5 min, i
 step 2 h 9 min after a machine stop (2 h 2 min of detailed route), the threshold-voltage and
 power steps, final report and GDS 14 min, and the project's checks with sign-off 31 min: about
 6 h 5 min without the stop, just over the aim of 6 h, of which the two detailed routes are 3 h
-53 min.
+53 min. Run 22's ECO, checks and sign-off took about 3 h 30 min without its stops (its route
+step 2 h 23 min, checks and sign-off 44 min), so on run 20's base flow a clean checkout's `make
+signoff` of commit c0b49fe would take about 6 h 36 min.
 
 ## Building
 
