@@ -113,10 +113,10 @@ Closed:
   buffers the scan links under 10 ps of hold; global route's repair is preceded by hold buffers at
   the load pins that the resizer leaves. The ECO moves port registers outside their window,
   repairs hold misses and slew misses that a swap cannot mend, gives any flip-flop whose clock
-  slew at SS is over 55 ps a clock buffer of its own, splits nets of eight loads or more within
-  50 ps of the slew limit, routes every net again when that changed any, and then swaps the cells
-  on the last setup paths and the drivers near the slew limit to their SLVT twins, which keeps the
-  routing. Each ECO step reads the layout's SPEF before the constraints, so that the port budgets
+  slew at SS is over its limit (55 ps in release 1.0, 50 ps on main) a clock buffer of its own,
+  splits nets of eight loads or more within 50 ps of the slew limit, routes every net again when
+  that changed any, and then swaps the cells on the last setup paths and the drivers near the
+  slew limit to their SLVT twins, which keeps the routing (Release 1.1 lists what main adds). Each ECO step reads the layout's SPEF before the constraints, so that the port budgets
   count from sign-off's reference register. Runs 09 and 11 were made with the flow before these
   changes. Run 14 built it end to end from an empty folder on a clean checkout; its global route
   and detailed route repeat run 12's figures exactly at eight threads. Run 15, with the ECO as
