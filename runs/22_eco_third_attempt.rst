@@ -186,3 +186,18 @@ ECO, the checks and sign-off took about 3 h 30 min (clock and repair steps 5 min
 23 min, threshold-voltage and power steps 8 min, final report and GDS 10 min, checks and sign-off
 44 min), so a clean checkout's ``make signoff`` would take about 6 h 36 min after run 20's base
 flow of 3 h 6 min, over the aim of 6 h.
+
+The release check
+-----------------
+
+``signoff run signoff/gbu.toml --release -j 8`` in the same folder, with the checkout at commit
+187f7c2 (run 22's ``runs/signoff.csv`` committed; no stage input changed), from 12:00 to 12:36:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It passed on this layout. This is not release 1.1: that needs the release commit built from an
+empty folder. The hand-off views, their read-back, the timing and IR reports and the power
+table of 1.1 were started after it and are not part of this record.

@@ -32,8 +32,9 @@ commit c0b49fe) ended **SIGNOFF PASS at `gbu`** with 16.46 mW of standard cells 
 29.1% under release 1.0's 23.21 mW, but with setup +0.46 ps at SS and hold +0.76 ps at FF. Its
 base stages are run 20's, a clean checkout of f8da689 built from an empty folder, whose stage
 inputs equal c0b49fe's; only the ECO, the checks and sign-off ran in run 22. No run has yet
-built the release-1.1 commit from an empty folder, which release 1.1 needs. Run 20 (that
-clean checkout with the ECO as it then was) and run 21 (the next ECO) failed.
+built the release-1.1 commit from an empty folder, which release 1.1 needs. `signoff run
+--release` passed on run 22's layout (30 passed, record 17 of 17). Run 20 (that clean checkout
+with the ECO as it then was) and run 21 (the next ECO) failed.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
