@@ -27,7 +27,8 @@ hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a
 grid, a clock tree without dummy loads, a root buffer at the `clk` pin, an ECO power step, and
 the ECO and feed-point changes that runs 20 to 22 called for.
 
-Release 1.1's layout is signed off but not yet released. Run 22 (`runs/22_eco_third_attempt.rst`,
+Release 1.1's layout passed sign-off in run 22, but is not yet signed off in the sense of the
+requirements (a clean checkout's `make signoff`), and not released. Run 22 (`runs/22_eco_third_attempt.rst`,
 commit c0b49fe) ended **SIGNOFF PASS at `gbu`** with 16.46 mW of standard cells on the workload,
 29.1% under release 1.0's 23.21 mW, but with setup +0.46 ps at SS and hold +0.76 ps at FF. Its
 base stages are run 20's, a clean checkout of f8da689 built from an empty folder, whose stage
@@ -181,7 +182,8 @@ Open:
   layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
-- Release 1.1 is signed off on run 22's layout, not yet from an empty folder, and not released
+- Release 1.1 passed sign-off on run 22's layout, which was not built from an empty folder, so it
+  is not yet signed off as a clean checkout's run, and not released
   (Release 1.1). Its setup (+0.46 ps at SS) and hold (+0.76 ps at FF) margins are under 1 ps,
   against release 1.0's +8.1 and +5.9 ps.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
@@ -254,7 +256,7 @@ centre.
 Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
 release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
 `signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
-1.0. Its layout is signed off (run 22) but not released, since no run has built its commit
+1.0. Its layout passed sign-off (run 22) but is not released, since no run has built its commit
 from an empty folder yet.
 
 Run 20 (`runs/20_release_1_1.rst`) is a clean checkout of commit f8da689 (with the ECO
