@@ -199,5 +199,7 @@ The release check
    SIGNOFF PASS gbu: 30 passed; not applicable: frozen, antenna, levels, faults
 
 It passed on this layout. This is not release 1.1: that needs the release commit built from an
-empty folder. The hand-off views, their read-back, the timing and IR reports and the power
-table of 1.1 were started after it and are not part of this record.
+empty folder. ``make power-table`` then wrote ``runs/22_power_breakdown.rst`` from this
+sign-off (16.46 mW of standard cells by unit and class). The hand-off views were started and
+stopped unfinished, so their read-back and the timing and IR reports were not made on this
+layout.

@@ -266,7 +266,8 @@ next ECO on run 20's base layout and stopped in its power step. Run 22
 (`runs/22_eco_third_attempt.rst`) ran the ECO of commit c0b49fe on the same base layout and
 ended **SIGNOFF PASS at `gbu`**, with 16.46 mW of standard cells against the goal of 20.89 mW,
 29.1% under release 1.0. Power by class, against release 1.0 (`runs/16_power_breakdown.rst`,
-`runs/20_power_breakdown.rst`, TT, workload):
+`runs/20_power_breakdown.rst`, TT, workload; run 22's, by unit and class as well, is
+`runs/22_power_breakdown.rst`):
 
 | Class | Release 1.0, run 16 (mW) | Run 20 (mW) |
 |---|---|---|
