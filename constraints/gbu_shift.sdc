@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# shift with reset bypass
-set_case_analysis 1 [get_ports scan_en]
+# Reset bypass on. scan_en is left free, so that its paths to the scan enables and clock gates are timed, and
+# every clock gate passes the clock. The functional paths are then timed as well, at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_n]
@@ -50,6 +50,9 @@ set_input_delay -min 0 {*}$apb_outside $pclk_inputs
 set pclk_outputs [get_ports {prdata[*] pready pslverr irq scan_out[16]}]
 set_output_delay -max 2000 {*}$apb_outside $pclk_outputs
 set_output_delay -min 0 {*}$apb_outside $pclk_outputs
+# scan_en also enables chain 16 and the pclk clock gates, so it is timed against pclk too
+set_input_delay -max 2000 {*}$apb_outside -add_delay [get_ports scan_en]
+set_input_delay -min 0 {*}$apb_outside -add_delay [get_ports scan_en]
 
 # CROSSINGS
 # The functional data inputs of the registers stay timed while shifting, so the pclk to clk handshake data keeps
@@ -61,3 +64,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous clocks, no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# scan_en is timed against the clock of each register that it reaches, by the input delay of that clock, so its
+# delay on the other clock starts no crossing.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

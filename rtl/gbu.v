@@ -59,6 +59,26 @@ module gbu #(
     .reset      (pclk_reset)
   );
 
+  // The two stream handshakes drop as rst_n falls, before the first clk edge can clear their flops.
+  // Each port has a synchronizer of its own at its edge, which keeps that path short. It may release
+  // an edge apart from the main one, while the init sweep still holds both handshakes low.
+  wire ready_reset;
+  wire result_reset;
+
+  gbu_reset_sync u_reset_sync_ready (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset      (ready_reset)
+  );
+
+  gbu_reset_sync u_reset_sync_result (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset      (result_reset)
+  );
+
   // The flow stitches the scan chains
   assign scan_out = 17'd0;
 
@@ -102,6 +122,7 @@ module gbu #(
   ) u_admit (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (ready_reset),
     .test_enable   (scan_en),
     .tuple_valid   (tuple_valid),
     .tuple_key     (tuple_key),
@@ -316,6 +337,7 @@ module gbu #(
   ) u_drain (
     .clk                        (clk),
     .reset                      (reset),
+    .port_reset                 (result_reset),
     .test_enable                (scan_en),
     .start                      (drain_start),
     .base                       (base),

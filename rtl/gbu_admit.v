@@ -4,6 +4,7 @@ module gbu_admit #(
 ) (
   input          clk,
   input          reset,
+  input          port_reset,
   input          test_enable,
   input          tuple_valid,
   input  [127:0] tuple_key,
@@ -317,7 +318,7 @@ module gbu_admit #(
   end
 
   // The limit check of the beat taken at the last edge comes after the flops, so tuple_ready is
-  // a few gates from the clock
-  assign tuple_ready = ready_open & !(|pair_over) & !(|triple_over);
+  // a few gates from the clock. The port reset closes it from the assertion of rst_n.
+  assign tuple_ready = ready_open & !port_reset & !(|pair_over) & !(|triple_over);
 
 endmodule

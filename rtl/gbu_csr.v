@@ -64,15 +64,24 @@ module gbu_csr #(
   // PCLK REGISTERS
 
   // A write takes effect at the edge that completes it, while the bus still holds the address and data
-  wire local_write = ready_local & local_register & pwrite;
+  wire local_write = ready_local & local_register & pwrite & !reset;
+
+  // The clk side can still take a waiting START at its first edge after presetn falls, and it then
+  // loads CONFIG and BASE. They are cleared only from the second pclk edge of the reset, when the
+  // request has long been withdrawn.
+  reg  reset_seen;
+  wire config_reset = reset & reset_seen;
 
   always @(posedge pclk) begin
-    if (reset) begin
+    reset_seen <= reset;
+  end
+
+  always @(posedge pclk) begin
+    if (config_reset) begin
       config_agg_max <= 1'b0;
       config_base_mode <= 2'd0;
       config_share <= 8'h80;
       config_base <= 32'd0;
-      irq_enable <= 2'd0;
     end else if (local_write) begin
       if (index[1:0] == 2'd1) begin
         config_agg_max <= pwdata[0];
@@ -81,9 +90,14 @@ module gbu_csr #(
       end
       if (index[1:0] == 2'd2)
         config_base <= pwdata;
-      if (index[1:0] == 2'd3)
-        irq_enable <= pwdata[1:0];
     end
+  end
+
+  always @(posedge pclk) begin
+    if (reset)
+      irq_enable <= 2'd0;
+    else if (local_write & (index[1:0] == 2'd3))
+      irq_enable <= pwdata[1:0];
   end
 
   // CLK REGISTER REQUEST
@@ -91,7 +105,8 @@ module gbu_csr #(
   // An answer from the clk side that is withdrawn by a clk reset before the access ends is asked for again
   wire remote_withdrawn = ready_remote & clk_domain_reset;
 
-  assign pready = ready_local | (ready_remote & !clk_domain_reset);
+  // The pclk reset closes the access from its assertion, ahead of the next edge
+  assign pready = (ready_local | (ready_remote & !clk_domain_reset)) & !reset;
 
   always @(posedge pclk) begin
     if (reset)

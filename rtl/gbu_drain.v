@@ -4,6 +4,7 @@ module gbu_drain #(
 ) (
   input                         clk,
   input                         reset,
+  input                         port_reset,
   input                         test_enable,
   input                         start,
   input  [31:0]                 base,
@@ -299,7 +300,8 @@ module gbu_drain #(
     end
   end
 
-  assign result_valid = output_valid;
+  // The port reset closes the stream from the assertion of rst_n, ahead of the next edge
+  assign result_valid = output_valid & !port_reset;
   assign result_data = output_data;
   assign result_last = output_last;
 

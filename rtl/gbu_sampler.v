@@ -260,17 +260,22 @@ module gbu_sampler (
       wire [16:0] upper_old = count_old[19:3];
       wire [2:0]  low_old = count_old[2:0];
 
-      // count_hits[r]: the old count plus r - 4 is zero modulo 2^20
+      // count_hits[r]: the old count plus r - 4 is zero
+      // count_full[r]: the old count plus r - 4 is 2^20 - 1, where the count saturates
       wire [8:0] count_hits;
+      wire [8:0] count_full;
 
       genvar r;
       for (r = 0; r < 9; r = r + 1) begin : g_hit
-        localparam integer LOW = (r <= 4) ? 4 - r : 12 - r;
+        localparam integer LOW = 4 - r;
+        localparam integer TOP = 11 - r;
 
         if (r <= 4) begin : g_low
           assign count_hits[r] = upper_zero[v] & (low_old == LOW[2:0]);
+          assign count_full[r] = (r == 4) & upper_ones[v] & (low_old == 3'd7);
         end else begin : g_high
-          assign count_hits[r] = upper_ones[v] & (low_old == LOW[2:0]);
+          assign count_hits[r] = 1'b0;
+          assign count_full[r] = upper_ones[v] & (low_old == TOP[2:0]);
         end
       end
 
@@ -310,7 +315,8 @@ module gbu_sampler (
               current = 4'd1 << lane;
               level = 9'b000100000;
             end else if (match) begin
-              level = {level[7:0], 1'b0};
+              if (!(from_old & |(level & count_full)))
+                level = {level[7:0], 1'b0};
             end else begin
               level = {1'b0, level[8:1]};
             end

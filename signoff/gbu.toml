@@ -68,8 +68,8 @@ reason = "the request and acknowledge of the four-phase handshake, and the stick
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cdc.u_main_reset_sync.u_first_stage", "u_cdc.u_main_reset_sync.u_second_stage", "u_reset_sync_clk.u_first_stage", "u_reset_sync_clk.u_second_stage"]
-reason = "rst_n is asserted asynchronously and released through a two-stage reset synchroniser in clk, and in pclk for the pclk half of the crossing"
+to = ["u_cdc.u_main_reset_sync.u_first_stage", "u_cdc.u_main_reset_sync.u_second_stage", "u_reset_sync_clk.u_first_stage", "u_reset_sync_clk.u_second_stage", "u_reset_sync_ready.u_first_stage", "u_reset_sync_ready.u_second_stage", "u_reset_sync_result.u_first_stage", "u_reset_sync_result.u_second_stage"]
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchroniser in clk (one for the logic and one at each stream port's handshake), and in pclk for the pclk half of the crossing"
 
 [[crossing]]
 scheme = "reset"
@@ -80,7 +80,7 @@ reason = "presetn is asserted asynchronously and released through a two-stage re
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.config_share", "u_csr.config_base", "u_csr.config_agg_max", "u_csr.config_base_mode", "u_csr.request_data", "u_csr.request_index", "u_csr.request_write"]
-reason = "written only while no access is in flight (APB holds pready low for the whole handshake), and taken in clk only under command_valid, which follows the synchronised request"
+reason = "written only while no access is in flight (APB holds pready low for the whole handshake), cleared by presetn only from its second pclk edge, after the clk side has dropped the request at its first edge in that reset, and taken in clk only under command_valid, which follows the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

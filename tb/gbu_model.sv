@@ -272,7 +272,9 @@ package gbu_model_pkg;
           vote_count[v] = 20'd1;
         end
         else if (block == vote_block[v]) begin
-          vote_count[v] = vote_count[v] + 1;
+          // saturates at 2^20 - 1, so that a long run of one block never wraps the count to zero
+          if (vote_count[v] != 20'hFFFFF)
+            vote_count[v] = vote_count[v] + 1;
         end
         else begin
           vote_count[v] = vote_count[v] - 1;
