@@ -61,8 +61,14 @@ $(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/cts.done $(FLOW_BUILD)/stamps/route.sha
 	$(FLOW_ORFS) do-5_1_grt
 	touch $@
 
+# The two detailed routes, the base flow's and the ECO's, take about two thirds of make signoff's time, so they run
+# on 12 threads and the other stages on the 8 that flow/config.mk gives. Each count is fixed, since the router's
+# result depends on it.
+ROUTE_THREADS = 12
+
 $(FLOW_BUILD)/route.done: $(FLOW_BUILD)/grt.done
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_BUILD)/final.done: $(FLOW_BUILD)/route.done $(FLOW_BUILD)/stamps/final.sha
@@ -141,7 +147,7 @@ ECO_ROUTE_LOG = $(FLOW_BUILD)/logs/asap7/gbu/$(ECO_VARIANT)/5_eco_route.log
 $(FLOW_BUILD)/$(ECO_VARIANT)_route.done: $(FLOW_BUILD)/$(ECO_VARIANT)_repair.done
 	rm -f $(ECO_RESULTS)/eco_route_reopen.txt
 	for attempt in 1 2 3; do \
-	  if $(ECO_ORFS) ECO_STEP=route run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_route; then break; fi; \
+	  if $(ECO_ORFS) ECO_STEP=route NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_route; then break; fi; \
 	  cp $(ECO_ROUTE_LOG) $(ECO_ROUTE_LOG:.log=_attempt$$attempt.log); \
 	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)); \
 	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then exit 1; fi; \
