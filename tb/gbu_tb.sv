@@ -149,12 +149,14 @@ module gbu_tb;
   realtime clk_reset_fall_time;
   realtime clk_reset_rise_time;
   realtime apb_reset_fall_time;
+  realtime clk_rise_time;
 
   // APB master
   logic apb_psel;
   logic apb_penable;
   bit apb_busy;
   bit apb_abort;
+  bit apb_hold_bus;
   int apb_cycle;
   realtime apb_complete_time;
   int apb_normal_cycles;
@@ -169,8 +171,9 @@ module gbu_tb;
   bit admit_expected;
   realtime admit_expect_time;
 
-  assign psel = apb_psel && presetn;
-  assign penable = apb_penable && presetn;
+  // With apb_hold_bus set the master is outside the pclk reset and keeps the bus through it
+  assign psel = apb_psel && (presetn || apb_hold_bus);
+  assign penable = apb_penable && (presetn || apb_hold_bus);
 
   class gbu_bench;
 
@@ -389,6 +392,8 @@ module gbu_tb;
 
       if (!start_open && !start_uncertain && tuple_ready)
         fail("tuple_ready high outside SAMPLE and AGGREGATE");
+      if (!rst_n && tuple_ready)
+        fail("tuple_ready high while rst_n is low");
 
       present = source_enable && source_queue.size() > 0;
       if (present && source_gap[0] > 0) begin
@@ -450,6 +455,8 @@ module gbu_tb;
 
       if (result_valid && expected_queue.size() == 0)
         fail($sformatf("result_valid high with no group expected: %s", describe(result_data)));
+      if (!rst_n && result_valid)
+        fail($sformatf("result_valid high while rst_n is low: %s", describe(result_data)));
 
       if (sink_stall)
         result_ready = 1'b0;
@@ -1002,23 +1009,32 @@ module gbu_tb;
         release_clk_reset();
     endtask
 
-    // Waits for the init sweep to end; reads taken during it return INIT.
-    task automatic wait_idle(string what);
-      bit [31:0] status;
+    // A STATUS read waits for the init sweep, so it never returns STATE INIT. After a failure the
+    // task reads on until the sweep ends, so that the run goes on from IDLE.
+    task automatic check_not_init(string what, inout bit [31:0] status);
       int polls;
+      if (status[3:0] != STATE_INIT)
+        return;
+      fail($sformatf("%s: STATUS %08h after a reset, but a STATUS read waits for the init sweep, so STATE never reads INIT",
+                     what, status));
       polls = 0;
-      forever begin
-        read_register(ADDRESS_STATUS, status);
-        if (status[3:0] == STATE_IDLE)
-          break;
-        if (status != 32'd0)
-          fail($sformatf("%s: STATUS %08h while waiting for the init sweep", what, status));
+      while (status[3:0] == STATE_INIT) begin
         polls++;
         if (polls > 100) begin
           fail($sformatf("%s: init sweep never ended", what));
           break;
         end
+        read_register(ADDRESS_STATUS, status);
       end
+    endtask
+
+    // STATUS after a reset that leaves no column running
+    task automatic wait_idle(string what);
+      bit [31:0] status;
+      read_register(ADDRESS_STATUS, status);
+      check_not_init(what, status);
+      if (status[3:0] != STATE_IDLE)
+        fail($sformatf("%s: STATUS %08h after a reset, expected STATE IDLE", what, status));
     endtask
 
     // Register values after a clk reset, with the APB registers as the model holds them.
@@ -2000,10 +2016,11 @@ module gbu_tb;
 
         if (clk_side && apb_side) begin
           apb_reset_pulse(1'b1);
-          // first cycle after both resets: the clk side may still be sweeping
+          // first cycle after both resets, with the read waiting for the init sweep
           read_register(ADDRESS_STATUS, data, 1'b0, 1'b1);
-          if (data != 32'd0 && data != STATUS_RESET)
-            fail($sformatf("%s: STATUS %08h in the first access after both resets", what, data));
+          check_not_init(what, data);
+          if (data != STATUS_RESET)
+            fail($sformatf("%s: STATUS %08h in the first access after both resets, expected %08h", what, data, STATUS_RESET));
           check_register(ADDRESS_CONFIG, CONFIG_RESET, what);
           check_after_clk_reset(what);
         end
@@ -2014,8 +2031,9 @@ module gbu_tb;
             @(negedge pclk);
           if ($urandom_range(1) == 1) begin
             read_register(ADDRESS_STATUS, data, 1'b0, 1'b1);
-            if (data != 32'd0 && data != STATUS_RESET)
-              fail($sformatf("%s: STATUS %08h in the first access after rst_n", what, data));
+            check_not_init(what, data);
+            if (data != STATUS_RESET)
+              fail($sformatf("%s: STATUS %08h in the first access after rst_n, expected %08h", what, data, STATUS_RESET));
             check_register(ADDRESS_CONFIG, model.config_register, what);
             check_after_clk_reset(what);
           end
@@ -2133,8 +2151,7 @@ module gbu_tb;
       read_register(ADDRESS_STATUS, status, 1'b0, reset_kind != 0);
       if (reset_kind != 0)
         check_register(ADDRESS_IRQ_ENABLE, 32'd0, what);
-      if (status[3:0] == STATE_INIT)
-        wait_idle(what);
+      check_not_init(what, status);
       read_register(ADDRESS_STATUS, status);
       start_uncertain = 1'b0;
 
@@ -2181,6 +2198,318 @@ module gbu_tb;
       // clk side, before the clk side can take it, and no access until the init sweep has ended
       for (int step = 0; step < 4; step++)
         reset_in_access(2, 1'b1, 0, 0.5 * PCLK_PERIOD + 0.2 + 0.4 * step, 1'b1);
+    endtask
+
+    // STREAM PORTS AT RST_N
+    // A transfer is open on one stream port after clk edge E: port 0 a beat in AGGREGATE, port 1
+    // a group in DRAIN with result_ready high, port 2 the same with result_ready low. rst_n falls
+    // offset into the cycle after E and is held for four cycles. The port must close from the
+    // assertion of rst_n, so nothing is taken at E + 1 (specification, Resets).
+    task automatic reset_at_handshake(int port, real offset, string what);
+      bit [31:0] keys [$];
+      bit [31:0] base;
+      column_plan plan;
+      realtime edge_time;
+      realtime fall_time;
+      bit open;
+      int edges;
+
+      base = 32'h0063_0000 + 32'(1024 * $urandom_range(255));
+      for (int n = 0; n < 600; n++)
+        keys.push_back(base + 32'($urandom_range(1023)));
+      plan = forced_plan(keys, base, 1'($urandom()));
+      steady_traffic();
+      sink_stall = port == 2;
+      setup_column(plan);
+      queue_column(plan);
+      start_column();
+
+      // an edge after which the transfer is open for the whole cycle
+      open = 1'b0;
+      edges = 0;
+      while (!open && edges < 20000) begin
+        @(posedge clk);
+        #(0.001);
+        if (port == 0)
+          open = tuple_valid && tuple_ready && source_queue.size() > 4;
+        else
+          open = result_valid && (port == 2 || expected_queue.size() > 4);
+        edges++;
+      end
+      if (!open) begin
+        fail($sformatf("%s: no open transfer to reset", what));
+        finish_bench();
+      end
+      edge_time = $realtime - 0.001;
+
+      #(edge_time + offset - $realtime);
+      assert_clk_reset();
+      fall_time = $realtime;
+
+      // the port as the next edge takes it
+      #(edge_time + clk_period - 0.001 - $realtime);
+      if (port == 0 && tuple_valid && tuple_ready)
+        fail($sformatf("%s: tuple_ready high at the first clk edge after rst_n fell, so a beat is taken in reset", what));
+      if (port != 0 && result_valid && result_ready)
+        fail($sformatf("%s: result_valid high at the first clk edge after rst_n fell, so a group is taken in reset", what));
+      else if (port != 0 && result_valid)
+        fail($sformatf("%s: result_valid high at the first clk edge after rst_n fell, so a group is offered in reset", what));
+
+      #(fall_time + 4.0 * clk_period - $realtime);
+      release_clk_reset();
+      sink_stall = 1'b0;
+      check_after_clk_reset(what);
+    endtask
+
+    task automatic test_reset_handshakes();
+      string names [3];
+      real low;
+      real high;
+      names = '{"beat in AGGREGATE", "group in DRAIN, result_ready high", "group in DRAIN, result_ready low"};
+      // rst_n in each quarter of the cycle, away from the falling edge of clk
+      for (int port = 0; port < 3; port++)
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          low = (quarter < 2) ? 0.02 + 0.225 * quarter : 0.53 + 0.225 * (quarter - 2);
+          high = low + 0.225;
+          reset_at_handshake(port, clk_period * (low + (high - low) * $urandom_range(1000) / 1000.0),
+                             $sformatf("rst_n in quarter %0d of the cycle after a %s", quarter, names[port]));
+        end
+    endtask
+
+    // APB ACCESS AT PRESETN
+    // presetn falls offset into the cycle that completes an access, after the pclk edge P at which
+    // pready rose. The master is outside the reset and keeps psel and penable to P + 1. pready must
+    // be low from the assertion of presetn, so the access does not complete in reset
+    // (specification, Resets).
+    task automatic reset_at_completion(bit write, bit [11:0] address, bit [31:0] write_data, real offset, string what);
+      bit [31:0] data;
+      realtime ready_edge;
+      realtime fall_time;
+      bit found;
+      int waits;
+
+      // setup phase
+      @(negedge pclk);
+      apb_hold_bus = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = write ? write_data : $urandom();
+
+      // the edge after which pready is high
+      found = 1'b0;
+      waits = 0;
+      while (!found && waits <= APB_TIMEOUT) begin
+        @(posedge pclk);
+        #(0.001);
+        found = pready;
+        if (!found) begin
+          @(negedge pclk);
+          apb_penable = 1'b1;
+          waits++;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: access never completed", what));
+        finish_bench();
+      end
+      ready_edge = $realtime - 0.001;
+
+      // presetn inside the completing cycle, while the master raises penable at the falling edge
+      fork
+        begin
+          #(ready_edge + offset - $realtime);
+          presetn = 1'b0;
+          fall_time = $realtime;
+          apb_reset_fall_time = fall_time;
+          model.reset_apb();
+        end
+        begin
+          @(negedge pclk);
+          apb_penable = 1'b1;
+        end
+      join
+
+      // pready as the next edge takes it
+      #(ready_edge + PCLK_PERIOD - 0.001 - $realtime);
+      if (pready)
+        fail($sformatf("%s: pready high at the first pclk edge after presetn fell, so the access completes in reset", what));
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_hold_bus = 1'b0;
+      pwrite = 1'($urandom());
+      paddr = 12'($urandom());
+      pwdata = $urandom();
+
+      #(fall_time + 4.0 * PCLK_PERIOD - $realtime);
+      presetn = 1'b1;
+
+      // the clk side had answered, so a STATUS write has acted
+      if (write && address == ADDRESS_STATUS) begin
+        if (write_data[8])
+          model.done = 1'b0;
+        if (write_data[9])
+          model.error = 1'b0;
+      end
+
+      // first access after the reset, then every register
+      read_register(ADDRESS_CONFIG, data, 1'b0, 1'b1);
+      if (data != CONFIG_RESET)
+        fail($sformatf("%s: CONFIG %08h in the first access after presetn", what, data));
+      check_registers(what);
+      check_irq(what);
+    endtask
+
+    task automatic test_reset_completion();
+      bit write [$];
+      bit [11:0] addresses [$];
+      bit [31:0] data;
+      real offset;
+      string kind;
+      string what;
+
+      // a finished column, so that DONE is set for the STATUS write
+      steady_traffic();
+      run_column(forced_plan('{32'd1, 32'd2, 32'd3}, 32'd0, 1'b0), "column before presetn in a completing access");
+
+      write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+      addresses = '{ADDRESS_CONFIG, ADDRESS_CONFIG, ADDRESS_BASE, ADDRESS_BASE, ADDRESS_ID, ADDRESS_IRQ_ENABLE,
+                    ADDRESS_IRQ_ENABLE, 12'hFFC, 12'h034, ADDRESS_STATUS, ADDRESS_STATUS, ADDRESS_DROP_COUNT};
+      foreach (addresses[i]) begin
+        // APB registers away from their reset values, so that the reset shows
+        write_register(ADDRESS_CONFIG, {16'd0, 8'($urandom()), 5'd0, 3'($urandom())});
+        write_register(ADDRESS_BASE, $urandom() | 32'd1);
+        write_register(ADDRESS_IRQ_ENABLE, 32'($urandom_range(1, 3)));
+        if (write[i] && addresses[i] == ADDRESS_STATUS)
+          data = 32'h0000_0300;
+        else if (addresses[i] == ADDRESS_CONFIG)
+          data = {16'd0, 8'($urandom()), 5'd0, 3'($urandom())};
+        else
+          data = $urandom();
+        // spread over the cycle, away from the falling edge of pclk
+        offset = PCLK_PERIOD * (0.02 + 0.96 * (real'(i) + $urandom_range(1000) / 1000.0) / real'(addresses.size()));
+        if (offset > 0.47 * PCLK_PERIOD && offset < 0.5 * PCLK_PERIOD)
+          offset = 0.47 * PCLK_PERIOD;
+        if (offset >= 0.5 * PCLK_PERIOD && offset < 0.53 * PCLK_PERIOD)
+          offset = 0.53 * PCLK_PERIOD;
+        kind = "read";
+        if (write[i])
+          kind = "write";
+        what = $sformatf("presetn %0.2f ns into the completing cycle of a %s of %03h", offset, kind, addresses[i]);
+        reset_at_completion(write[i], addresses[i], data, offset, what);
+      end
+    endtask
+
+    // START AT THE END OF THE INIT SWEEP
+    // CONFIG (MAX, forced base) and BASE are written, and a START waits through rst_n and the init
+    // sweep. presetn falls inside the clk cycle that ends at edge count after the release of rst_n,
+    // with a pclk edge between the fall and that clk edge. The rounds move that edge across the one
+    // at which the sweep ends and the waiting START is taken. A START may be taken only with the
+    // CONFIG and BASE written before it (specification, Resets; interface, Where requests meet).
+    task automatic waiting_start_round(int count, string what);
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] config_value;
+      bit [31:0] base;
+      bit [31:0] status;
+      bit [31:0] data;
+      bit error;
+      bit completed;
+      realtime pclk_edge;
+      realtime clk_edge;
+      realtime release_time;
+
+      config_value = 32'h0000_8003;
+      base = 32'h0058_0000 + 32'(1024 * $urandom_range(255)) + 32'($urandom_range(1023));
+      write_register(ADDRESS_CONFIG, config_value);
+      write_register(ADDRESS_BASE, base);
+
+      // the pclk edge inside the cycle, 20 pclk cycles ahead, and the clk edge before it
+      @(posedge pclk);
+      pclk_edge = $realtime + 20.0 * PCLK_PERIOD;
+      clk_edge = clk_rise_time + $floor((pclk_edge - clk_rise_time) / clk_period) * clk_period;
+      if (pclk_edge - clk_edge < 0.004) begin
+        fail($sformatf("%s: pclk and clk edges coincide", what));
+        return;
+      end
+      release_time = clk_edge - (real'(count) - 0.25) * clk_period;
+
+      // rst_n for six cycles, START written in it or in the sweep, then presetn
+      #(release_time - 6.0 * clk_period - $realtime);
+      assert_clk_reset();
+      start_uncertain = 1'b1;
+      fork
+        apb_access(1'b1, ADDRESS_COMMAND, 32'd1, data, error, completed);
+        begin
+          #(release_time - $realtime);
+          release_clk_reset();
+          #((clk_edge + pclk_edge) / 2.0 - $realtime);
+          presetn = 1'b0;
+          apb_reset_fall_time = $realtime;
+          model.reset_apb();
+          #(4.0 * PCLK_PERIOD);
+          presetn = 1'b1;
+        end
+      join
+      if (completed && apb_complete_time > apb_reset_fall_time)
+        fail({what, ": START completed through presetn"});
+
+      // first access after presetn, then the outcome
+      read_register(ADDRESS_STATUS, status, 1'b0, 1'b1);
+      check_not_init(what, status);
+      read_register(ADDRESS_STATUS, status);
+      case (status[3:0])
+        STATE_AGGREGATE: begin
+          // taken with the written CONFIG and BASE
+          model.config_register = config_value;
+          model.base_register = base;
+          open_column();
+          model.reset_apb();
+          start_uncertain = 1'b0;
+          for (int n = 0; n < 200; n++)
+            keys.push_back(base - 32'd100 + 32'($urandom_range(1300)));
+          plan = forced_plan(keys, base, 1'b1);
+          queue_column(plan);
+          finish_column(what);
+          check_register(ADDRESS_COLUMN_BASE, base, what);
+        end
+        STATE_IDLE: begin
+          start_uncertain = 1'b0;
+          if (status != STATUS_RESET)
+            fail($sformatf("%s: STATUS %08h with no START, expected %08h", what, status, STATUS_RESET));
+          check_registers(what);
+        end
+        default: begin
+          fail($sformatf("%s: STATUS %08h after presetn, but a START may be taken only with the CONFIG %08h and BASE %08h %s",
+                         what, status, config_value, base, "written before it"));
+          // run out the column that the reset CONFIG gives
+          if (status[3:0] == STATE_SAMPLE) begin
+            open_column();
+            start_uncertain = 1'b0;
+            for (int n = 0; n < 200; n++)
+              keys.push_back(32'h0009_0000 + 32'($urandom_range(700)));
+            plan = sampled_plan(keys, keys, 8'h80, 1'b0);
+            queue_column(plan);
+            finish_column({what, ", column run out"});
+          end
+          else
+            finish_bench();
+        end
+      endcase
+      start_uncertain = 1'b0;
+      check_irq(what);
+      clear_status();
+    endtask
+
+    task automatic test_reset_waiting_start();
+      steady_traffic();
+      source_garbage_percent = 100;
+      // the sweep ends at about edge 130 after the release: two synchronizer stages and 128 rows
+      for (int count = 126; count <= 134; count++)
+        waiting_start_round(count, $sformatf("presetn before clk edge %0d after rst_n with a START waiting", count));
     endtask
 
     // TEST MODE
@@ -2961,6 +3290,80 @@ module gbu_tb;
       end
     endtask
 
+    // VOTE COUNT LIMIT
+    // More than 2^20 sampled keys of one block take the count of both votes to 2^20 - 1, where it
+    // stays, so the keys after them cannot take the candidate away. Unsorted: 2^20 keys of the range
+    // low to low + 999 (low first), then a far key and two keys of the range in the last beat.
+    // Sorted: 1,100 of each key of the range in ascending order, then 60,000 ascending keys 2^24
+    // above it. The base must be low, and no key of the range may be dropped in the aggregation pass.
+    task automatic vote_limit_column(bit sorted);
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] low;
+      bit [31:0] status;
+      string what;
+      int polls;
+
+      what = "2^20 sampled keys of one range, then a far key and two keys of the range";
+      if (sorted)
+        what = "1,100,000 sorted keys of one range, then 60,000 sorted keys far above it";
+      low = 32'h0100_0000 + 32'(2048 * $urandom_range(4095));
+      if (sorted) begin
+        for (int k = 0; k < 1000; k++)
+          repeat (1100)
+            keys.push_back(low + 32'(k));
+        for (int n = 0; n < 60000; n++)
+          keys.push_back(low + 32'h0100_0001 + 32'(n / 60));
+      end
+      else begin
+        keys.push_back(low);
+        for (int n = 1; n < 1 << 20; n++)
+          keys.push_back(low + 32'($urandom_range(999)));
+        keys.push_back(low + 32'h1000_0000);
+        keys.push_back(low + 32'd999);
+        keys.push_back(low + 32'd990);
+      end
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_SAMPLE, 1'($urandom())};
+      plan.base_value = $urandom();
+      pack_keys(keys, plan.sample_beats);
+      plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
+      keys.delete();
+      for (int k = 0; k < 1000; k++)
+        keys.push_back(low + 32'(k));
+      shuffle_keys(keys);
+      beats_from_keys(keys, plan.aggregate_beats);
+
+      // the sampling pass, and COLUMN_BASE once DECIDE has ended
+      steady_traffic();
+      setup_column(plan);
+      queue_beats(plan.sample_beats, 1'b0);
+      start_column();
+      wait (source_queue.size() == 0);
+      polls = 0;
+      do begin
+        wait_pclk(4);
+        read_register(ADDRESS_STATUS, status);
+        polls++;
+      end while (status[3:0] != STATE_AGGREGATE && polls < 100);
+      if (status[3:0] != STATE_AGGREGATE)
+        fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
+      if (model.hash_only || model.column_base != low)
+        fail($sformatf("bench: %s gives base %08h in the reference model", what, model.column_base));
+      check_register(ADDRESS_COLUMN_BASE, low, what);
+
+      // the aggregation pass, every key of the range direct
+      queue_beats(plan.aggregate_beats, 1'b1);
+      finish_column(what);
+      if (model.drop_count != 0)
+        fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+    endtask
+
+    task automatic test_vote_limit();
+      vote_limit_column(1'b0);
+      vote_limit_column(1'b1);
+    endtask
+
     // Every set of lanes with one key, in every direct bank and both overflow banks, so that each
     // bank takes folded updates of one to four tuples and each lane order decides MIN or MAX. The
     // key of the set is new in every beat; the other lanes take fixed keys of other banks.
@@ -3135,8 +3538,10 @@ module gbu_tb;
 
   gbu_bench bench;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_rise_time = $realtime;
+  end
 
   always @(negedge clk)
     if (bench_running) begin
@@ -3209,8 +3614,10 @@ module gbu_tb;
     clk_reset_fall_time = 0;
     clk_reset_rise_time = 0;
     apb_reset_fall_time = 0;
+    clk_rise_time = 0;
     apb_busy = 1'b0;
     apb_abort = 1'b0;
+    apb_hold_bus = 1'b0;
     apb_cycle = 0;
     apb_complete_time = 0;
     apb_normal_cycles = 0;
@@ -3223,8 +3630,9 @@ module gbu_tb;
 
     // about three times the length of each run
     case (test_name)
-      "directed": watchdog_cycles = 750000;
-      "sampler": watchdog_cycles = 700000;
+      "directed": watchdog_cycles = 1750000;
+      "sampler": watchdog_cycles = 1700000;
+      "vote_limit": watchdog_cycles = 1700000;
       "reset_access": watchdog_cycles = 600000;
       "table_full": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 100000;
@@ -3261,7 +3669,10 @@ module gbu_tb;
     bench.wait_idle("power-on");
 
     case (test_name)
-      "directed": bench.test_directed();
+      "directed": begin
+        bench.test_directed();
+        bench.vote_limit_column(1'b1);
+      end
       "table_full": begin
         bench.test_table_full();
         bench.test_large_counts();
@@ -3270,6 +3681,7 @@ module gbu_tb;
       "sampler": begin
         bench.test_histogram();
         bench.test_random(16, 0, 2, 1500);
+        bench.vote_limit_column(1'b0);
       end
       "overflow": begin
         bench.test_overflow_spacing();
@@ -3277,13 +3689,24 @@ module gbu_tb;
         bench.test_random(12, 3, 5, 1500);
       end
       "workload": bench.test_workload();
-      "reset_clk": bench.test_reset_random(1'b1, 1'b0, 8);
+      "reset_clk": begin
+        bench.test_reset_random(1'b1, 1'b0, 8);
+        bench.test_reset_handshakes();
+      end
       "reset_apb": bench.test_reset_random(1'b0, 1'b1, 8);
       "reset_both": begin
         bench.test_reset_random(1'b1, 1'b1, 8);
         bench.test_test_mode();
+        bench.test_reset_waiting_start();
       end
-      "reset_access": bench.test_reset_access();
+      "reset_access": begin
+        bench.test_reset_access();
+        bench.test_reset_completion();
+      end
+      "reset_handshakes": bench.test_reset_handshakes();
+      "reset_completion": bench.test_reset_completion();
+      "reset_waiting_start": bench.test_reset_waiting_start();
+      "vote_limit": bench.test_vote_limit();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
