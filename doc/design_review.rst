@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and later by a second reading of the plan. Each row is a fault shown with a failing case, the fix
-now in the specification, and the test or run that covers it. Bench runs are named by their
+now in the specification, and the test or run that covers it. The last five rows are faults of the
+RTL and of the sign-off constraints found after run 22's layout. Bench runs are named by their
 plusargs (``test=NAME``); the latency bench is ``make latency``.
 
 .. list-table::
@@ -122,7 +123,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
    * - The interface description and the specification still called ``tuple_ready`` a
        flip-flop after that change
      - Minor
-     - Both now say it is logic after flip-flops with no path from any input
+     - Both now say it is logic after flip-flops with no path from any input other than
+       ``rst_n``
      - The interface description (ports) and the specification (Admission), as they stand at
        release 1.0.1
    * - A clock gate's clock pin sits above its gated branch, so the registers that launch its
@@ -208,3 +210,38 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Minor
      - Both sections name the pair index and the key gates' enables
      - The specification, Clocking and crossings and Clock tree, as they stand at release 1.1
+   * - ``rst_n`` falls inside a cycle in which ``tuple_ready`` or ``result_valid`` is high, and
+       the port stays high up to the next ``clk`` edge, where a beat or a group is taken in reset
+     - Serious
+     - Each stream handshake is gated by a reset synchronizer of ``rst_n`` of its own at its edge,
+       which asserts with ``rst_n`` (specification, Resets)
+     - ``test=reset_handshakes`` (in ``test=reset_clk``), with ``rst_n`` in each quarter of the
+       cycle after an open beat or group; both ports are checked at every edge with ``rst_n`` low
+   * - ``presetn`` falls in the cycle in which ``pready`` is high, and a master that keeps ``psel``
+       and ``penable`` sees the access complete at the next edge, in reset
+     - Serious
+     - ``pready`` is gated by the ``pclk`` domain's synchronized reset, which asserts with
+       ``presetn``
+     - ``test=reset_completion`` (in ``test=reset_access``): twelve accesses to ``pclk`` and ``clk``
+       registers and unmapped addresses
+   * - After 2^20 keys of one block the 20-bit vote count wraps to zero, and the next key of
+       another block takes the candidate over: a long sampling pass of a dense range gets a base
+       among the outliers and drops tuples
+     - Serious
+     - The count saturates at 2^20 - 1, key by key in lane order (specification, Base choice)
+     - ``test=vote_limit``: an unsorted column in ``test=sampler`` and a sorted one in
+       ``test=directed``, each checking COLUMN_BASE and the aggregation pass against the model
+   * - A START that waits out the init sweep is taken at the first ``clk`` edge after ``presetn``
+       falls, and a ``pclk`` edge before it has already reset CONFIG and BASE, so the column runs
+       with values that were never written, or ``state`` takes a mix of two
+     - Serious
+     - CONFIG and BASE are cleared only from the second ``pclk`` edge of the reset, when the
+       request has been withdrawn in ``clk``, and no write takes effect in reset
+     - ``test=reset_waiting_start`` (in ``test=reset_both``), with ``presetn`` placed before each
+       of the edges around the end of the sweep
+   * - No sign-off mode timed ``scan_en``: shift mode held it at 1 and the functional mode at 0,
+       so its paths to the scan enables and clock gates had no setup or hold check
+     - Serious
+     - The shift constraints leave ``scan_en`` free with its 2 ns budget against each clock
+       (specification, Scan)
+     - Sign-off ``slack`` in shift mode at every corner, on the next layout

@@ -25,9 +25,10 @@ each clock domain.
      - 4 ``pclk`` cycles
      - ``pclk`` and ``clk``
 
-After ``rst_n`` the block clears its tables for 128 cycles plus the synchronizer delay. During
-that time ``tuple_ready`` and ``result_valid`` are low and APB accesses to ``clk`` registers wait
-with ``pready`` low.
+``tuple_ready`` and ``result_valid`` are low from the assertion of ``rst_n``, and ``pready``
+from the assertion of ``presetn``. After ``rst_n`` rises the block clears its tables for 128
+cycles plus the synchronizer delay. During that time ``tuple_ready`` and ``result_valid`` stay
+low and APB accesses to ``clk`` registers wait with ``pready`` low.
 
 Port timing
 -----------
@@ -67,17 +68,18 @@ each corner, and every minimum delay is zero.
      - 5 ns
      - 5 ns
    * - every port in scan shift
-     - ``clk`` or ``pclk``
+     - ``clk`` or ``pclk``, ``scan_en`` both
      - 2 ns
      - 2 ns
 
 ``rst_n`` and ``presetn`` are asynchronous and have no budget. The constraints drive every input
-from a BUFx2_ASAP7_75t_L and put a 10 fF load on every port. ``result_valid``, ``result_data``
-and ``result_last`` come straight from flip-flops. ``tuple_ready`` comes from a few gates after
-the admission flip-flops and has no path from any input. Because ``tuple_ready`` is decided from
-the beat on the pins, ``tuple_valid``, ``tuple_mask``, ``tuple_last`` and every key bit feed the
-admission compares as well as the capture flip-flops. The value bits feed only the capture
-flip-flops.
+from a BUFx2_ASAP7_75t_L and put a 10 fF load on every port. ``result_data`` and ``result_last``
+come straight from flip-flops. ``result_valid`` comes from a flip-flop through a gate, which
+the port's own reset synchronizer of ``rst_n`` closes. ``tuple_ready`` comes from a few gates
+after the admission flip-flops, and its only path from an input is from ``rst_n`` through the
+port's own reset synchronizer. Because ``tuple_ready`` is decided from the beat on the pins,
+``tuple_valid``, ``tuple_mask``, ``tuple_last`` and every key bit feed the admission compares as
+well as the capture flip-flops. The value bits feed only the capture flip-flops.
 
 Tuple stream from the scanner
 -----------------------------
@@ -313,21 +315,8 @@ budget counts from the reference pin's late arrival. Every other worst path is i
 Scan shift in OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~
 
-The shift SDC holds ``scan_en`` at 1, and with it the test enable (SE) of every clock gate. OpenSTA
-passes no clock edge through a gate whose SE is held at 1. With that SDC alone, the registers
-behind the 245 gates get no clock, and neither does the ``clk`` reference pin. The gates' clock
-arcs do not depend on SE, so after reading the SDC we hold each SE at 0, and the clock then
-reaches every register as in shift:
-
-.. code-block:: tcl
-
-   read_sdc gbu_shift.sdc
-   set_propagated_clock [all_clocks]
-   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~ICG*"] \
-     -filter "lib_pin_name==SE"]
-
-``make timing-reports`` and ``make views-check`` do the same, and their shift figures then equal
-sign-off's at every corner.
+The shift SDC leaves ``scan_en`` free (specification, section Scan), so OpenSTA passes the clock
+through every clock gate and times the mode from that SDC alone, with propagated clocks.
 
 Liberty models
 ~~~~~~~~~~~~~~

@@ -36,7 +36,8 @@ Ports
      - 1
      - ``clk``
      - The unit takes the beat at the next edge; driven by logic after flip-flops, with no path
-       from any input, so it may change during the cycle and settles within the output budget
+       from any input other than ``rst_n``, so it may change during the cycle and settles within
+       the output budget
    * - ``tuple_key``
      - in
      - 128
@@ -164,6 +165,8 @@ A group is taken at a rising edge where ``result_valid`` and ``result_ready`` ar
 While ``result_valid`` is high and the group is not taken, ``result_data`` and ``result_last``
 hold. Groups appear in drain order (specification, section Drain). With ``result_ready`` held
 high the stream carries one group a cycle, except for gaps where empty entries are skipped.
+Each group leaves once the drain has found the next non-empty entry or read the last entry, so
+the last group leaves at the end of the scan.
 
 A column with no groups produces exactly one beat with ``result_data`` zero and ``result_last``
 set.
@@ -172,9 +175,13 @@ APB
 ---
 
 APB3 with wait states. An access to a register in the ``pclk`` domain completes in its first
-access cycle. An access to a register in the ``clk`` domain crosses by handshake and holds
-``pready`` low until the ``clk`` side answers, typically 4 to 6 ``pclk`` cycles. An address
-that is not in the map completes at once with ``pslverr`` set; a read of it returns zero.
+access cycle, except that an access in the first two ``pclk`` cycles after ``presetn`` rises
+waits up to two cycles, until the domain leaves reset. An access to a register in the ``clk``
+domain crosses by handshake. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz it holds
+``pready`` low for 4 ``pclk`` cycles, at most 6 in the first access after ``presetn``, and until
+the init sweep ends after ``rst_n``. An address that is not in the map completes at once with
+``pslverr`` set; a read of it returns zero. A write to a read-only register completes without
+``pslverr`` and has no effect.
 
 Registers
 ~~~~~~~~~
@@ -261,7 +268,8 @@ Registers
      - ``clk``
      - R
      - 0
-     - Groups emitted by the drain; final once DONE is set
+     - Groups passed towards the result stream, up to four ahead of those taken; final once DONE
+       is set
    * - 0x030
      - DROP_COUNT
      - ``clk``
@@ -269,9 +277,11 @@ Registers
      - 0
      - Tuples dropped because the overflow table was full
 
-SAMPLE_MIN, SAMPLE_MAX and SAMPLE_COUNT are zero when a column skips sampling. The counters are
-32 bits and wrap. START clears the counters, COLUMN_BASE, HASH_ONLY, DONE and ERROR. Signed
-fields do not exist; SAMPLE_MIN and SAMPLE_MAX compare keys as unsigned numbers.
+SAMPLE_MIN, SAMPLE_MAX and SAMPLE_COUNT read zero from START until DECIDE ends, and stay zero
+when a column skips sampling. The counters are 32 bits and wrap. START clears the counters,
+COLUMN_BASE, HASH_ONLY, DONE and ERROR. Signed fields do not exist; SAMPLE_MIN and SAMPLE_MAX
+compare keys as unsigned numbers. In CONFIG, IRQ_ENABLE and STATUS, bits that the Fields column
+does not name read as zero and ignore writes.
 
 ``irq`` is high while (DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]). DONE and ERROR
 reach it through a synchronizer, so it follows a change of those bits within three ``pclk``
@@ -304,9 +314,13 @@ Where requests meet
    * - Read of a ``clk`` register during a ``clk`` reset
      - Waits with ``pready`` low until the init sweep ends, then returns the value after reset
    * - ``presetn`` during a ``clk`` register access
-     - The access is abandoned; a START may or may not have been taken (STATUS shows which)
+     - The access is abandoned; a START may or may not have been taken (STATUS shows which); a
+       START that was taken runs with the CONFIG and BASE written before ``presetn``
+   * - ``presetn`` during a ``pclk`` register access
+     - The access is abandoned and a write has no effect
    * - ``rst_n`` during a column
-     - The column is lost; results already taken stand; the stream ports go low
+     - The column is lost; results already taken stand; ``tuple_ready`` and ``result_valid`` go
+       low as ``rst_n`` falls
    * - ``presetn`` during a column
      - The column continues; IRQ_ENABLE returns to zero
 
@@ -314,6 +328,8 @@ Resets
 ------
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles with ``clk`` running, and ``presetn``
-for at least 4 ``pclk`` cycles with both clocks running. After ``rst_n`` rises, the init sweep
-takes 128 cycles plus the synchronizer delay; ``tuple_ready`` stays low and STATE reads as INIT
-until it ends. The first access after either reset is served normally.
+for at least 4 ``pclk`` cycles with both clocks running. ``tuple_ready`` and ``result_valid``
+are low from the assertion of ``rst_n``, and ``pready`` from the assertion of ``presetn``. After
+``rst_n`` rises, the init sweep takes 128 cycles plus the synchronizer delay. ``tuple_ready``
+stays low until it ends, and a STATUS read waits for it, so STATE never reads INIT. The first
+access after either reset is served normally.

@@ -74,11 +74,11 @@ which software can read.
 
 Two majority votes run side by side. Vote 0 works on 2,048-key blocks with index ``key[31:11]``.
 Vote 1 works on blocks offset by 1,024 keys, with index ``(key + 1024)[31:11]`` taken modulo
-2^32. Each vote is a Boyer-Moore majority vote with a candidate block and a 20-bit count: when
-the count is zero the key's block becomes the candidate with count one, a key in the candidate
-block adds one, and any other key subtracts one. A dense range of up to 1,024 keys always lies
-inside a single block of one of the two votes, so that vote keeps a stable candidate even when
-the range crosses a 1,024-key boundary.
+2^32. Each vote is a Boyer-Moore majority vote with a candidate block and a 20-bit count that
+saturates at 2^20 - 1: when the count is zero the key's block becomes the candidate with count
+one, a key in the candidate block adds one, and any other key subtracts one. A dense range of
+up to 1,024 keys always lies inside a single block of one of the two votes, so that vote keeps a
+stable candidate even when the range crosses a 1,024-key boundary.
 
 Each vote has a window of 4,096 keys that starts 1,024 keys below its candidate block
 (``window_start = block_start - 1024``, modulo 2^32). Within the window it keeps a histogram of
@@ -265,8 +265,10 @@ entries 0 to 3, then overflow bank 1 in the same way. The group key of a direct 
 ``B + offset`` modulo 2^32. Each entry with a non-zero COUNT is emitted as one result beat, and
 each entry read is then cleared: a direct row is written with zeros, an overflow slot's valid
 bit, S and C are cleared, and a stash entry is freed. The last beat emitted carries
-``result_last``. A column with no groups emits one beat with all data bits zero and
-``result_last`` set, which the consumer treats as the end of the column and not as a group.
+``result_last``. The drain holds each group until it has found the next non-empty entry or read
+the last entry, since only then is it known whether the group is the last. A column with no
+groups emits one beat with all data bits zero and ``result_last`` set, which the consumer treats
+as the end of the column and not as a group.
 
 ``result_ready`` drives the load enable of the result register directly. A two-entry buffer
 behind it absorbs the drain's read pipeline, so the stream carries one group a cycle while
@@ -295,7 +297,8 @@ half of the crossing that faces it.
        finished, then completes with the values after reset
    * - ``presetn``
      - 4 cycles of ``pclk``, with ``pclk`` and ``clk`` running
-     - APB registers to their reset values, the APB access in progress, the crossing
+     - APB registers to their reset values (CONFIG and BASE from the second ``pclk`` edge of the
+       reset), the APB access in progress, the crossing
      - A running column continues; its status stays in the ``clk`` domain
    * - both
      - the longer of the two
@@ -482,7 +485,11 @@ before, so a chain of N flip-flops inverts its data N times. Each scan port has 
 pin. The ``clk`` chains hold 934 or 935 flip-flops and the ``pclk`` chain 97 (15,054 in all, runs 06 and 11).
 
 During shift, ``test_mode`` is high (the reset synchronizers are bypassed, so ``rst_n`` and
-``presetn`` are held high) and ``scan_en`` is high, which opens every clock gate.
+``presetn`` are held high) and ``scan_en`` is high, which opens every clock gate. The shift
+constraints hold ``test_mode``, ``rst_n`` and ``presetn`` at 1 and leave ``scan_en`` free, with
+its 2 ns budget against each clock. Sign-off therefore times ``scan_en`` to every scan enable and
+clock gate for setup and hold, every clock gate passes the clock, and the functional paths are
+timed as well at the shift period.
 
 Clock tree
 ----------
