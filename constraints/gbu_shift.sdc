@@ -50,9 +50,6 @@ set_input_delay -min 0 {*}$apb_outside $pclk_inputs
 set pclk_outputs [get_ports {prdata[*] pready pslverr irq scan_out[16]}]
 set_output_delay -max 2000 {*}$apb_outside $pclk_outputs
 set_output_delay -min 0 {*}$apb_outside $pclk_outputs
-# scan_en also enables chain 16 and the pclk clock gates, so it is timed against pclk too
-set_input_delay -max 2000 {*}$apb_outside -add_delay [get_ports scan_en]
-set_input_delay -min 0 {*}$apb_outside -add_delay [get_ports scan_en]
 
 # CROSSINGS
 # The functional data inputs of the registers stay timed while shifting, so the pclk to clk handshake data keeps
@@ -60,11 +57,8 @@ set_input_delay -min 0 {*}$apb_outside -add_delay [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The clk to pclk status handshake keeps the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The clk to pclk status handshake keeps the same bound. It starts at the clk registers, because scan_en, which is
+# referred to clk, is timed to the pclk registers as well, with both clocks in phase while shifting.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # Asynchronous clocks, no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# scan_en is timed against the clock of each register that it reaches, by the input delay of that clock, so its
-# delay on the other clock starts no crossing.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]

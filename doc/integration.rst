@@ -68,7 +68,7 @@ each corner, and every minimum delay is zero.
      - 5 ns
      - 5 ns
    * - every port in scan shift
-     - ``clk`` or ``pclk``, ``scan_en`` both
+     - ``clk`` or ``pclk`` (``scan_en``: ``clk``)
      - 2 ns
      - 2 ns
 
@@ -184,7 +184,7 @@ Scan
 
 The block has 16 scan chains on ``clk`` and one on ``pclk`` (``scan_in[16]`` and
 ``scan_out[16]``). ``scan_en`` and ``test_mode`` must be low in functional use. In scan shift
-both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and ``rst_n`` and ``presetn``
+both clocks run at 100 MHz in phase, ``scan_en`` and ``test_mode`` are high, and ``rst_n`` and ``presetn``
 are held high. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset
 synchronizers, which are the only flip-flops outside the chains.
 

@@ -486,10 +486,10 @@ pin. The ``clk`` chains hold 934 or 935 flip-flops and the ``pclk`` chain 97 (15
 
 During shift, ``test_mode`` is high (the reset synchronizers are bypassed, so ``rst_n`` and
 ``presetn`` are held high) and ``scan_en`` is high, which opens every clock gate. The shift
-constraints hold ``test_mode``, ``rst_n`` and ``presetn`` at 1 and leave ``scan_en`` free, with
-its 2 ns budget against each clock. Sign-off therefore times ``scan_en`` to every scan enable and
-clock gate for setup and hold, every clock gate passes the clock, and the functional paths are
-timed as well at the shift period.
+constraints hold ``test_mode``, ``rst_n`` and ``presetn`` at 1, run both clocks at 100 MHz in
+phase, and leave ``scan_en`` free with its 2 ns budget on ``clk``. Sign-off therefore times
+``scan_en`` to every scan enable and clock gate of both domains for setup and hold, every clock
+gate passes the clock, and the functional paths are timed as well at the shift period.
 
 Clock tree
 ----------
