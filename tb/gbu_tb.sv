@@ -3359,9 +3359,75 @@ module gbu_tb;
         fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
     endtask
 
+    // The range low to low + 999 lies inside one block of vote v and straddles a block boundary of
+    // the other vote, so only vote v can hold the range. 1,049 of each key of the range in ascending
+    // order take vote v to 2^20 - 1 with 424 keys to spare, and bring the other vote back to zero.
+    // 4,000 ascending keys of one block 2^24 above follow. A count that left 2^20 - 1 would hold at
+    // most 424 when they start and lose the candidate to them. The base must be low (specification,
+    // Base choice, rule 1), and no key of the range may be dropped in the aggregation pass.
+    task automatic vote_limit_alone(int v);
+      column_plan plan;
+      bit [31:0] keys [$];
+      bit [31:0] start;
+      bit [31:0] low;
+      bit [31:0] status;
+      string what;
+      int polls;
+
+      what = $sformatf("1,049,000 sorted keys of a range inside one block of vote %0d only, then 4,000 far keys", v);
+      start = 32'h0100_0000 + 32'(2048 * $urandom_range(4095));
+      low = start + ((v == 0) ? 32'd524 : 32'd1548);
+      for (int k = 0; k < 1000; k++)
+        repeat (1049)
+          keys.push_back(low + 32'(k));
+      for (int n = 0; n < 4000; n++)
+        keys.push_back(start + 32'h0100_0001 + 32'(n / 4));
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_SAMPLE, 1'($urandom())};
+      plan.base_value = $urandom();
+      pack_keys(keys, plan.sample_beats);
+      plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
+      keys.delete();
+      for (int k = 0; k < 1000; k++)
+        keys.push_back(low + 32'(k));
+      shuffle_keys(keys);
+      beats_from_keys(keys, plan.aggregate_beats);
+
+      // the sampling pass, and COLUMN_BASE once DECIDE has ended
+      steady_traffic();
+      setup_column(plan);
+      queue_beats(plan.sample_beats, 1'b0);
+      start_column();
+      // The wait on the queue slows the simulation in every cycle, so it starts only once the pass
+      // can have ended.
+      wait_clk(plan.sample_beats.size());
+      wait (source_queue.size() == 0);
+      polls = 0;
+      do begin
+        wait_pclk(4);
+        read_register(ADDRESS_STATUS, status);
+        polls++;
+      end while (status[3:0] != STATE_AGGREGATE && polls < 100);
+      if (status[3:0] != STATE_AGGREGATE)
+        fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
+      if (model.hash_only || model.column_base != low || model.vote_count[v] != 20'hFFFFF - 20'd4000
+          || model.vote_count[1 - v] != 20'd4000)
+        fail($sformatf("bench: %s gives base %08h and counts %0d and %0d in the reference model", what,
+                       model.column_base, model.vote_count[0], model.vote_count[1]));
+      check_register(ADDRESS_COLUMN_BASE, model.column_base, what);
+
+      // the aggregation pass, every key of the range direct
+      queue_beats(plan.aggregate_beats, 1'b1);
+      finish_column(what);
+      if (model.drop_count != 0)
+        fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+    endtask
+
     task automatic test_vote_limit();
       vote_limit_column(1'b0);
       vote_limit_column(1'b1);
+      vote_limit_alone(0);
+      vote_limit_alone(1);
     endtask
 
     // Every set of lanes with one key, in every direct bank and both overflow banks, so that each
@@ -3632,9 +3698,10 @@ module gbu_tb;
     case (test_name)
       "directed": watchdog_cycles = 1750000;
       "sampler": watchdog_cycles = 1700000;
-      "vote_limit": watchdog_cycles = 1700000;
+      "vote_limit": watchdog_cycles = 3300000;
       "reset_access": watchdog_cycles = 600000;
-      "table_full": watchdog_cycles = 250000;
+      "table_full": watchdog_cycles = 1000000;
+      "overflow": watchdog_cycles = 1100000;
       "workload": watchdog_cycles = 100000;
       default: watchdog_cycles = 400000;
     endcase
@@ -3676,6 +3743,7 @@ module gbu_tb;
       "table_full": begin
         bench.test_table_full();
         bench.test_large_counts();
+        bench.vote_limit_alone(0);
       end
       "random": bench.test_random(12, 0, 5, 2500);
       "sampler": begin
@@ -3687,6 +3755,7 @@ module gbu_tb;
         bench.test_overflow_spacing();
         bench.test_spilled_streams();
         bench.test_random(12, 3, 5, 1500);
+        bench.vote_limit_alone(1);
       end
       "workload": bench.test_workload();
       "reset_clk": begin
