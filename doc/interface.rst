@@ -314,8 +314,9 @@ Where requests meet
    * - Read of a ``clk`` register during a ``clk`` reset
      - Waits with ``pready`` low until the init sweep ends, then returns the value after reset
    * - ``presetn`` during a ``clk`` register access
-     - The access is abandoned; a START may or may not have been taken (STATUS shows which); a
-       START that was taken runs with the CONFIG and BASE written before ``presetn``
+     - The access is abandoned; a START or a STATUS write may or may not have taken effect
+       (STATUS shows which); a START that was taken runs with the CONFIG and BASE written before
+       ``presetn``
    * - ``presetn`` during a ``pclk`` register access
      - The access is abandoned and a write has no effect
    * - ``rst_n`` during a column

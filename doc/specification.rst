@@ -311,7 +311,9 @@ are bypassed and the APB side samples ``rst_n`` only at ``pclk`` edges, so ``rst
 be held for 4 cycles of ``pclk`` as well. No port takes a transfer while
 the logic behind it is in reset: ``tuple_ready`` and ``result_valid`` are low from the assertion
 of ``rst_n`` until the init sweep ends, and an APB access is not completed while either domain
-behind it is in reset.
+behind it is in reset. Each stream port's handshake is gated by a reset synchronizer of its own,
+placed at the port's driver, so the gate closes as ``rst_n`` falls and adds one gate to the port's
+path.
 
 Clocking and crossings
 ----------------------
@@ -625,7 +627,8 @@ Derived budgets
    * - Tuple pins to the admission registers
      - about 280 ps for the range compare and the bank match of each pair of lanes
    * - Admission registers to ``tuple_ready``
-     - 1,000 - 650 - 30 ps, about 320 ps, for the charge count, the limit check and the port buffer
+     - 1,000 - 650 - 30 ps, about 320 ps, for the charge count, the limit check, the port reset
+       gate and the port buffer
    * - ``result_ready`` to the result register enable
      - 1,000 - 450 - 30 ps, about 500 ps, fanning out to 162 flops
    * - Crossbar issue
