@@ -261,3 +261,13 @@ routed run are sign-off's, on the extracted layout.
      - 0 (router), 0 (deck, 88 windows)
      - 14,300
      - ``22_eco_third_attempt.rst``
+   * - 23
+     - 2794b60
+     - release 1.1 with the RTL repairs: clean clone of 2794b60, ``make signoff`` from an empty folder, moved to b42c098 (port reset synchronizers placed at their ports) after its first clock tree; detailed route running when recorded
+     - -9.53 (global route)
+     - -11.3 (global route)
+     - -11.61 ps (global route)
+     - 0 (global route)
+     - not reached
+     - 14,580 (global route, design area less the macros)
+     - ``23_rtl_repairs.rst``

@@ -22,20 +22,31 @@ north and the scan ports on the south. The ruler is 50 um.
 
 **Signed off and released as 1.0 (commit 509ae77), with its hand-off views and reports
 re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure in this file
-comes from that layout (run 16) unless it names another run. The commits on main after 61e79ba
-hold the work of release 1.1 (Release 1.1, below): new clock gates in the RTL, a centred power
-grid, a clock tree without dummy loads, a root buffer at the `clk` pin, an ECO power step, and
-the ECO and feed-point changes that runs 20 to 22 called for.
+comes from that layout (run 16) unless it names another run.
 
-Release 1.1's layout passed sign-off in run 22, but is not yet signed off in the sense of the
-requirements (a clean checkout's `make signoff`), and not released. Run 22 (`runs/22_eco_third_attempt.rst`,
-commit c0b49fe) ended **SIGNOFF PASS at `gbu`** with 16.46 mW of standard cells on the workload,
-29.1% under release 1.0's 23.21 mW, but with setup +0.46 ps at SS and hold +0.76 ps at FF. Its
-base stages are run 20's, a clean checkout of f8da689 built from an empty folder, whose stage
-inputs equal c0b49fe's; only the ECO, the checks and sign-off ran in run 22. No run has yet
-built the release-1.1 commit from an empty folder, which release 1.1 needs. `signoff run
---release` passed on run 22's layout (30 passed, record 17 of 17). Run 20 (that clean checkout
-with the ECO as it then was) and run 21 (the next ECO) failed.
+Releases 1.0 and 1.0.1 carry four faults of the RTL and one of the sign-off constraints, which
+main mends (Design review, last five rows; each RTL fault has a bench test that fails on the
+RTL before the repair):
+
+- `tuple_ready` and `result_valid` stay high up to the first `clk` edge after `rst_n` falls, so
+  a beat or a group can be taken in reset (`test=reset_handshakes`).
+- `pready` stays high up to the first `pclk` edge after `presetn` falls, so an access can
+  complete in reset (`test=reset_completion`).
+- The sampler's 20-bit vote count wraps after 2^20 keys of one block, so a long sampling pass
+  of a dense range can lose its base and drop tuples (`test=vote_limit`, `vote_limit_alone`).
+- A START that waits out the init sweep runs with the reset CONFIG and BASE when `presetn`
+  falls just before the sweep ends (`test=reset_waiting_start`).
+- No sign-off mode times `scan_en`: shift mode holds it at 1 and the functional mode at 0.
+
+Main holds release 1.1, which is not signed off: the power work of runs 19 to 22 (clock gates
+in the RTL, a centred power grid, a clock tree without dummy loads, the ECO's power step) and
+these repairs. No layout of main's RTL has yet passed sign-off (Release 1.1, below). Run 23
+(`runs/23_rtl_repairs.rst`) builds main's layout (commit b42c098, whose layout inputs are
+main's) from an empty folder with `make signoff`. When this file was last written it had
+passed global route with no overflow, setup -9.5 ps at SS and hold -11.6 ps at FF in the flow's
+own report, and its base detailed route was running; the ECO, the checks and sign-off follow. Run 22's layout (commit c0b49fe, RTL without
+the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
+workload, 29.1% under release 1.0, and is not released.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -142,17 +153,13 @@ Closed:
   routes make up two thirds of the time. The ECO routes every net again whenever its repair
   changed any, because the incremental route stopped on pins without access point in runs 08,
   10 and 12.
-- The shift-mode timing reports now time every register. `constraints/gbu_shift.sdc` holds
-  `scan_en` at 1, and with it the test enable (SE) of all 206 clock gates; OpenSTA passes no
-  clock edge through a gate so held, so the release run's `make timing-reports` left 12,584 of
-  the 15,054 scan inputs without a hold check and gave 10.3 ps of shift-mode hold at FF against
-  sign-off's 5.9 ps. `flow/timing_report.tcl` (changed after the release commit) now holds
-  those SE pins at 0 in its own session, which leaves the gates' clock arcs as they are, and
-  stops when a scan input has no hold check while `scan_en` is held at 1 (seen to stop with the
-  change turned off, `TIMING_KEEP_GATE_ENABLES=1`). Made again on run 16's layout, its shift
-  figures equal sign-off's at every corner: hold 5.9, 12.9 and 20.4 ps at FF, TT and SS
-  (`runs/16_timing_excerpt.txt`). The handed-off shift SDC is unchanged, so an OpenSTA run on it
-  needs the same step (integration notes).
+- The shift-mode timing reports time every register. Release 1.0's `constraints/gbu_shift.sdc`
+  holds `scan_en` at 1, and with it the test enable (SE) of all 206 clock gates; OpenSTA passes
+  no clock edge through a gate so held, so the release run's `make timing-reports` left 12,584
+  of the 15,054 scan inputs without a hold check. `flow/timing_report.tcl` holds such SE pins at
+  0 in its own session, and made again on run 16's layout its shift figures equal sign-off's at
+  every corner (`runs/16_timing_excerpt.txt`). On main the shift SDC leaves `scan_en` free, so
+  the clock passes every gate from the SDC alone and that step finds nothing to hold.
 
 Open:
 
@@ -182,15 +189,14 @@ Open:
   layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
-- Release 1.1 passed sign-off on run 22's layout, which was not built from an empty folder, so it
-  is not yet signed off as a clean checkout's run, and not released
-  (Release 1.1). Its setup (+0.46 ps at SS) and hold (+0.76 ps at FF) margins are under 1 ps,
-  against release 1.0's +8.1 and +5.9 ps.
+- Release 1.1 is not signed off: no run of main's RTL has ended SIGNOFF PASS (Status). Run 22's
+  layout, of the RTL before the repairs, passed with setup +0.46 ps at SS and hold +0.76 ps at
+  FF, against release 1.0's +8.1 and +5.9 ps.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
   the sign-off figures move with the route: run 22's route took one scan link from +11.5 ps of
   hold to -2.1 ps and 14 register clock pins over the clock step's 50 ps at SS (up to 61.4 ps).
-  With the ECO, a clean
-  checkout's `make signoff` would take about 6 h 36 min, over the aim of 6 h.
+  With the ECO, a clean checkout's `make signoff` took about 6 h 36 min at eight threads (runs
+  20 and 22), over the aim of 6 h, so both detailed routes now run on 12 threads (Building).
 - The base flow leaves the register files' clock gates (ICGx1, LVT, 25 fF of macro clock pin)
   at 313 to 322 ps of slew at SS against 320 ps; the ECO's threshold-voltage step swaps them to
   SLVT. A stronger gate in the register-file wrapper would mend it in the RTL.
@@ -256,8 +262,26 @@ centre.
 Release 1.1 is to lower the standard-cell power on the workload at TT by at least 10% from
 release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
 `signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
-1.0. Its layout passed sign-off (run 22) but is not released, since no run has built its commit
-from an empty folder yet.
+1.0. It also takes the repairs of the four RTL faults and the shift-mode constraints (Status),
+which change the RTL and so need a new layout. Run 22's layout, of the RTL before the repairs,
+passed sign-off; no layout of release 1.1's RTL has yet.
+
+The repairs, with their tests in the Status list:
+
+- Each stream port's handshake is gated by a reset synchronizer of `rst_n` of its own, placed at
+  the port's driver after global placement.
+- `pready` is gated by the `pclk` domain's reset.
+- CONFIG and BASE are cleared from the second `pclk` edge of `presetn`, after the `clk` side has
+  dropped the request.
+- The vote count saturates at 2^20 - 1.
+- The shift constraints leave `scan_en` free and refer it to `clk`, and the `clk`-to-`pclk`
+  bound starts at the `clk` registers.
+
+Bench, coverage, mutants (after two better tests of the vote limit), the latency bench, the
+reset simulation, and the flow through global placement with its early sign-off pass in CI on
+them (commit 8034509). Run 23's first placement put the ready port's synchronizer 175 um from its
+port, 27.5 ps over the `tuple_ready` budget after the clock tree, which the placement hook now
+prevents.
 
 Run 20 (`runs/20_release_1_1.rst`) is a clean checkout of commit f8da689 (with the ECO
 threshold-voltage step of 37801c9) built by `make signoff` from an empty folder. Its sign-off
@@ -369,13 +393,15 @@ The project needs the installed `signoff` command, which is the project's sign-o
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 OpenSTA, KLayout (with its Python module in `$PYTHON_EXE`), Verilator, Icarus Verilog and
 ImageMagick's `convert` (for the picture). `make ci` is the test command: on a clean clone (`.ci/run`) it took
-15 min 21 s beside the synthesis and placement of another flow run (commit 01c7b07) and 13 min
+28 min 55 s for commit 2794b60 beside the synthesis and placement of run 23, 15 min 21 s beside the synthesis and placement of another flow run (commit 01c7b07) and 13 min
 41 s beside the final report and the ECO's first steps of run 14 (commit dfa2c56), with the
 function checks running beside the flow. `make signoff` builds the layout from the RTL and runs
 every check; from an empty build folder it took 5 h 28 min at eight threads in run 16, not
 counting a machine stop: the base flow 2 h 48 min (its detailed route 1 h 48 min at 37.3 GB),
 the ECO 2 h 9 min (its full detailed route 1 h 49 min at 35.8 GB) and the checks with sign-off
-31 min (run 14: 5 h 15 min). A stage runs again only when the content of its inputs changes
+31 min (run 14: 5 h 15 min). Both detailed routes now run on a fixed 12 threads
+(`ROUTE_THREADS` in `flow/flow.mk`) and the other stages on 8, since at eight threads runs 20 and
+22 came to about 6 h 36 min. A stage runs again only when the content of its inputs changes
 (`build/gbu/stamps`). So run 15, whose folder held run 14's base stages, built only the ECO, the
 checks and sign-off, in 2 h 39 min, and run 16, after the stop, went on from the stage that had
 not finished. Make `build/` a link to a
@@ -423,4 +449,4 @@ from both.
 | `flow/` | flow configuration, floorplan, macro and pin placement, power grid, scan, placement and clock-tree hooks, the ECO, reports, checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface description, integration notes with the west-edge pin table, design review, per-bank figures |
-| `runs/` | run table and records, the clock tree trial's patch, the layout picture, the sign-off record `signoff.csv` |
+| `runs/` | run table and records, the layout picture, the sign-off record `signoff.csv`, and two trial patches outside the build and CI: the clock tree trial (`10_clock_tree_trial.patch`, against commit d9396c3) and the ECO's incremental route (`18_eco_route_trial.patch`, against commit 830cffa) |
