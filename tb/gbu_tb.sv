@@ -3291,18 +3291,73 @@ module gbu_tb;
     endtask
 
     // VOTE COUNT LIMIT
+    // Runs one column whose sampling pass takes the keys given, and whose aggregation pass takes
+    // every key of the range low to low + 999 once, in random order. The base must be low, and no
+    // key of the range may be dropped. With v of 0 or 1, the reference model must also show vote v
+    // holding the range after 4,000 far keys, and v of -1 skips that.
+    task automatic vote_limit_check(bit [31:0] keys [$], bit [31:0] low, int v, bit wait_beats, string what);
+      column_plan plan;
+      bit [31:0] status;
+      int polls;
+
+      plan = new();
+      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_SAMPLE, 1'($urandom())};
+      plan.base_value = $urandom();
+      pack_keys(keys, plan.sample_beats);
+      plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
+      keys.delete();
+      for (int k = 0; k < 1000; k++)
+        keys.push_back(low + 32'(k));
+      shuffle_keys(keys);
+      beats_from_keys(keys, plan.aggregate_beats);
+
+      // the sampling pass, and COLUMN_BASE once DECIDE has ended
+      steady_traffic();
+      setup_column(plan);
+      queue_beats(plan.sample_beats, 1'b0);
+      start_column();
+      // The wait on the queue slows the simulation in every cycle, so it starts only once the pass
+      // can have ended.
+      if (wait_beats)
+        wait_clk(plan.sample_beats.size());
+      wait (source_queue.size() == 0);
+      polls = 0;
+      do begin
+        wait_pclk(4);
+        read_register(ADDRESS_STATUS, status);
+        polls++;
+      end while (status[3:0] != STATE_AGGREGATE && polls < 100);
+      if (status[3:0] != STATE_AGGREGATE)
+        fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
+      if (v < 0) begin
+        if (model.hash_only || model.column_base != low)
+          fail($sformatf("bench: %s gives base %08h in the reference model", what, model.column_base));
+        check_register(ADDRESS_COLUMN_BASE, low, what);
+      end
+      else begin
+        if (model.hash_only || model.column_base != low || model.vote_count[v] != 20'hFFFFF - 20'd4000
+            || model.vote_count[1 - v] != 20'd4000)
+          fail($sformatf("bench: %s gives base %08h and counts %0d and %0d in the reference model", what,
+                         model.column_base, model.vote_count[0], model.vote_count[1]));
+        check_register(ADDRESS_COLUMN_BASE, model.column_base, what);
+      end
+
+      // the aggregation pass, every key of the range direct
+      queue_beats(plan.aggregate_beats, 1'b1);
+      finish_column(what);
+      if (model.drop_count != 0)
+        fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+    endtask
+
     // More than 2^20 sampled keys of one block take the count of both votes to 2^20 - 1, where it
     // stays, so the keys after them cannot take the candidate away. Unsorted: 2^20 keys of the range
     // low to low + 999 (low first), then a far key and two keys of the range in the last beat.
     // Sorted: 1,100 of each key of the range in ascending order, then 60,000 ascending keys 2^24
-    // above it. The base must be low, and no key of the range may be dropped in the aggregation pass.
+    // above it.
     task automatic vote_limit_column(bit sorted);
-      column_plan plan;
       bit [31:0] keys [$];
       bit [31:0] low;
-      bit [31:0] status;
       string what;
-      int polls;
 
       what = "2^20 sampled keys of one range, then a far key and two keys of the range";
       if (sorted)
@@ -3323,40 +3378,7 @@ module gbu_tb;
         keys.push_back(low + 32'd999);
         keys.push_back(low + 32'd990);
       end
-      plan = new();
-      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_SAMPLE, 1'($urandom())};
-      plan.base_value = $urandom();
-      pack_keys(keys, plan.sample_beats);
-      plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
-      keys.delete();
-      for (int k = 0; k < 1000; k++)
-        keys.push_back(low + 32'(k));
-      shuffle_keys(keys);
-      beats_from_keys(keys, plan.aggregate_beats);
-
-      // the sampling pass, and COLUMN_BASE once DECIDE has ended
-      steady_traffic();
-      setup_column(plan);
-      queue_beats(plan.sample_beats, 1'b0);
-      start_column();
-      wait (source_queue.size() == 0);
-      polls = 0;
-      do begin
-        wait_pclk(4);
-        read_register(ADDRESS_STATUS, status);
-        polls++;
-      end while (status[3:0] != STATE_AGGREGATE && polls < 100);
-      if (status[3:0] != STATE_AGGREGATE)
-        fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
-      if (model.hash_only || model.column_base != low)
-        fail($sformatf("bench: %s gives base %08h in the reference model", what, model.column_base));
-      check_register(ADDRESS_COLUMN_BASE, low, what);
-
-      // the aggregation pass, every key of the range direct
-      queue_beats(plan.aggregate_beats, 1'b1);
-      finish_column(what);
-      if (model.drop_count != 0)
-        fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+      vote_limit_check(keys, low, -1, 1'b0, what);
     endtask
 
     // The range low to low + 999 lies inside one block of vote v and straddles a block boundary of
@@ -3364,15 +3386,12 @@ module gbu_tb;
     // order take vote v to 2^20 - 1 with 424 keys to spare, and bring the other vote back to zero.
     // 4,000 ascending keys of one block 2^24 above follow. A count that left 2^20 - 1 would hold at
     // most 424 when they start and lose the candidate to them. The base must be low (specification,
-    // Base choice, rule 1), and no key of the range may be dropped in the aggregation pass.
+    // Base choice, rule 1).
     task automatic vote_limit_alone(int v);
-      column_plan plan;
       bit [31:0] keys [$];
       bit [31:0] start;
       bit [31:0] low;
-      bit [31:0] status;
       string what;
-      int polls;
 
       what = $sformatf("1,049,000 sorted keys of a range inside one block of vote %0d only, then 4,000 far keys", v);
       start = 32'h0100_0000 + 32'(2048 * $urandom_range(4095));
@@ -3382,45 +3401,7 @@ module gbu_tb;
           keys.push_back(low + 32'(k));
       for (int n = 0; n < 4000; n++)
         keys.push_back(start + 32'h0100_0001 + 32'(n / 4));
-      plan = new();
-      plan.config_value = {16'd0, 8'h80, 5'd0, MODE_SAMPLE, 1'($urandom())};
-      plan.base_value = $urandom();
-      pack_keys(keys, plan.sample_beats);
-      plan.sample_beats[plan.sample_beats.size() - 1].last = 1'b1;
-      keys.delete();
-      for (int k = 0; k < 1000; k++)
-        keys.push_back(low + 32'(k));
-      shuffle_keys(keys);
-      beats_from_keys(keys, plan.aggregate_beats);
-
-      // the sampling pass, and COLUMN_BASE once DECIDE has ended
-      steady_traffic();
-      setup_column(plan);
-      queue_beats(plan.sample_beats, 1'b0);
-      start_column();
-      // The wait on the queue slows the simulation in every cycle, so it starts only once the pass
-      // can have ended.
-      wait_clk(plan.sample_beats.size());
-      wait (source_queue.size() == 0);
-      polls = 0;
-      do begin
-        wait_pclk(4);
-        read_register(ADDRESS_STATUS, status);
-        polls++;
-      end while (status[3:0] != STATE_AGGREGATE && polls < 100);
-      if (status[3:0] != STATE_AGGREGATE)
-        fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
-      if (model.hash_only || model.column_base != low || model.vote_count[v] != 20'hFFFFF - 20'd4000
-          || model.vote_count[1 - v] != 20'd4000)
-        fail($sformatf("bench: %s gives base %08h and counts %0d and %0d in the reference model", what,
-                       model.column_base, model.vote_count[0], model.vote_count[1]));
-      check_register(ADDRESS_COLUMN_BASE, model.column_base, what);
-
-      // the aggregation pass, every key of the range direct
-      queue_beats(plan.aggregate_beats, 1'b1);
-      finish_column(what);
-      if (model.drop_count != 0)
-        fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+      vote_limit_check(keys, low, v, 1'b1, what);
     endtask
 
     task automatic test_vote_limit();
