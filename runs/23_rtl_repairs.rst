@@ -7,8 +7,7 @@ layout of release 1.1's RTL with the repairs of the reset handshakes, the APB co
 vote count and a START that waits through ``presetn`` (Design review, last five rows). After its
 clock tree the placement hook of commit b42c098 was added and the folder moved to that commit:
 the content stamps of synthesis and floorplan came out equal and those stages did not run again,
-and global placement onward ran again. The run had not finished when this record was written
-(Status, below).
+and global placement onward ran again. The run did not finish (Status, below).
 
 Two starts before it were stopped and their folders emptied. The first (commit ae482be) was
 stopped in global placement to pin the route threads (commit 97a3c2c). The second was stopped in
@@ -86,9 +85,12 @@ Base flow
 Status
 ------
 
-The base flow's detailed route had started (21:58, 12 threads) when this record was written,
-after global route with no overflow and setup within 10 ps at SS. The ECO, the project's checks
-and sign-off follow in the same ``make signoff``.
+The base flow's detailed route started at 21:58 on 12 threads, after global route with no
+overflow and setup within 10 ps at SS. Its iterations 0 and 1 ended with 38,341 and 6,406
+violations (1 h 8 min and 57 min, beside two CI runs), and iteration 2 was running at 00:15 at
+up to 38.9 GB. The run ended there with the session, and its build folder did not survive the
+machine. Run 24 (``24_clean_rebuild.rst``) built the same layout inputs again from an empty
+folder.
 
-What was not run or read: sign-off, the ECO, the scan shift simulation, the reports and the
-hand-off views of this layout.
+What was not run or read: the end of the detailed route, sign-off, the ECO, the scan shift
+simulation, the reports and the hand-off views of this layout.

@@ -263,11 +263,21 @@ routed run are sign-off's, on the extracted layout.
      - ``22_eco_third_attempt.rst``
    * - 23
      - 2794b60
-     - release 1.1 with the RTL repairs: clean clone of 2794b60, ``make signoff`` from an empty folder, moved to b42c098 (port reset synchronizers placed at their ports) after its first clock tree; detailed route running when recorded
+     - release 1.1 with the RTL repairs: clean clone of 2794b60, ``make signoff`` from an empty folder, moved to b42c098 (port reset synchronizers placed at their ports) after its first clock tree; ended with the session in the base detailed route's iteration 2, folder lost
      - -9.53 (global route)
      - -11.3 (global route)
      - -11.61 ps (global route)
      - 0 (global route)
-     - not reached
+     - 6,406 after iteration 1 (router)
      - 14,580 (global route, design area less the macros)
      - ``23_rtl_repairs.rst``
+   * - 24
+     - cb14fbd
+     - the same layout inputs as run 23, clean clone of cb14fbd, ``make signoff`` from an empty folder; base detailed route running when recorded (iteration 3)
+     - -9.53 (global route)
+     - -11.3 (global route)
+     - -11.61 ps (global route)
+     - 0 (global route)
+     - 4,564 after iteration 2 (router)
+     - 14,580 (global route, design area less the macros)
+     - ``24_clean_rebuild.rst``

@@ -40,11 +40,14 @@ RTL before the repair):
 
 Main holds release 1.1, which is not signed off: the power work of runs 19 to 22 (clock gates
 in the RTL, a centred power grid, a clock tree without dummy loads, the ECO's power step) and
-these repairs. No layout of main's RTL has yet passed sign-off (Release 1.1, below). Run 23
-(`runs/23_rtl_repairs.rst`) builds main's layout (commit b42c098, whose layout inputs are
-main's) from an empty folder with `make signoff`. When this file was last written it had
-passed global route with no overflow, setup -9.5 ps at SS and hold -11.6 ps at FF in the flow's
-own report, and its base detailed route was running; the ECO, the checks and sign-off follow. Run 22's layout (commit c0b49fe, RTL without
+these repairs. No layout of main's RTL has yet passed sign-off (Release 1.1, below). Run 24
+(`runs/24_clean_rebuild.rst`) builds main's layout (commit cb14fbd, whose layout inputs are
+main's) from an empty folder with `make signoff`, after run 23 ended with its session in the
+base detailed route. When this file was last written run 24 had passed global route with no
+overflow, setup -9.5 ps at SS and hold -11.6 ps at FF in the flow's own report, and its base detailed route was in its iteration 3 (4 h 58 min into the run);
+the ECO, the checks and sign-off follow. On its machine the stages run slower than in earlier
+runs (Building), and the whole `make signoff` from an empty folder is expected to take longer than
+eight hours. Run 22's layout (commit c0b49fe, RTL without
 the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
 workload, 29.1% under release 1.0, and is not released.
 
@@ -196,7 +199,8 @@ Open:
   the sign-off figures move with the route: run 22's route took one scan link from +11.5 ps of
   hold to -2.1 ps and 14 register clock pins over the clock step's 50 ps at SS (up to 61.4 ps).
   With the ECO, a clean checkout's `make signoff` took about 6 h 36 min at eight threads (runs
-  20 and 22), over the aim of 6 h, so both detailed routes now run on 12 threads (Building).
+  20 and 22), over the aim of 6 h, so both detailed routes now run on 12 threads (Building). On
+  run 24's slower machine it is expected to take over nine hours.
 - The base flow leaves the register files' clock gates (ICGx1, LVT, 25 fF of macro clock pin)
   at 313 to 322 ps of slew at SS against 320 ps; the ECO's threshold-voltage step swaps them to
   SLVT. A stronger gate in the register-file wrapper would mend it in the RTL.
@@ -401,7 +405,10 @@ counting a machine stop: the base flow 2 h 48 min (its detailed route 1 h 48 min
 the ECO 2 h 9 min (its full detailed route 1 h 49 min at 35.8 GB) and the checks with sign-off
 31 min (run 14: 5 h 15 min). Both detailed routes now run on a fixed 12 threads
 (`ROUTE_THREADS` in `flow/flow.mk`) and the other stages on 8, since at eight threads runs 20 and
-22 came to about 6 h 36 min. A stage runs again only when the content of its inputs changes
+22 came to about 6 h 36 min. Run 24's machine was slower: its base flow reached global route in
+1 h 52 min, against 52 min in run 16 (each stage two to three times as long), and its base detailed route was still running 3 h later,
+so its whole `make signoff` is expected to take over nine hours, longer than a working session
+(`runs/24_clean_rebuild.rst`). A stage runs again only when the content of its inputs changes
 (`build/gbu/stamps`). So run 15, whose folder held run 14's base stages, built only the ECO, the
 checks and sign-off, in 2 h 39 min, and run 16, after the stop, went on from the stage that had
 not finished. Make `build/` a link to a
