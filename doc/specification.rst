@@ -74,8 +74,8 @@ which software can read.
 
 Two majority votes run side by side. Vote 0 works on 2,048-key blocks with index ``key[31:11]``.
 Vote 1 works on blocks offset by 1,024 keys, with index ``(key + 1024)[31:11]`` taken modulo
-2^32. Each vote is a Boyer-Moore majority vote with a candidate block and a 20-bit count that
-saturates at 2^20 - 1: when the count is zero the key's block becomes the candidate with count
+2^32. Each vote is a Boyer-Moore majority vote with a candidate block and a 32-bit count that
+saturates at 2^32 - 1: when the count is zero the key's block becomes the candidate with count
 one, a key in the candidate block adds one, and any other key subtracts one. A dense range of
 up to 1,024 keys always lies inside a single block of one of the two votes, so that vote keeps a
 stable candidate even when the range crosses a 1,024-key boundary.
@@ -88,8 +88,12 @@ changes, its histogram and window minimum and maximum are cleared before the key
 change is counted. A key that brings the count to zero leaves the candidate as it is and is
 counted in the old window.
 
-In DECIDE the vote with the larger count is chosen (vote 0 on a tie). Let W be its window and S
-the sample count. The base is then chosen as follows:
+In DECIDE the vote with the larger count is chosen (vote 0 on a tie). A count never exceeds the
+number of keys sampled, so in a sampling pass of up to 2^32 - 1 keys, as many as SAMPLE_COUNT
+holds before it wraps, no key is lost to the saturation and the choice is that of unbounded
+counts. In a longer pass a count can stay at its limit while the other's candidate changes, and
+a tie can then take the vote whose window lost part of a dense range. Let W be the chosen vote's
+window and S the sample count. The base is then chosen as follows:
 
 1. If the window holds at least one key and its maximum minus its minimum is below 1,024, the
    base is the window minimum. Every sampled key of the window then falls in the direct range.

@@ -197,11 +197,11 @@ module gbu_sampler (
   // Vote 0 counts blocks key[31:11] and vote 1 blocks (key + 1024)[31:11]
   reg [20:0] candidate0;
   reg [20:0] candidate0_above;
-  reg [19:0] vote_count0;
+  reg [31:0] vote_count0;
   reg [20:0] candidate1;
-  reg [19:0] vote_count1;
+  reg [31:0] vote_count1;
 
-  // count[19:3] all zeros or all ones, kept with the counts so that the chain needs no wide compare
+  // count[31:3] all zeros or all ones, kept with the counts so that the chain needs no wide compare
   reg [1:0]  upper_zero;
   reg [1:0]  upper_ones;
 
@@ -243,8 +243,8 @@ module gbu_sampler (
   // Both votes run the same chain over the lanes in order
   wire [7:0]  chain_match_old = {old1_match, old0_same};
   wire [11:0] chain_pair_match = {pair_match1, q_pair_same};
-  wire [39:0] chain_count_in = {vote_count1, vote_count0};
-  wire [39:0] chain_count_out;
+  wire [63:0] chain_count_in = {vote_count1, vote_count0};
+  wire [63:0] chain_count_out;
   wire [1:0]  chain_upper_zero;
   wire [1:0]  chain_upper_ones;
   wire [1:0]  chain_changed;
@@ -255,13 +255,13 @@ module gbu_sampler (
     for (v = 0; v < 2; v = v + 1) begin : g_vote
       wire [3:0]  match_old = chain_match_old[4*v +: 4];
       wire [5:0]  pair_match = chain_pair_match[6*v +: 6];
-      wire [19:0] count_old = chain_count_in[20*v +: 20];
+      wire [31:0] count_old = chain_count_in[32*v +: 32];
 
-      wire [16:0] upper_old = count_old[19:3];
+      wire [28:0] upper_old = count_old[31:3];
       wire [2:0]  low_old = count_old[2:0];
 
       // count_hits[r]: the old count plus r - 4 is zero
-      // count_full[r]: the old count plus r - 4 is 2^20 - 1, where the count saturates
+      // count_full[r]: the old count plus r - 4 is 2^32 - 1, where the count saturates
       wire [8:0] count_hits;
       wire [8:0] count_full;
 
@@ -342,16 +342,16 @@ module gbu_sampler (
         end
       end
 
-      wire [16:0] upper_above = upper_old + 17'd1;
-      wire [16:0] upper_below = upper_old - 17'd1;
-      wire        above_ones = upper_old == 17'h1FFFE;
-      wire        below_zero = upper_old == 17'd1;
-      wire [16:0] upper_new = borrow ? upper_below : carry ? upper_above : upper_old;
+      wire [28:0] upper_above = upper_old + 29'd1;
+      wire [28:0] upper_below = upper_old - 29'd1;
+      wire        above_ones = upper_old == 29'h1FFFFFFE;
+      wire        below_zero = upper_old == 29'd1;
+      wire [28:0] upper_new = borrow ? upper_below : carry ? upper_above : upper_old;
       wire        zero_new = borrow ? below_zero : carry ? upper_ones[v] : upper_zero[v];
       wire        ones_new = borrow ? upper_zero[v] : carry ? above_ones : upper_ones[v];
       wire [2:0]  new_count = {level[8], level[7] | level[6], level[7] | level[5]};
 
-      assign chain_count_out[20*v +: 20] = from_old ? {upper_new, low_new} : {17'd0, new_count};
+      assign chain_count_out[32*v +: 32] = from_old ? {upper_new, low_new} : {29'd0, new_count};
       assign chain_upper_zero[v] = !from_old | zero_new;
       assign chain_upper_ones[v] = from_old & ones_new;
       assign chain_changed[v] = changed;
@@ -369,14 +369,14 @@ module gbu_sampler (
     if (restart) begin
       candidate0 <= 21'd0;
       candidate0_above <= 21'd1;
-      vote_count0 <= 20'd0;
+      vote_count0 <= 32'd0;
       candidate1 <= 21'd0;
-      vote_count1 <= 20'd0;
+      vote_count1 <= 32'd0;
       upper_zero <= 2'b11;
       upper_ones <= 2'b00;
     end else begin
-      vote_count0 <= chain_count_out[19:0];
-      vote_count1 <= chain_count_out[39:20];
+      vote_count0 <= chain_count_out[31:0];
+      vote_count1 <= chain_count_out[63:32];
       upper_zero <= chain_upper_zero;
       upper_ones <= chain_upper_ones;
       if (chain_changed[0]) begin

@@ -113,7 +113,7 @@ package gbu_model_pkg;
 
     // SAMPLER
     bit [20:0] vote_block [2];
-    bit [19:0] vote_count [2];
+    bit [31:0] vote_count [2];
     bit [15:0] histogram [2][64];
     bit window_filled [2];
     bit [11:0] window_low [2];
@@ -166,7 +166,7 @@ package gbu_model_pkg;
     function void clear_sampler();
       for (int v = 0; v < 2; v++) begin
         vote_block[v] = 21'd0;
-        vote_count[v] = 20'd0;
+        vote_count[v] = 32'd0;
         clear_window(v);
       end
     endfunction
@@ -269,11 +269,11 @@ package gbu_model_pkg;
           if (block != vote_block[v])
             clear_window(v);
           vote_block[v] = block;
-          vote_count[v] = 20'd1;
+          vote_count[v] = 32'd1;
         end
         else if (block == vote_block[v]) begin
-          // saturates at 2^20 - 1, so that a long run of one block never wraps the count to zero
-          if (vote_count[v] != 20'hFFFFF)
+          // saturates at 2^32 - 1, so that a long run of one block never wraps the count to zero
+          if (vote_count[v] != 32'hFFFF_FFFF)
             vote_count[v] = vote_count[v] + 1;
         end
         else begin

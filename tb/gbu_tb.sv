@@ -1283,11 +1283,11 @@ module gbu_tb;
       for (int n = 0; n < sample.size() - 1; n++)
         scratch.sample_key(sample[n]);
       block_before = (order == 2) ? lower_block + 21'd1 : lower_block;
-      if (order != 0 && (scratch.vote_count[v] != 20'd0 || scratch.vote_block[v] != block_before))
+      if (order != 0 && (scratch.vote_count[v] != 32'd0 || scratch.vote_block[v] != block_before))
         fail($sformatf("bench: %s leaves vote %0d at count %0d on block %0d", what, v, scratch.vote_count[v],
                        scratch.vote_block[v]));
       scratch.sample_key(sample[sample.size() - 1]);
-      if (order == 0 && (scratch.vote_count[v] != 20'd0 || scratch.vote_block[v] != lower_block))
+      if (order == 0 && (scratch.vote_count[v] != 32'd0 || scratch.vote_block[v] != lower_block))
         fail($sformatf("bench: %s leaves vote %0d at count %0d on block %0d", what, v, scratch.vote_count[v],
                        scratch.vote_block[v]));
       if (order == 1 && (scratch.vote_block[v] != lower_block + 21'd1 || scratch.window_low[v] != scratch.window_high[v]))
@@ -2937,7 +2937,7 @@ module gbu_tb;
       bit wide;
       bit ok;
       bit placed;
-      bit [19:0] previous_count;
+      bit [31:0] previous_count;
       bit [20:0] previous_block;
 
       ok = 1'b0;
@@ -3292,10 +3292,11 @@ module gbu_tb;
 
     // VOTE COUNT LIMIT
     // Runs one column whose sampling pass takes the keys given, and whose aggregation pass takes
-    // every key of the range low to low + 999 once, in random order. The base must be low, and no
-    // key of the range may be dropped. With v of 0 or 1, the reference model must also show vote v
-    // holding the range after 4,000 far keys, and v of -1 skips that.
-    task automatic vote_limit_check(bit [31:0] keys [$], bit [31:0] low, int v, bit wait_beats, string what);
+    // every key of the range low to low + 999 once, in random order. The reference model must show
+    // the vote counts given and the base low, and the design must give the same base and drop no
+    // key of the range.
+    task automatic vote_limit_check(bit [31:0] keys [$], bit [31:0] low, bit [31:0] counts [2], bit wait_beats,
+                                    string what);
       column_plan plan;
       bit [31:0] status;
       int polls;
@@ -3329,34 +3330,34 @@ module gbu_tb;
       end while (status[3:0] != STATE_AGGREGATE && polls < 100);
       if (status[3:0] != STATE_AGGREGATE)
         fail($sformatf("%s: STATUS %08h after the sampling pass", what, status));
-      if (v < 0) begin
-        if (model.hash_only || model.column_base != low)
-          fail($sformatf("bench: %s gives base %08h in the reference model", what, model.column_base));
-        check_register(ADDRESS_COLUMN_BASE, low, what);
-      end
-      else begin
-        if (model.hash_only || model.column_base != low || model.vote_count[v] != 20'hFFFFF - 20'd4000
-            || model.vote_count[1 - v] != 20'd4000)
-          fail($sformatf("bench: %s gives base %08h and counts %0d and %0d in the reference model", what,
-                         model.column_base, model.vote_count[0], model.vote_count[1]));
-        check_register(ADDRESS_COLUMN_BASE, model.column_base, what);
-      end
+      $display("%s: counts %0d and %0d, base %08h in the reference model", what, model.vote_count[0],
+               model.vote_count[1], model.column_base);
+      if (model.hash_only || model.column_base != low || model.vote_count[0] != counts[0]
+          || model.vote_count[1] != counts[1])
+        fail($sformatf("bench: %s gives base %08h and counts %0d and %0d in the reference model", what,
+                       model.column_base, model.vote_count[0], model.vote_count[1]));
+      check_register(ADDRESS_COLUMN_BASE, low, what);
 
       // the aggregation pass, every key of the range direct
       queue_beats(plan.aggregate_beats, 1'b1);
       finish_column(what);
-      if (model.drop_count != 0)
+      if (model.drop_count != 0 || model.error)
         fail($sformatf("bench: %s drops %0d tuples in the reference model", what, model.drop_count));
+      check_register(ADDRESS_DROP_COUNT, 32'd0, what);
+      check_register_bits(ADDRESS_STATUS, 32'h0000_0200, 32'd0, what);
     endtask
 
-    // More than 2^20 sampled keys of one block take the count of both votes to 2^20 - 1, where it
-    // stays, so the keys after them cannot take the candidate away. Unsorted: 2^20 keys of the range
-    // low to low + 999 (low first), then a far key and two keys of the range in the last beat.
-    // Sorted: 1,100 of each key of the range in ascending order, then 60,000 ascending keys 2^24
-    // above it.
+    // 2^20 sampled keys of one block take the count of both votes past 2^20 - 1, and the keys after
+    // them must not take the candidate away. Unsorted: 2^20 keys of the range low to low + 999
+    // (low first), then a far key and two keys of the range in the last beat. Both counts end at
+    // 2^20 + 1, and a count that wrapped at 2^20 would give the far key the candidate and leave
+    // the window with low + 990 alone. Sorted: 1,100 of each key of the range in ascending order,
+    // then 60,000 ascending keys 2^24 above it. Both counts end at 1,040,000, and a count that
+    // wrapped at 2^20 would hold 51,424 when the far keys start and lose the candidate to them.
     task automatic vote_limit_column(bit sorted);
       bit [31:0] keys [$];
       bit [31:0] low;
+      bit [31:0] counts [2];
       string what;
 
       what = "2^20 sampled keys of one range, then a far key and two keys of the range";
@@ -3369,6 +3370,7 @@ module gbu_tb;
             keys.push_back(low + 32'(k));
         for (int n = 0; n < 60000; n++)
           keys.push_back(low + 32'h0100_0001 + 32'(n / 60));
+        counts = '{32'd1040000, 32'd1040000};
       end
       else begin
         keys.push_back(low);
@@ -3377,20 +3379,22 @@ module gbu_tb;
         keys.push_back(low + 32'h1000_0000);
         keys.push_back(low + 32'd999);
         keys.push_back(low + 32'd990);
+        counts = '{32'd1048577, 32'd1048577};
       end
-      vote_limit_check(keys, low, -1, 1'b0, what);
+      vote_limit_check(keys, low, counts, 1'b0, what);
     endtask
 
     // The range low to low + 999 lies inside one block of vote v and straddles a block boundary of
     // the other vote, so only vote v can hold the range. 1,049 of each key of the range in ascending
-    // order take vote v to 2^20 - 1 with 424 keys to spare, and bring the other vote back to zero.
-    // 4,000 ascending keys of one block 2^24 above follow. A count that left 2^20 - 1 would hold at
-    // most 424 when they start and lose the candidate to them. The base must be low (specification,
-    // Base choice, rule 1).
+    // order take vote v to 1,049,000, past 2^20 - 1, and bring the other vote back to zero. 4,000
+    // ascending keys of one block 2^24 above follow and leave the counts at 1,045,000 and 4,000. A
+    // count that wrapped at 2^20 would hold 424 when they start and lose the candidate to them. The
+    // base must be low (specification, Base choice, rule 1).
     task automatic vote_limit_alone(int v);
       bit [31:0] keys [$];
       bit [31:0] start;
       bit [31:0] low;
+      bit [31:0] counts [2];
       string what;
 
       what = $sformatf("1,049,000 sorted keys of a range inside one block of vote %0d only, then 4,000 far keys", v);
@@ -3401,7 +3405,42 @@ module gbu_tb;
           keys.push_back(low + 32'(k));
       for (int n = 0; n < 4000; n++)
         keys.push_back(start + 32'h0100_0001 + 32'(n / 4));
-      vote_limit_check(keys, low, v, 1'b1, what);
+      counts[v] = 32'd1045000;
+      counts[1 - v] = 32'd4000;
+      vote_limit_check(keys, low, counts, 1'b1, what);
+    endtask
+
+    // The range low to low + 999 lies inside one block of vote 1 and straddles the vote 0 block
+    // boundary at low + 500. Long: 4,300 of each key of the range in ascending order, which leave
+    // vote 0 at zero on the lower block. Short: each key of the lower half once, then 1,050,576
+    // ascending keys spread evenly over the upper half, of which vote 0 takes the upper block at
+    // the 501st. Vote 1 counts every key and ends above vote 0. Counts that stopped at 2^20 - 1
+    // would let vote 0 take the upper block part way and reach the limit again, and the tie would
+    // then choose vote 0, whose window holds only the later keys. Vote 1 must be chosen and the
+    // base must be low (specification, Base choice, rule 1).
+    task automatic vote_limit_split(bit long_pass);
+      bit [31:0] keys [$];
+      bit [31:0] low;
+      bit [31:0] counts [2];
+      string what;
+
+      low = 32'(2048 * $urandom_range(32'h1F_FFFF)) + 32'd1548;
+      if (long_pass) begin
+        what = "4,300,000 sorted keys of a range across a vote 0 block boundary";
+        for (int k = 0; k < 1000; k++)
+          repeat (4300)
+            keys.push_back(low + 32'(k));
+        counts = '{32'd0, 32'd4300000};
+      end
+      else begin
+        what = "500 keys below a vote 0 block boundary, then 1,050,576 sorted keys above it";
+        for (int k = 0; k < 500; k++)
+          keys.push_back(low + 32'(k));
+        for (int n = 0; n < 1050576; n++)
+          keys.push_back(low + 32'd500 + 32'(longint'(n) * 500 / 1050576));
+        counts = '{32'd1050076, 32'd1051076};
+      end
+      vote_limit_check(keys, low, counts, 1'b1, what);
     endtask
 
     task automatic test_vote_limit();
@@ -3409,6 +3448,11 @@ module gbu_tb;
       vote_limit_column(1'b1);
       vote_limit_alone(0);
       vote_limit_alone(1);
+    endtask
+
+    task automatic test_vote_split();
+      vote_limit_split(1'b1);
+      vote_limit_split(1'b0);
     endtask
 
     // Every set of lanes with one key, in every direct bank and both overflow banks, so that each
@@ -3680,8 +3724,9 @@ module gbu_tb;
       "directed": watchdog_cycles = 1750000;
       "sampler": watchdog_cycles = 1700000;
       "vote_limit": watchdog_cycles = 3300000;
+      "vote_split": watchdog_cycles = 4000000;
       "reset_access": watchdog_cycles = 600000;
-      "table_full": watchdog_cycles = 1000000;
+      "table_full": watchdog_cycles = 1800000;
       "overflow": watchdog_cycles = 1100000;
       "workload": watchdog_cycles = 100000;
       default: watchdog_cycles = 400000;
@@ -3725,6 +3770,7 @@ module gbu_tb;
         bench.test_table_full();
         bench.test_large_counts();
         bench.vote_limit_alone(0);
+        bench.vote_limit_split(1'b0);
       end
       "random": bench.test_random(12, 0, 5, 2500);
       "sampler": begin
@@ -3757,6 +3803,7 @@ module gbu_tb;
       "reset_completion": bench.test_reset_completion();
       "reset_waiting_start": bench.test_reset_waiting_start();
       "vote_limit": bench.test_vote_limit();
+      "vote_split": bench.test_vote_split();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
