@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and later by a second reading of the plan. Each row is a fault shown with a failing case, the fix
-now in the specification, and the test or run that covers it. The last five rows are faults of the
+now in the specification, and the test or run that covers it. The last six rows are faults of the
 RTL and of the sign-off constraints found after run 22's layout. Bench runs are named by their
 plusargs (``test=NAME``); the latency bench is ``make latency``.
 
@@ -228,9 +228,19 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        another block takes the candidate over: a long sampling pass of a dense range gets a base
        among the outliers and drops tuples
      - Serious
-     - The count saturates at 2^20 - 1, key by key in lane order (specification, Base choice)
+     - The count saturates, key by key in lane order, and is 32 bits wide (specification, Base
+       choice)
      - ``test=vote_limit``: an unsorted column in ``test=sampler`` and a sorted one in
        ``test=directed``, each checking COLUMN_BASE and the aggregation pass against the model
+   * - With counts that saturate at 2^20 - 1, a long sorted pass of a dense range that straddles
+       a vote 0 block boundary takes both counts to the limit after vote 0 has changed its
+       candidate, and the tie chooses vote 0, whose window lost the start of the range: the base
+       lies inside the range and tuples below it are dropped
+     - Serious
+     - 32-bit counts, which no pass of up to 2^32 - 1 keys (as many as SAMPLE_COUNT holds) can
+       saturate (specification, Base choice)
+     - ``test=vote_split``: both passes of 1,051,076 and 4,300,000 keys, the shorter one also in
+       ``test=table_full``, checking COLUMN_BASE, DROP_COUNT and ERROR against the model
    * - A START that waits out the init sweep is taken at the first ``clk`` edge after ``presetn``
        falls, and a ``pclk`` edge before it has already reset CONFIG and BASE, so the column runs
        with values that were never written, or ``state`` takes a mix of two

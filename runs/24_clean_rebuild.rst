@@ -47,11 +47,11 @@ From the flow's logs (elapsed time of each step):
    * - Detailed route, iteration 2 (4,564 violations)
      - 49 min 31 s
      - 05:27
-   * - Detailed route, iteration 3
-     - running at 05:43 (3,289 violations at 40%)
-     -
+   * - Detailed route, iterations 3 to 5 (256, 6 and 0 violations)
+     - 57 min 48 s (the whole route 3 h 41 min 39 s)
+     - 06:21
 
-The detailed route took up to 39.1 GB (peak of iteration 1) and 11 threads on average: 9 h 6
+The detailed route took up to 40.0 GB and 11 threads on average: 9 h 6
 min of processor time in iteration 0's 49 min.
 
 Same figures as run 23
@@ -90,19 +90,33 @@ route. The same sessions read hold misses of up to -17.4 ps at FF on scan links 
 the ECO's hold repair takes, as in earlier runs. Sign-off's own figures for this layout do not
 exist yet.
 
+Base layout and ECO
+-------------------
+
+The base detailed route ended with 0 violations (38,341, 6,406, 4,564, 256, 6, 0 after
+iterations 0 to 5). The base flow's final report read setup -25.24 ps at SS (overflow bank 0's
+``odd_index[1]`` to its key write gate) and hold -21.84 ps at FF (``tuple_key[32]`` to
+``u_admit.lane_pair_tight[3]``).
+
+The ECO's clock step added 13 buffers and put 9 registers on an earlier tap. Its repair step
+added 180 hold buffers (worst hold -106.7 ps at FF before them) and split 10 nets, with setup
+at -4.01 ps before legalization, which is left to the threshold-voltage step. 5,065 nets were
+to be routed again, so the route step routed every net; it started at 06:48 and ended with the
+session, and the folder was lost with its machine.
+
+The clock step's log shows a miss that the ECO could not mend: ``u_reset_sync_result``'s two
+stages were late by +64.5 ps against the 50 ps port-register window at SS ("no tap within 25
+um brings it inside, left"), and by +68.1 ps after the clock-slew step had buffered them. The
+global-placement hook had put the result port's synchronizer at its port's driver, at (220.5,
+148.5) um, where every register within about 25 um sits behind overflow bank 0's clock gates;
+the tree hung the two stages on ``clknet_4_15_0_clk_regs``, whose driver
+``clkbuf_4_15_0_clk_regs`` stands at (184.5, 107.7) um, about 77 um of wire away. The ready
+port's synchronizer was inside its window.
+
 Status
 ------
 
-When this record was written (05:45) the base flow's detailed route was in its iteration 3,
-and the base flow's final report, the ECO, the project's checks and sign-off were still to run.
-The base flow has taken 4 h 58 min so far, against 2 h 48 min for all of it in run 16 (commit
-509ae77, eight threads), whose flow reached the end of global route in 52 min; each stage up to
-global route took two to three times run 16's time here (synthesis 5 min 36 s against 1 min 55
-s, the clock tree 31 min against 14 min 27 s, global route 36 min 35 s against 19 min 28 s). The ECO's route step
-routes every net again when its clock and repair steps changed any, and took about as long as
-the base flow's detailed route in runs 16 and 22. Estimated from that at this machine's pace, the
-whole ``make signoff`` takes over nine hours, longer than the session it runs in; a stop ends it, and ``make signoff`` in the same folder goes on from the stage that had
-not finished, as in run 16.
-
-What was not run or read: the end of the detailed route, the ECO, the scan shift simulation, the
-reports, sign-off and the hand-off views of this layout.
+Ended with its session in the ECO's route step; the folder is lost. Not run or read: the ECO
+after its repair step, the scan shift simulation, the reports, sign-off and the hand-off views
+of this layout. Run 26 (``26_new_layout.rst``) builds the next layout, with the hook mended and
+the sampler's 32-bit vote counts.

@@ -273,11 +273,31 @@ routed run are sign-off's, on the extracted layout.
      - ``23_rtl_repairs.rst``
    * - 24
      - cb14fbd
-     - the same layout inputs as run 23, clean clone of cb14fbd, ``make signoff`` from an empty folder; base detailed route running when recorded (iteration 3)
+     - the same layout inputs as run 23, clean clone of cb14fbd, ``make signoff`` from an empty folder; base layout routed (final report: setup -25.24 ps, hold -21.84 ps), ended with the session in the ECO's route step, folder lost; the result port's synchronizer 64.5 ps late against the port-register window
      - -9.53 (global route)
      - -11.3 (global route)
      - -11.61 ps (global route)
      - 0 (global route)
-     - 4,564 after iteration 2 (router)
+     - 0 (router, base layout)
      - 14,580 (global route, design area less the macros)
      - ``24_clean_rebuild.rst``
+   * - 25
+     - 8c65b10
+     - run 24's layout inputs to global placement, stopped there: this machine's pace and the ungated registers near each port's driver
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``25_placement_probe.rst``
+   * - 26
+     - 67383aa
+     - the new layout: 32-bit vote counts, result synchronizer at the nearest register of its clock; clean clone, ``make signoff`` from an empty folder; running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``26_new_layout.rst``

@@ -24,9 +24,9 @@ north and the scan ports on the south. The ruler is 50 um.
 re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure in this file
 comes from that layout (run 16) unless it names another run.
 
-Releases 1.0 and 1.0.1 carry four faults of the RTL and one of the sign-off constraints, which
-main mends (Design review, last five rows; each RTL fault has a bench test that fails on the
-RTL before the repair):
+Releases 1.0 and 1.0.1 carry four faults of the RTL and one of the sign-off constraints, and
+the first repair of the vote count brought a fifth RTL fault; main mends all six (Design review,
+last six rows; each RTL fault has a bench test that fails on the RTL before the repair):
 
 - `tuple_ready` and `result_valid` stay high up to the first `clk` edge after `rst_n` falls, so
   a beat or a group can be taken in reset (`test=reset_handshakes`).
@@ -34,6 +34,10 @@ RTL before the repair):
   complete in reset (`test=reset_completion`).
 - The sampler's 20-bit vote count wraps after 2^20 keys of one block, so a long sampling pass
   of a dense range can lose its base and drop tuples (`test=vote_limit`, `vote_limit_alone`).
+- With the 20-bit counts made to saturate at 2^20 - 1, a long sorted pass of a dense range across
+  a vote 0 block boundary takes both counts to the limit, and the tie chooses the vote whose
+  window lost the start of the range (`test=vote_split`, the shorter pass also in
+  `test=table_full`). The counts are now 32 bits.
 - A START that waits out the init sweep runs with the reset CONFIG and BASE when `presetn`
   falls just before the sweep ends (`test=reset_waiting_start`).
 - No sign-off mode times `scan_en`: shift mode holds it at 1 and the functional mode at 0.
@@ -272,12 +276,15 @@ passed sign-off; no layout of release 1.1's RTL has yet.
 
 The repairs, with their tests in the Status list:
 
-- Each stream port's handshake is gated by a reset synchronizer of `rst_n` of its own, placed at
-  the port's driver after global placement.
+- Each stream port's handshake is gated by a reset synchronizer of `rst_n` of its own, placed
+  after global placement at the port's driver, or at the register of its own clock nearest the
+  driver when none lies within 25 um (the result port's, whose neighbours are all behind clock
+  gates).
 - `pready` is gated by the `pclk` domain's reset.
 - CONFIG and BASE are cleared from the second `pclk` edge of `presetn`, after the `clk` side has
   dropped the request.
-- The vote count saturates at 2^20 - 1.
+- The vote counts are 32 bits and saturate at 2^32 - 1, which no pass of up to 2^32 - 1 keys
+  reaches.
 - The shift constraints leave `scan_en` free and refer it to `clk`, and the `clk`-to-`pclk`
   bound starts at the `clk` registers.
 
