@@ -316,8 +316,10 @@ be held for 4 cycles of ``pclk`` as well. No port takes a transfer while
 the logic behind it is in reset: ``tuple_ready`` and ``result_valid`` are low from the assertion
 of ``rst_n`` until the init sweep ends, and an APB access is not completed while either domain
 behind it is in reset. Each stream port's handshake is gated by a reset synchronizer of its own,
-placed at the port's driver, so the gate closes as ``rst_n`` falls and adds one gate to the port's
-path.
+so the gate closes as ``rst_n`` falls and adds one gate to the port's path. The synchronizer is
+placed at the port's driver, or, when no other register of its clock lies within 25 um of the
+driver, at the nearest such register, so that the clock tree reaches it with the registers
+around it.
 
 Clocking and crossings
 ----------------------

@@ -45,13 +45,14 @@ last six rows; each RTL fault has a bench test that fails on the RTL before the 
 Main holds release 1.1, which is not signed off: the power work of runs 19 to 22 (clock gates
 in the RTL, a centred power grid, a clock tree without dummy loads, the ECO's power step) and
 these repairs. No layout of main's RTL has yet passed sign-off (Release 1.1, below). Run 24
-(`runs/24_clean_rebuild.rst`) builds main's layout (commit cb14fbd, whose layout inputs are
-main's) from an empty folder with `make signoff`, after run 23 ended with its session in the
-base detailed route. When this file was last written run 24 had passed global route with no
-overflow, setup -9.5 ps at SS and hold -11.6 ps at FF in the flow's own report, and its base detailed route was in its iteration 3 (4 h 58 min into the run);
-the ECO, the checks and sign-off follow. On its machine the stages run slower than in earlier
-runs (Building), and the whole `make signoff` from an empty folder is expected to take longer than
-eight hours. Run 22's layout (commit c0b49fe, RTL without
+(`runs/24_clean_rebuild.rst`, commit cb14fbd, from an empty folder) routed the base layout with
+the first five repairs and ended with its session in the ECO's route step; its ECO clock step
+showed the result port's reset synchronizer 64.5 ps late against the 50 ps port-register
+window, since at its port's driver no register of its clock lay within 50 um. Run 26
+(`runs/26_new_layout.rst`, commit 67383aa) builds the new layout with all six repairs and the
+synchronizer placed at the nearest register of its clock, by `make signoff` from an empty
+folder; see its record for how far it got. On the machines of runs 24 to 26 the whole `make signoff`
+from an empty folder takes longer than a working session (Building). Run 22's layout (commit c0b49fe, RTL without
 the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
 workload, 29.1% under release 1.0, and is not released.
 
