@@ -293,11 +293,11 @@ routed run are sign-off's, on the extracted layout.
      - ``25_placement_probe.rst``
    * - 26
      - 67383aa
-     - the new layout: 32-bit vote counts, result synchronizer at the nearest register of its clock; clean clone, ``make signoff`` from an empty folder; running when recorded
+     - the new layout: 32-bit vote counts, result synchronizer at the nearest register of its clock; clean clone, ``make signoff`` from an empty folder; base layout routed, ECO route running when recorded; two late port registers from the clock tree cost setup until the ECO's taps
+     - -64.03 (base final report)
      -
-     -
-     -
-     -
-     -
+     - -19.67 ps (base final report)
+     - 0 (global route)
+     - 0 (router, base layout)
      -
      - ``26_new_layout.rst``
