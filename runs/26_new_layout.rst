@@ -84,7 +84,7 @@ again, so the route step routes every net. It started at 12:54 and was in its it
 Status
 ------
 
-Running when this record was written (14:25): the ECO's route, then its threshold-voltage and
+Running when this record was written (14:18): the ECO's route, then its threshold-voltage and
 power steps, the project's checks and sign-off. Whether the threshold-voltage step takes the
 -56.5 ps of setup at the key write gate is not known yet; run 24's base layout had -25.2 ps on
 the same kind of path.

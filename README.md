@@ -51,7 +51,7 @@ showed the result port's reset synchronizer 64.5 ps late against the 50 ps port-
 window, since at its port's driver no register of its clock lay within 50 um. Run 26
 (`runs/26_new_layout.rst`, commit 67383aa) builds the new layout with all six repairs and the
 synchronizer placed at the nearest register of its clock, by `make signoff` from an empty
-folder. When this file was last written (14:25) its base layout was routed clean (setup -64.0
+folder. When this file was last written (14:18) its base layout was routed clean (setup -64.0
 ps at SS and hold -19.7 ps at FF in the flow's final report), its ECO's clock step had put every
 port register inside the window (both synchronizers among them), and the ECO's full route was
 running; its record says how far it got. On the machines of runs 24 to 26 the whole `make signoff`
