@@ -81,10 +81,35 @@ nets and changed 241 cells, and left setup at -56.49 ps (overflow bank 0's key w
 again, so the route step routes every net. It started at 12:54 and was in its iteration 3 at
 14:16.
 
+The route step routed every net (0 violations, from 12:54 to 14:32). The threshold-voltage step
+swapped 44 register-file clock gates and 166 data cells to SLVT: setup went from -80.4 ps to
++5.46 ps in its own report, with hold at -6.13 ps and 3 pins over the slew limit left; it took
+two launch clock buffers to LVT for scan-link hold (``clkbuf_0_clk_regs`` and
+``clkbuf_2_2_0_clk_regs``), and found no launch clock buffer that mends five other links.
+
+Sign-off (partial)
+------------------
+
+``signoff run --record`` in ``make signoff``, as far as it had printed at 15:26:
+
+- Passed: rebuilt, lock, placement, size, structure, design, grid, bench (16 of 16), equiv,
+  macros, crossings, coverage, lvs, parasitics, corners, power; not applicable: frozen, antenna.
+  The project's reset simulation passed.
+- FAIL electrical: 3 pins over the 320 ps slew limit at SS in both modes, worst
+  ``eco_split_021419/A`` at 330.8 ps and ``_170115_/B`` at 329.0 ps. The first is the input of a
+  buffer that the ECO's repair step put at the centre of a split net's far loads; its repair log
+  already read 434.1 ps there before the route, so the split rule itself made the long input
+  wire.
+- FAIL slack: hold at FF in both modes, -6.2 ps, 4 endpoints, all scan links (worst
+  ``g_direct[4].u_direct_bank.forward_row[4]`` QN to ``forward_valid`` SI), by 14.3 ps in all.
+  Setup passed at every corner in both modes.
+
+The other checks (clocks, ir, routing, drc, gate-level bench, mutants and the rest) had not
+printed when this record was written; ``make signoff`` was still running.
+
 Status
 ------
 
-Running when this record was written (14:18): the ECO's route, then its threshold-voltage and
-power steps, the project's checks and sign-off. Whether the threshold-voltage step takes the
--56.5 ps of setup at the key write gate is not known yet; run 24's base layout had -25.2 ps on
-the same kind of path.
+Not signed off: electrical and slack fail. Both misses are the ECO's: the split buffer's input
+wire, and scan-link hold that the full route moved after the repair step. They need the next ECO
+on this base layout.

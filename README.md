@@ -51,10 +51,12 @@ showed the result port's reset synchronizer 64.5 ps late against the 50 ps port-
 window, since at its port's driver no register of its clock lay within 50 um. Run 26
 (`runs/26_new_layout.rst`, commit 67383aa) builds the new layout with all six repairs and the
 synchronizer placed at the nearest register of its clock, by `make signoff` from an empty
-folder. When this file was last written (14:18) its base layout was routed clean (setup -64.0
-ps at SS and hold -19.7 ps at FF in the flow's final report), its ECO's clock step had put every
-port register inside the window (both synchronizers among them), and the ECO's full route was
-running; its record says how far it got. On the machines of runs 24 to 26 the whole `make signoff`
+folder. Its base layout routed clean, its ECO's clock step put every port register inside the
+window (both synchronizers among them), and its sign-off had failed two checks when this file
+was last written: electrical (3 pins over the 320 ps slew limit at SS, worst 330.8 ps at the
+input of a buffer from the ECO's net split) and slack (hold -6.2 ps at FF on 4 scan links);
+setup met at every corner. Both misses are the ECO's and need its next run on this base
+layout. On the machines of runs 24 to 26 the whole `make signoff`
 from an empty folder takes longer than a working session (Building). Run 22's layout (commit c0b49fe, RTL without
 the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
 workload, 29.1% under release 1.0, and is not released.
