@@ -87,10 +87,10 @@ swapped 44 register-file clock gates and 166 data cells to SLVT: setup went from
 two launch clock buffers to LVT for scan-link hold (``clkbuf_0_clk_regs`` and
 ``clkbuf_2_2_0_clk_regs``), and found no launch clock buffer that mends five other links.
 
-Sign-off (partial)
-------------------
+Sign-off
+--------
 
-``signoff run --record`` in ``make signoff``, as far as it had printed at 15:26:
+``signoff run --record`` in ``make signoff``, ended at 15:42:
 
 - Passed: rebuilt, lock, placement, size, structure, design, grid, bench (16 of 16), equiv,
   macros, crossings, coverage, lvs, parasitics, corners, power; not applicable: frozen, antenna.
@@ -104,12 +104,21 @@ Sign-off (partial)
   ``g_direct[4].u_direct_bank.forward_row[4]`` QN to ``forward_valid`` SI), by 14.3 ps in all.
   Setup passed at every corner in both modes.
 
-The other checks (clocks, ir, routing, drc, gate-level bench, mutants and the rest) had not
-printed when this record was written; ``make signoff`` was still running.
+- FAIL clocks: port-register skew at SS 62.9 ps against 50 ps at one of 632 port registers,
+  ``g_direct[7].u_direct_bank.zero_valid`` (clock at 479.9 ps, mean 417.0 ps). The ECO's
+  clock-slew step had given it a clock buffer of its own (its log: clock +11.8 ps), which the
+  window step did not see again.
+- Also passed: ir, drc, routing, gatesim (24 of 24), mutants, goals; not applicable: levels,
+  faults, record.
+
+The verdict, at 15:42: ``SIGNOFF FAIL gbu (not signed off): 26 passed; failed: slack, clocks,
+electrical``. The figures that ``--record`` wrote to ``runs/signoff.csv`` are not committed, since
+the layout is not signed off.
 
 Status
 ------
 
-Not signed off: electrical and slack fail. Both misses are the ECO's: the split buffer's input
-wire, and scan-link hold that the full route moved after the repair step. They need the next ECO
+Not signed off: electrical, slack and clocks fail. All three misses are the ECO's: the split
+buffer's input wire, scan-link hold that the full route moved after the repair step, and a
+clock-slew buffer that took a port register out of its window. They need the next ECO
 on this base layout.

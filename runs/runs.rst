@@ -293,7 +293,7 @@ routed run are sign-off's, on the extracted layout.
      - ``25_placement_probe.rst``
    * - 26
      - 67383aa
-     - the new layout: 32-bit vote counts, result synchronizer at the nearest register of its clock; clean clone, ``make signoff`` from an empty folder; ECO routed; sign-off FAIL on electrical (slew 330.8 ps at an ECO split buffer's input) and slack (hold -6.2 ps, 4 scan links), setup met, other checks not printed when recorded; two late port registers from the clock tree cost setup until the ECO's taps
+     - the new layout: 32-bit vote counts, result synchronizer at the nearest register of its clock; clean clone, ``make signoff`` from an empty folder; ECO routed; SIGNOFF FAIL on electrical (slew 330.8 ps at an ECO split buffer's input), slack (hold -6.2 ps, 4 scan links; setup met) and clocks (port-register skew 62.9 ps at one register after its clock-slew buffer), 26 passed; two late port registers from the clock tree cost setup until the ECO's taps
      - -64.03 (base final report)
      -
      - -19.67 ps (base final report)

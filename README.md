@@ -52,10 +52,11 @@ window, since at its port's driver no register of its clock lay within 50 um. Ru
 (`runs/26_new_layout.rst`, commit 67383aa) builds the new layout with all six repairs and the
 synchronizer placed at the nearest register of its clock, by `make signoff` from an empty
 folder. Its base layout routed clean, its ECO's clock step put every port register inside the
-window (both synchronizers among them), and its sign-off had failed two checks when this file
-was last written: electrical (3 pins over the 320 ps slew limit at SS, worst 330.8 ps at the
-input of a buffer from the ECO's net split) and slack (hold -6.2 ps at FF on 4 scan links);
-setup met at every corner. Both misses are the ECO's and need its next run on this base
+window (both synchronizers among them), and its sign-off ended SIGNOFF FAIL (26 passed; failed:
+electrical, 3 pins over the 320 ps slew limit at SS, worst 330.8 ps at the input of a buffer
+from the ECO's net split; slack, hold -6.2 ps at FF on 4 scan links, setup met at every corner;
+clocks, port-register skew 62.9 ps at one register that the ECO's clock-slew step had buffered).
+All three misses are the ECO's and need its next run on this base
 layout. On the machines of runs 24 to 26 the whole `make signoff`
 from an empty folder takes longer than a working session (Building). Run 22's layout (commit c0b49fe, RTL without
 the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
