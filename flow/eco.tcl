@@ -130,6 +130,30 @@ proc eco_neighbour_nets {changed halo_um} {
   return [dict values $nets]
 }
 
+# The first clock gate above a clock net, or its clock port when none: nets of one branch carry the same
+# gating.
+proc eco_clock_branch {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # CLOCK
 # The specification holds each register on a port path within a window of the mean clock arrival at the flops
 # (5% of the period or 30 ps). A register that arrives early gets clock buffers in front of its clock pin, one
@@ -172,29 +196,6 @@ if {$::env(ECO_STEP) eq "clock"} {
   set means [eco_clock_means $flop_pins]
 
   # CLOCK TAPS
-  # The first clock gate above a clock net, or its clock port when none: nets of one branch carry the same
-  # gating.
-  proc eco_clock_branch {net} {
-    for {set level 0} {$level < 64} {incr level} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        foreach bterm [$net getBTerms] {
-          return [$bterm getName]
-        }
-        return ""
-      }
-      set inst [$driver getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [$inst getName]
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        return ""
-      }
-      set net [$input getNet]
-    }
-    return ""
-  }
   # The buffer-driven clock nets of each branch
   set clock_nets [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -264,9 +265,18 @@ if {$::env(ECO_STEP) eq "clock"} {
   set inserted 0
   set swapped 0
   set advanced_ports 0
-  foreach record [eco_port_offsets $flop_pins $port_registers $means] {
+  # The window step for one port register ({clock pin offset}): a register later than late_above ps (the window
+  # less the guard when empty) counts as late, and with min_count 1 a late register on an SLVT leaf takes its
+  # clock from a tap through at least one buffer at the register. Returns 1 if it moved the register's clock.
+  proc eco_window {record min_count late_above} {
+    upvar 1 touched touched inserted inserted swapped swapped advanced_ports advanced_ports \
+      clock_nets clock_nets means means guard guard
+    set moved_clock 0
     lassign $record clock pin offset
     set limit [expr {[gbu_port_window $clock] - $guard}]
+    if {$late_above eq ""} {
+      set late_above $limit
+    }
     set name [get_full_name $pin]
     if {$offset < -$limit} {
       # Early: clock buffers in front of the pin, at the register, until it is inside
@@ -284,7 +294,8 @@ if {$::env(ECO_STEP) eq "clock"} {
         set offset [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
       }
       puts [format "ECO clock: %s early %+.1f ps, %d buffers" $name $start $count]
-    } elseif {$offset > $limit} {
+      set moved_clock [expr {$count > 0}]
+    } elseif {$offset > $late_above} {
       # Late: the SLVT twin of the driving clock buffer
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
       set master [[$driver getInst] getMaster]
@@ -306,7 +317,7 @@ if {$::env(ECO_STEP) eq "clock"} {
           if {$tap eq $leaf || [eco_net_distance $tap $x $y] > [ord::microns_to_dbu $::env(ECO_TAP_DISTANCE)]} {
             continue
           }
-          for {set count 0} {$count <= 2} {incr count} {
+          for {set count $min_count} {$count <= 2} {incr count} {
             set created [eco_tap_clock $db_pin $tap $count $x $y eco_skew_tap_$inserted]
             set moved [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}]
             eco_tap_undo $db_pin $leaf $created
@@ -324,6 +335,7 @@ if {$::env(ECO_STEP) eq "clock"} {
           lappend touched $leaf $tap {*}[lindex $created 1]
           incr inserted $count
           incr advanced_ports
+          set moved_clock 1
           set done [format "%s through %d buffers: %+.1f ps" [$tap getName] $count $offset]
         }
         puts [format "ECO clock: %s late %+.1f ps, SLVT driver, clock from %s" $name $start $done]
@@ -335,11 +347,16 @@ if {$::env(ECO_STEP) eq "clock"} {
           }
         }
         incr swapped
+        set moved_clock 1
         puts [format "ECO clock: %s late %+.1f ps, %s now %s" $name $offset [[$driver getInst] getName] $faster]
       } else {
         puts [format "ECO clock: %s late %+.1f ps, driver %s has no faster twin" $name $offset [$master getName]]
       }
     }
+    return $moved_clock
+  }
+  foreach record [eco_port_offsets $flop_pins $port_registers $means] {
+    eco_window $record 0 ""
   }
   puts "ECO clock: $inserted buffers inserted, $swapped drivers swapped, $advanced_ports registers on an earlier tap"
 
@@ -372,6 +389,50 @@ if {$::env(ECO_STEP) eq "clock"} {
       [get_property $pin slew_max_rise] [expr {[gbu_mid_arrival $pin] - $before}]]
   }
   puts "ECO clock slew: $sharpened registers over $::env(ECO_CLOCK_SLEW) ps buffered"
+
+  # PORT REGISTERS BEHIND A SLEW BUFFER
+  # A slew buffer moves its register about one buffer later, which can take a port register that was inside the
+  # window out of it: one went from +38 to +50 ps in this estimate and read +62.9 ps at sign-off, since the leaf
+  # net that the buffer joined loses its extracted wire here. So the window is judged again, with the means
+  # after the slew step, on each port register behind a slew buffer, against the window less the guard and
+  # ECO_TAP_INSIDE, as a tap is. One that is later takes its clock from an earlier net of its branch through one
+  # or two buffers of its own at the register, as in the window step, so that its clock pin still sees a short
+  # wire; where no such tap brings it inside, it goes back to its earlier clock net. Either way its slew buffer,
+  # which then drives nothing, comes out.
+  set means [eco_clock_means $flop_pins]
+  set rejudged 0
+  foreach record [eco_port_offsets $flop_pins $port_registers $means] {
+    lassign $record clock pin offset
+    set db_pin [sta::sta_to_db_pin $pin]
+    set slew_net [$db_pin getNet]
+    set slew_driver [$slew_net getFirstOutput]
+    set late_above [expr {[gbu_port_window $clock] - $guard - $::env(ECO_TAP_INSIDE)}]
+    if {$offset <= $late_above || $slew_driver eq "NULL"
+        || ![string match eco_skew_slew_* [[$slew_driver getInst] getName]]} {
+      continue
+    }
+    set slew_buffer [$slew_driver getInst]
+    set earlier [[$slew_buffer findITerm A] getNet]
+    if {[eco_window $record 1 $late_above]} {
+      set how "on an earlier tap"
+    } else {
+      $db_pin disconnect
+      $db_pin connect $earlier
+      set how "back on [$earlier getName]"
+    }
+    if {[llength [$slew_net getITerms]] != 1} {
+      utl::error FLW 819 "The slew buffer [$slew_buffer getName] still drives loads after its register moved."
+    }
+    set touched [lsearch -all -inline -not -exact $touched $slew_net]
+    odb::dbInst_destroy $slew_buffer
+    odb::dbNet_destroy $slew_net
+    incr sharpened -1
+    incr rejudged
+    puts [format "ECO clock slew: %s %+.1f ps after its slew buffer, now %s: %+.1f ps, clock slew %.1f ps" \
+      [get_full_name $pin] $offset $how [expr {[gbu_mid_arrival $pin] - [dict get $means [get_name $clock]]}] \
+      [get_property $pin slew_max_rise]]
+  }
+  puts "ECO clock slew: $rejudged port registers judged again after their slew buffer, $sharpened slew buffers kept"
   set means [eco_clock_means $flop_pins]
   foreach record [eco_port_offsets $flop_pins $port_registers $means] {
     lassign $record clock pin offset
@@ -739,11 +800,14 @@ if {$::env(ECO_STEP) eq "repair"} {
   # microns moves with its wire, by up to 140 ps on one 80-load net. That slew comes from the wire, so neither a
   # larger drive nor an SLVT twin mends it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest
   # load comes within ECO_SPLIT_MARGIN ps of the limit at either corner is split, and so is a buffer's net whose
-  # wire adds ECO_SPLIT_WIRE ps or more to its driver's slew: the half of its loads farthest from the driver
-  # moves to a new buffer at their centre, the driver's own master behind a buffer and a BUFx12f behind any other
-  # cell. The wire rule leaves other drivers alone: behind an inverter on an overflow bank's pair-index select,
-  # a path without slack, a BUFx4 took 112 ps on the routed layout, and a clone of the inverter doubled the load
-  # on the NOR2x1 in front of it.
+  # wire adds ECO_SPLIT_WIRE ps or more to its driver's slew. Behind a buffer, the half of its loads farthest
+  # from the driver moves to a new buffer of the driver's own master at their centre. Behind any other cell, a
+  # BUFx12f at the driver takes every load, so that the cell drives only a short wire: the loads nearest such a
+  # driver can lie on both sides of it, and a split by distance left a NOR2x2 with 11 loads over 190 um driving
+  # the near half and the wire to the new buffer, 331 ps at the slow corner after the route. The wire rule leaves
+  # other drivers alone: behind an inverter on an overflow bank's pair-index select, a path without slack, a
+  # BUFx4 took 112 ps on the routed layout, and a clone of the inverter doubled the load on the NOR2x1 in front
+  # of it.
   proc eco_sta_pin {name} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -810,21 +874,26 @@ if {$::env(ECO_STEP) eq "repair"} {
       continue
     }
     set loads [lsort -integer -index 0 $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x 0
-    set y 0
+    set master [[$driver_inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set x 0
+      set y 0
+      foreach load $far {
+        lassign $load distance iterm location
+        set x [expr {$x + [lindex $location 0]}]
+        set y [expr {$y + [lindex $location 1]}]
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+    } else {
+      set far $loads
+      lassign $origin x y
+      set master BUFx12f_ASAP7_75t_SL
+    }
     set far_iterms {}
     foreach load $far {
-      lassign $load distance iterm location
-      set x [expr {$x + [lindex $location 0]}]
-      set y [expr {$y + [lindex $location 1]}]
-      lappend far_iterms $iterm
-    }
-    set x [expr {$x / [llength $far]}]
-    set y [expr {$y / [llength $far]}]
-    set master [[$driver_inst getMaster] getName]
-    if {![string match BUF* $master]} {
-      set master BUFx12f_ASAP7_75t_SL
+      lappend far_iterms [lindex $load 1]
     }
     set pins {}
     foreach iterm $far_iterms {
@@ -834,7 +903,7 @@ if {$::env(ECO_STEP) eq "repair"} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_split_$split -net_name eco_split_net_$split
     set how "a $master"
-    puts [format "ECO split: %s (%d loads, %.1f ps): %d far loads to %s at (%.1f, %.1f) um, now %.1f ps" $name \
+    puts [format "ECO split: %s (%d loads, %.1f ps): %d loads to %s at (%.1f, %.1f) um, now %.1f ps" $name \
       [llength $loads] $slew [llength $far] $how [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
       [eco_net_slew $net]]
     incr split
@@ -861,6 +930,90 @@ if {$::env(ECO_STEP) eq "repair"} {
   } else {
     puts [format "ECO hold: worst %.2f ps, met" [sta::time_sta_ui $hold_worst]]
   }
+
+  # HOLD BETWEEN THE FREE BRANCH AND A GATED ONE
+  # The route step draws every clock net again. The free branch (registers clocked from their clock's tree with
+  # no clock gate) then arrives 13 to 15 ps earlier at the fast corner against the gated branches than on the
+  # base layout's wires, and a register behind a slew buffer of the clock step up to 17 ps later, since the
+  # buffer's input wire has no extracted parasitics here. A link from one of those branches to the other then
+  # loses up to 17 ps of hold in the route. So once this ECO changes the layout, each endpoint whose launch and
+  # capture registers sit on different clock branches, exactly one of them a free branch, is repaired
+  # to ECO_HOLD_MARGIN + ECO_HOLD_BRANCH_SHIFT ps with buffers in front of its own pin, where its setup slack less
+  # ECO_HOLD_SETUP_KEEP ps pays 25 ps for each 12 ps buffer.
+  set clock_count_file $::env(RESULTS_DIR)/eco_clock_nets.txt
+  if {![file readable $clock_count_file]} {
+    utl::error FLW 820 "Cannot read $clock_count_file, which the clock step writes."
+  }
+  set stream [open $clock_count_file]
+  set clock_nets_changed [string trim [read $stream]]
+  close $stream
+  if {![string is integer -strict $clock_nets_changed]} {
+    utl::error FLW 821 "$clock_count_file holds '$clock_nets_changed', not a count of nets."
+  }
+  proc eco_register_branch {pin} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        return [eco_clock_branch $net]
+      }
+    }
+    return ""
+  }
+  set block [ord::get_db_block]
+  set branch_target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_BRANCH_SHIFT)}]
+  set branch_buffers 0
+  set branch_ends 0
+  set branch_left 0
+  if {$clock_nets_changed || $slew_pins || $split || [llength $unbuffered] || $hold_worst < 0} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -slack_max $branch_target] {
+      set start [get_property $path_end startpoint]
+      set end [get_property $path_end endpoint]
+      if {[get_property $start is_port] || [get_property $end is_port]} {
+        continue
+      }
+      if {[[[[sta::sta_to_db_pin $end] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set launch [eco_register_branch $start]
+      set capture [eco_register_branch $end]
+      if {$launch eq "" || $capture eq "" || $launch eq $capture} {
+        continue
+      }
+      set free_launch [expr {[$block findBTerm $launch] ne "NULL"}]
+      set free_capture [expr {[$block findBTerm $capture] ne "NULL"}]
+      if {$free_launch == $free_capture} {
+        continue
+      }
+      lappend found [list $end [get_property $path_end slack] $launch $capture]
+    }
+    foreach record $found {
+      lassign $record pin slack launch capture
+      set buffers [expr {max(1, int(ceil(($branch_target - $slack) / 12.0)))}]
+      set setup [get_property $pin slack_max]
+      set name [get_full_name $pin]
+      if {$setup eq "" || $setup - $::env(ECO_HOLD_SETUP_KEEP) < $buffers * 25.0} {
+        puts [format "ECO hold across branches: %s hold %+.1f ps, setup %s ps: left" $name $slack $setup]
+        incr branch_left
+        continue
+      }
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set x [ord::dbu_to_microns [lindex $location 0]]
+      set y [ord::dbu_to_microns [lindex $location 1]]
+      for {set index 0} {$index < $buffers} {incr index} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name eco_hold_branch_$branch_buffers -net_name eco_hold_branch_net_$branch_buffers
+        incr branch_buffers
+      }
+      incr branch_ends
+      puts [format "ECO hold across branches: %s (%s to %s) hold %+.1f ps, %d buffers" $name $launch $capture \
+        $slack $buffers]
+    }
+  }
+  puts "ECO hold across branches: $branch_ends endpoints under $branch_target ps buffered with $branch_buffers\
+    buffers, $branch_left left for setup"
   eco_report "after repair, before legalisation"
 
   # Only new and resized cells and the clock step's buffers are legalised: every other placed cell is locked

@@ -83,6 +83,7 @@ $(FLOW_BUILD)/final.done: $(FLOW_BUILD)/route.done $(FLOW_BUILD)/stamps/final.sh
 FLOW_INPUTS_eco = flow/eco.tcl flow/clock_sinks.tcl flow/hold_load.tcl constraints/gbu_func.sdc constraints/gbu_flow.sdc
 # The ECO's settings count as its inputs too (the other stages take theirs from files).
 FLOW_SETTINGS_eco = $(ECO_REROUTE_SETUP) $(ECO_SLEW_TO_VT) $(ECO_ROUTE_ALL_ABOVE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_KEEP) \
+  $(ECO_HOLD_BRANCH_SHIFT) \
   $(ECO_CLOCK_SLEW) $(ECO_SPLIT_MARGIN) $(ECO_SPLIT_LOADS) $(ECO_SPLIT_WIRE) $(ECO_TAP_DISTANCE) $(ECO_TAP_INSIDE)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gbu/$(ECO_VARIANT)
@@ -105,6 +106,10 @@ ECO_SLEW_TO_VT ?= 10
 # again, clock nets included.
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_KEEP ?= 10
+# An endpoint between a free clock branch and a gated one is repaired to ECO_HOLD_BRANCH_SHIFT ps above that
+# margin: the full route moved such links by up to 17 ps of hold at the fast corner, and links within one
+# branch by up to 8 ps.
+ECO_HOLD_BRANCH_SHIFT ?= 15
 # A flip-flop whose clock slew at the slow corner is over ECO_CLOCK_SLEW ps gets a clock buffer of its own in the
 # clock step, and after the route the SLVT twin of its leaf driver where it has one. The specification's limit is
 # 60 ps at the typical corner, which reads about 0.92 of the slow corner's slew, and a full route has moved one
@@ -125,7 +130,7 @@ ECO_TAP_INSIDE ?= 15
 # window, ECO_SKEW_CAPTURE (ps) is what the paths into a register keep when its clock is taken one buffer
 # earlier, and the nets on the cells within ECO_NEIGHBOUR_HALO um of a changed cell are routed again.
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=../base ECO_SETUP_MARGIN=20 \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) ECO_HOLD_BRANCH_SHIFT=$(ECO_HOLD_BRANCH_SHIFT) \
   ECO_SKEW_GUARD=5 ECO_SKEW_CAPTURE=100 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ALL_ABOVE=$(ECO_ROUTE_ALL_ABOVE) \
   ECO_REROUTE_SETUP=$(ECO_REROUTE_SETUP) ECO_SLEW_TO_VT=$(ECO_SLEW_TO_VT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   ECO_SLEW_LIMIT=320 ECO_SPLIT_MARGIN=$(ECO_SPLIT_MARGIN) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
