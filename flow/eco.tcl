@@ -800,14 +800,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   # microns moves with its wire, by up to 140 ps on one 80-load net. That slew comes from the wire, so neither a
   # larger drive nor an SLVT twin mends it. So each signal net with ECO_SPLIT_LOADS loads or more whose slowest
   # load comes within ECO_SPLIT_MARGIN ps of the limit at either corner is split, and so is a buffer's net whose
-  # wire adds ECO_SPLIT_WIRE ps or more to its driver's slew. Behind a buffer, the half of its loads farthest
-  # from the driver moves to a new buffer of the driver's own master at their centre. Behind any other cell, a
-  # BUFx12f at the driver takes every load, so that the cell drives only a short wire: the loads nearest such a
-  # driver can lie on both sides of it, and a split by distance left a NOR2x2 with 11 loads over 190 um driving
-  # the near half and the wire to the new buffer, 331 ps at the slow corner after the route. The wire rule leaves
-  # other drivers alone: behind an inverter on an overflow bank's pair-index select, a path without slack, a
-  # BUFx4 took 112 ps on the routed layout, and a clone of the inverter doubled the load on the NOR2x1 in front
-  # of it.
+  # wire adds ECO_SPLIT_WIRE ps or more to its driver's slew. The half of its loads farthest from the driver
+  # moves to a new buffer at their centre: the driver's own master behind a buffer, a BUFx12f behind any other
+  # cell. Behind any other cell, a second BUFx12f at the driver then takes the rest of the net, the new buffer's
+  # input among it, so that the cell drives only a short wire: the loads nearest such a driver can lie on both
+  # sides of it, and a NOR2x2 with 11 loads over 190 um that drove the near half and the wire to the far buffer
+  # read 331 ps at the slow corner after the route. One BUFx12f at the driver with every load read 337 ps in a
+  # placement estimate, and the two buffers 160 ps. The wire rule leaves other drivers alone: behind an
+  # inverter on an overflow bank's pair-index select, a path without slack, a BUFx4 took 112 ps on the routed
+  # layout, and a clone of the inverter doubled the load on the NOR2x1 in front of it.
   proc eco_sta_pin {name} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -875,36 +876,43 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
     set loads [lsort -integer -index 0 $loads]
     set master [[$driver_inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      set x 0
-      set y 0
-      foreach load $far {
-        lassign $load distance iterm location
-        set x [expr {$x + [lindex $location 0]}]
-        set y [expr {$y + [lindex $location 1]}]
-      }
-      set x [expr {$x / [llength $far]}]
-      set y [expr {$y / [llength $far]}]
-    } else {
-      set far $loads
-      lassign $origin x y
+    set buffer_driver [string match BUF* $master]
+    if {!$buffer_driver} {
       set master BUFx12f_ASAP7_75t_SL
     }
-    set far_iterms {}
-    foreach load $far {
-      lappend far_iterms [lindex $load 1]
-    }
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
     set pins {}
-    foreach iterm $far_iterms {
+    foreach load $far {
+      lassign $load distance iterm location
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
       lappend pins [eco_sta_pin [$iterm getName]]
     }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
     insert_buffer -buffer_cell $master -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_split_$split -net_name eco_split_net_$split
-    set how "a $master"
-    puts [format "ECO split: %s (%d loads, %.1f ps): %d loads to %s at (%.1f, %.1f) um, now %.1f ps" $name \
-      [llength $loads] $slew [llength $far] $how [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    set how [format "%d far loads to a %s at (%.1f, %.1f) um" [llength $far] $master [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]]
+    if {!$buffer_driver} {
+      # The rest of the net, the far buffer's input among it, to a BUFx12f at the driver
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins [eco_sta_pin [$iterm getName]]
+        }
+      }
+      lassign $origin dx dy
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+        -buffer_name eco_split_driver_$split -net_name eco_split_driver_net_$split
+      append how [format ", the other %d loads and that buffer to a %s at the driver" \
+        [expr {[llength $pins] - 1}] $master]
+    }
+    puts [format "ECO split: %s (%d loads, %.1f ps): %s, now %.1f ps" $name [llength $loads] $slew $how \
       [eco_net_slew $net]]
     incr split
   }
