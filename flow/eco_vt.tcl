@@ -267,6 +267,125 @@ foreach miss [eco_vt_hold_misses] {
 puts "ECO VT: $later launch clock buffers swapped to LVT for hold"
 utl::metric_int "eco__vt_hold_clock_buffers" $later
 
+# SETUP MISSES LEFT AFTER THE SWAPS
+# A path can miss setup with every data cell on it already SLVT: after run 27's route, an input port's budget
+# path to an admission register kept -0.4 ps at the slow corner. Such an endpoint takes a later capture clock:
+# the SLVT buffers on its capture register's clock path, from the register up to the first clock gate, are
+# tried one at a time at their LVT twins. A swap is kept when the worst setup slack rises, the worst hold slack
+# stays at or above the lower of its value before and ECO_VT_MARGIN, no clock pin on the buffer's net goes over
+# 60 ps of slew at the slow corner, and no port register goes outside its window less 5 ps at the slow or the
+# fast corner (offsets from the mean clock arrival at the clock's flops, as the specification counts them).
+source flow/clock_sinks.tcl
+proc eco_vt_port_outside {flop_pins port_registers} {
+  set outside 0
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set sums [dict create]
+    set counts [dict create]
+    set values {}
+    foreach pin $flop_pins {
+      set arrival [get_property $pin $property]
+      if {$arrival eq ""} {
+        continue
+      }
+      set port [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+      foreach clock [get_property $pin clocks] {
+        set name [get_name $clock]
+        dict incr counts $name
+        if {[dict exists $sums $name]} {
+          dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+        } else {
+          dict set sums $name $arrival
+        }
+        if {$port} {
+          lappend values [list $name $arrival [gbu_port_window $clock]]
+        }
+      }
+    }
+    foreach value $values {
+      lassign $value name arrival window
+      if {abs($arrival - [dict get $sums $name] / [dict get $counts $name]) > $window - 5.0} {
+        incr outside
+      }
+    }
+  }
+  return $outside
+}
+proc eco_vt_setup_misses {} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      lappend misses $pin
+    }
+  }
+  return $misses
+}
+set later_capture 0
+set setup_misses [eco_vt_setup_misses]
+if {[llength $setup_misses]} {
+  lassign [gbu_clock_sink_pins] vt_flop_pins vt_macro_pins
+  set vt_port_registers [gbu_port_registers]
+  set outside_before [eco_vt_port_outside $vt_flop_pins $vt_port_registers]
+}
+foreach end_pin $setup_misses {
+  set endpoint [get_full_name $end_pin]
+  set setup [sta::worst_slack_cmd max]
+  if {$setup >= 0} {
+    break
+  }
+  set hold [sta::worst_slack_cmd min]
+  set hold_floor [expr {min($hold, $margin * 1e-12)}]
+  set net "NULL"
+  foreach pin [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+  }
+  set kept ""
+  for {set level 0} {$level < 32 && $net ne "NULL" && $kept eq ""} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    set next [[$inst findITerm A] getNet]
+    if {[regsub {_SL$} $master _L twin]} {
+      replace_cell [$inst getName] $twin
+      set sharp 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName]]]
+        if {$pin eq "" || ([get_property $pin is_clock] && [get_property $pin slew_max_rise] > 60)} {
+          set sharp 0
+        }
+      }
+      set setup_after [sta::worst_slack_cmd max]
+      set hold_after [sta::worst_slack_cmd min]
+      if {$sharp && $setup_after > $setup + 1e-14 && $hold_after >= $hold_floor - 1e-14
+          && [eco_vt_port_outside $vt_flop_pins $vt_port_registers] <= $outside_before} {
+        set kept [format "%s now %s, worst setup %.2f ps, worst hold %.2f ps" [$inst getName] $twin \
+          [sta::time_sta_ui $setup_after] [sta::time_sta_ui $hold_after]]
+        incr later_capture
+      } else {
+        replace_cell [$inst getName] $master
+      }
+    }
+    set net $next
+  }
+  if {$kept eq ""} {
+    set kept "no capture clock buffer mends it"
+  }
+  puts "ECO VT setup: $endpoint, $kept"
+}
+puts "ECO VT: $later_capture capture clock buffers swapped to LVT for setup"
+utl::metric_int "eco__vt_setup_clock_buffers" $later_capture
+
 puts "ECO VT: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
 utl::metric_int "eco__vt_swaps" [dict size $swapped]
 eco_vt_report "after the swaps"

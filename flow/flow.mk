@@ -165,7 +165,7 @@ $(FLOW_BUILD)/$(ECO_VARIANT)_route.done: $(FLOW_BUILD)/$(ECO_VARIANT)_repair.don
 # The last setup misses on the routed layout go to SLVT twins of their cells (flow/eco_vt.tcl), and then the
 # SLVT data cells that keep their margin go back to LVT twins (flow/eco_power.tcl). Both keep the routing. The
 # final report and the GDS follow.
-FLOW_INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_power.tcl flow/spef.tcl constraints/gbu_func.sdc
+FLOW_INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_power.tcl flow/spef.tcl flow/clock_sinks.tcl constraints/gbu_func.sdc
 ECO_VT_MARGIN ?= 10
 ECO_VT_SLEW_MARGIN ?= 25
 # A swap may take an endpoint's setup slack down to 15 ps and its hold slack to 10 ps, or keep it where it was
