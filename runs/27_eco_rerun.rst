@@ -10,7 +10,11 @@ again from its clock step, then the sign-off. A clean checkout of the later comm
 same base stages from the same inputs.
 
 The first attempt, at commit c6f0997 (started 16:35), was stopped at 17:52, 70 minutes into its
-route step, because of its net split (below). The second, at commit d27bea5, started at 17:53.
+route step, because of its net split (below). The second, at commit d27bea5, started at 17:53
+and routed; it was stopped at 19:59, in its final report, when the threshold-voltage step had
+left setup at -0.19 ps. The third, at commit 3e2d48b, changes only that step, so ``make`` kept
+the second attempt's routed ECO database and ran the threshold-voltage and power steps, the
+final report, the GDS and the sign-off again from 19:59.
 
 What changed in the ECO
 -----------------------
@@ -60,7 +64,33 @@ From ``5_eco_clock.log`` and ``5_eco_repair.log`` of the second attempt (both st
   changed; 6,575 nets are routed again, so the route step routes every net.
 
 The worst hold before the repair step read -68.18 ps (run 26: -19.67 ps); its endpoint was not
-traced. The second attempt's route step started at 18:02.
+traced.
+
+Route, threshold-voltage and power steps
+----------------------------------------
+
+The second attempt's route step routed every net from 18:02 to 19:46, 1 h 41 min of detailed route (37,755, 6,372,
+5,126, 220, 3 and 0 violations in its iterations), peak 39.1 GB. Its own report on
+the extracted layout: setup -52.09 ps, hold +2.28 ps (run 26: -43.15 and -7.23 ps), TNS -379.4
+ps, and no pin over the slew limit.
+
+Its threshold-voltage step swapped 44 register-file clock gates and 263 data cells to SLVT and
+took setup to -0.19 ps, where its rounds 4 and 5 stopped; no pin was over or within 25 ps of
+the slew limit, and no launch clock buffer was needed for hold. Five ``u_cdc`` registers read
+50.4 to 51.0 ps of clock slew at SS on an SLVT ``BUFx8`` with no faster twin (the specification's
+limit is 60 ps at TT). The power step left setup at -0.09 ps. With the slow corner alone
+loaded, as at sign-off, the worst path read -0.4 ps: ``tuple_key[99]`` to
+``u_admit.lane_above[3]``, every data cell on it already SLVT, a hold buffer
+(``hold19934``, 16.6 ps) from the base flow on the input.
+
+Commit 3e2d48b lets the threshold-voltage step give such an endpoint a later capture clock (an
+SLVT buffer on its capture clock path at its LVT twin, kept only where worst setup rises, worst
+hold stays, clock slew stays under 60 ps at SS and no further port register leaves its window
+less 5 ps). In the third attempt the step swapped the same 263 cells, rejected
+``clkbuf_4_4_0_clk_regs`` and took ``clkbuf_2_1_0_clk_regs`` to ``BUFx8_ASAP7_75t_L``: setup
++5.40 ps, hold +8.12 ps. The power step then swapped 5,571 of 7,284 SLVT data cells back to LVT
+(1,644 swaps undone) and ended at setup +5.50 ps at SS (3 endpoints under 15 ps), hold +8.12 ps
+at FF (39 under 10 ps), no pin over the slew or load limit.
 
 Checks of the new stop conditions
 ---------------------------------

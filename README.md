@@ -56,9 +56,11 @@ window (both synchronizers among them), and its sign-off ended SIGNOFF FAIL (26 
 electrical, 3 pins over the 320 ps slew limit at SS, worst 330.8 ps at the input of a buffer
 from the ECO's net split; slack, hold -6.2 ps at FF on 4 scan links, setup met at every corner;
 clocks, port-register skew 62.9 ps at one register that the ECO's clock-slew step had buffered).
-All three misses are the ECO's. Run 27 (`runs/27_eco_rerun.rst`, commit d27bea5) mends their
-causes in the ECO and runs it again on run 26's base layout, whose inputs commit d27bea5 leaves
-unchanged; it is in its route step at the time of writing. On the machines of runs 24 to 26 the whole `make signoff`
+All three misses are the ECO's. Run 27 (`runs/27_eco_rerun.rst`, commit 3e2d48b) mends their
+causes in the ECO and runs it again on run 26's base layout, whose inputs the later commits leave
+unchanged. Its ECO at commit 3e2d48b routed clean and ended at setup +5.50 ps at SS, hold +8.12 ps
+at FF and no pin over the slew limit in its own reports; its sign-off is running at the time of
+writing. On the machines of runs 24 to 26 the whole `make signoff`
 from an empty folder takes longer than a working session (Building). Run 22's layout (commit c0b49fe, RTL without
 the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
 workload, 29.1% under release 1.0, and is not released.
