@@ -100,3 +100,38 @@ During the first attempt's route, its repair step was run once more on a copy of
 stopped with FLW 820 ("Cannot read ... eco_clock_nets.txt, which the clock step writes") and
 FLW 821 ("... holds '12 nets', not a count of nets"). FLW 819 (a slew buffer that still drives
 loads after its register moved) was not driven to fail.
+
+Sign-off
+--------
+
+``signoff run --record`` in ``make signoff`` of the third attempt, after the final report and
+the GDS; the verdict came at 20:58:
+``SIGNOFF PASS gbu: 29 passed; not applicable: frozen, antenna, levels, faults, record``. The
+project's reset simulation passed (four cases). From sign-off's report:
+
+- slack: setup +4.97 ps at SS (``tuple_key[99]`` to ``u_admit.lane_above[3]``), +89.4 ps at TT,
+  +135.5 ps at FF; output setup +20.0 ps at SS (``u_admit.ready_open`` to ``tuple_ready``); hold
+  +8.12 ps at FF (``u_ctrl.drop_count[0]`` to a scan link of overflow bank 1), +14.5 ps at TT,
+  +21.6 ps at SS; shift mode setup +304.4 ps at SS, hold as in the functional mode.
+- clocks: port-register skew 29.2 ps at SS, 23.8 ps at TT, 21.0 ps at FF (0 of 632 over 50 ps,
+  worst ``g_direct[4].u_direct_bank.forward_sum[4]``); clock slew 45.9 ps at TT
+  (``u_cdc.acknowledge_out``) against 60 ps.
+- electrical: worst slew 287.4 ps at SS (``_154676_/A``), no pin over at any corner;
+  capacitance within limits.
+- ir: 1.26% on VDD, 1.10% on VSS. power: 92.25 mW on the workload at TT, 16.72 mW of standard
+  cells against the goal of 20.89 mW. drc: the deck's 258 rules pass, GDS and database agree.
+  routing: 0 router violations. gatesim 24 of 24, bench 16 of 16, mutants 96.7% and 95.0%,
+  coverage 99.75% of lines and 99.30% of branches.
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote. The layout picture
+``runs/gbu_layout.png`` is drawn from this layout's ``6_final.odb`` by
+``flow/layout_image.tcl`` and ``convert -colors 32``, the commands of ``make image``, run by
+hand in the run folder while the sign-off was running.
+
+Status
+------
+
+Signed off. The margins are small (setup +4.97 ps at SS, hold +8.12 ps at FF), and the layout
+was built in two sessions in one folder, not by one ``make signoff`` from an empty folder.
+Not run on this layout: ``make views``, the hand-off reports, ``make reports``,
+``make bank-table`` and ``signoff run --release``.

@@ -303,11 +303,11 @@ routed run are sign-off's, on the extracted layout.
      - ``26_new_layout.rst``
    * - 27
      - d27bea5, 3e2d48b
-     - run 26's base layout with the ECO mended (net split at a non-buffer driver, port register behind a slew buffer judged again, hold to 25 ps between free and gated clock branches, a later capture clock for a setup miss with no data cell left to swap); ECO routed clean; sign-off in progress
-     - +5.50 (ECO power step)
+     - run 26's base layout with the ECO mended (net split at a non-buffer driver, port register behind a slew buffer judged again, hold to 25 ps between free and gated clock branches, a later capture clock for a setup miss with no data cell left to swap); ECO routed clean; SIGNOFF PASS (29 passed)
+     - +4.97
      -
-     - +8.12 ps (ECO power step)
+     - +8.12 ps
      -
-     - 0 (router, ECO)
-     -
+     - 0 (router, ECO); 0 (deck)
+     - 14,542
      - ``27_eco_rerun.rst``

@@ -9,20 +9,50 @@ port, and an APB port holds configuration and status. The block is built flat in
 
 ![Layout](runs/gbu_layout.png)
 
-The routed layout of run 16, release 1.0 (`make image`, drawn from
-`build/gbu/results/asap7/gbu/eco/6_final.odb`; its pixels equal run 15's) with its wiring
-hidden: a die of 225.5 x 187.9 um with the 22 register files in a north and a south band, direct banks 0 to 3 and 4 to 7 from west to east, and each overflow bank's three
-macros at the east end of its band. Colours show where each unit's registers are placed: capture
-and admission at the west edge, the crossbar west of centre, the sampler in the middle, the
-overflow banks' logic east of it, and the drain and APB registers at the east edge. Port markers
-show the tuple stream on the west edge, result and APB on the east, `clk` and `rst_n` on the
-north and the scan ports on the south. The ruler is 50 um.
+The routed layout of run 27, main's signed-off layout (drawn from
+`build/gbu/results/asap7/gbu/eco/6_final.odb` by `flow/layout_image.tcl` and reduced to 32
+colours, as `make image` does) with its wiring hidden: a die of 225.5 x 187.9 um with the 22
+register files in a north and a south band, direct banks 0 to 3 and 4 to 7 from west to east,
+and each overflow bank's three macros at the east end of its band. Colours show where each
+unit's registers are placed: capture and admission at the west edge, the crossbar west of
+centre, the sampler in the middle, the overflow banks' logic east of it, and the drain and APB
+registers at the east edge. Port markers show the tuple stream on the west edge, result and APB
+on the east, `clk` and `rst_n` on the north and the scan ports on the south. The ruler is 50 um.
 
 ## Status
 
-**Signed off and released as 1.0 (commit 509ae77), with its hand-off views and reports
-re-issued as release 1.0.1 (commit 61e79ba) on the same layout.** Every figure in this file
-comes from that layout (run 16) unless it names another run.
+**Main is signed off: run 27's layout ends SIGNOFF PASS at `gbu` (29 passed; not applicable:
+frozen, antenna, levels, faults, record).** It carries all six repairs below and the power work
+of release 1.1. Its flow is that of commit 3e2d48b; the commits after it change only records
+and this file. Its base layout was built by `make signoff` from an empty folder in a clean clone
+(run 26, commit 67383aa), and `make signoff` in the same folder at commit 3e2d48b kept those
+base stages, whose inputs' content the later commits do not change, and ran the ECO again
+from its clock step (`runs/27_eco_rerun.rst`). A clean checkout's `make signoff` builds the
+same stages from the same inputs; in one go from an empty folder it takes about 7 h on the
+machines of runs 24 to 27 (Building). Its sign-off figures (`signoff run --record`, committed
+in `runs/signoff.csv`):
+
+| Figure | Limit or goal | Run 27 |
+|---|---|---|
+| Setup | not negative at every corner | +4.97 ps at SS (`tuple_key[99]` to `u_admit.lane_above[3]`), +89.4 ps at TT, +135.5 ps at FF; output paths +20.0 ps at SS (`tuple_ready`) |
+| Hold | not negative at every corner | +8.12 ps at FF (a scan link), +14.5 ps at TT, +21.6 ps at SS |
+| Port-register skew | at most 50 ps from the mean clock arrival | 29.2 ps at SS, 23.8 ps at TT, 21.0 ps at FF; 0 of 632 registers over |
+| Clock slew at the registers | at most 60 ps at TT | 45.9 ps (`u_cdc.acknowledge_out`) |
+| Slew and capacitance | Liberty's limits (320 ps) | 287.4 ps at SS at worst; no pin over at any corner |
+| Static IR drop | at most 2.5% per rail | 1.26% on VDD, 1.10% on VSS |
+| Standard-cell power on the workload at TT | goal at most 20.89 mW (release 1.0's 23.21 mW less 10%) | 16.72 mW (92.25 mW with the register files) |
+| Sustained rate | at least 3.0 tuples a cycle | 3.59 |
+| Routing, DRC, LVS | clean | 0 router violations; the deck's 258 rules pass; every pin and port on its net in the GDS |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.75% of lines, 99.30% of branches; 96.7% and 95.0% of mutants |
+| Size | planned 100,000 cells | 97,907 after synthesis; 105,991 placed; 51.4% of the core |
+
+The margins are small: setup +4.97 ps at SS and hold +8.12 ps at FF. Main is not released as
+1.1: `make views`, the hand-off reports and `signoff run --release` were not run on this layout,
+and the figures in the tables further down (Targets and measured results) are still release
+1.0's (run 16) unless they name another run.
+
+Release 1.0 (commit 509ae77) was signed off and released, with its hand-off views and reports
+re-issued as release 1.0.1 (commit 61e79ba) on the same layout.
 
 Releases 1.0 and 1.0.1 carry four faults of the RTL and one of the sign-off constraints, and
 the first repair of the vote count brought a fifth RTL fault; main mends all six (Design review,
@@ -42,28 +72,23 @@ last six rows; each RTL fault has a bench test that fails on the RTL before the 
   falls just before the sweep ends (`test=reset_waiting_start`).
 - No sign-off mode times `scan_en`: shift mode holds it at 1 and the functional mode at 0.
 
-Main holds release 1.1, which is not signed off: the power work of runs 19 to 22 (clock gates
-in the RTL, a centred power grid, a clock tree without dummy loads, the ECO's power step) and
-these repairs. No layout of main's RTL has yet passed sign-off (Release 1.1, below). Run 24
-(`runs/24_clean_rebuild.rst`, commit cb14fbd, from an empty folder) routed the base layout with
-the first five repairs and ended with its session in the ECO's route step; its ECO clock step
-showed the result port's reset synchronizer 64.5 ps late against the 50 ps port-register
-window, since at its port's driver no register of its clock lay within 50 um. Run 26
-(`runs/26_new_layout.rst`, commit 67383aa) builds the new layout with all six repairs and the
+Main holds release 1.1's content: the power work of runs 19 to 22 (clock gates in the RTL, a
+centred power grid, a clock tree without dummy loads, the ECO's power step) and these repairs.
+Run 24 (`runs/24_clean_rebuild.rst`, commit cb14fbd, from an empty folder) routed the base
+layout with the first five repairs and ended with its session in the ECO's route step; its ECO
+clock step showed the result port's reset synchronizer 64.5 ps late against the 50 ps
+port-register window, since at its port's driver no register of its clock lay within 50 um. Run
+26 (`runs/26_new_layout.rst`, commit 67383aa) built the new layout with all six repairs and the
 synchronizer placed at the nearest register of its clock, by `make signoff` from an empty
-folder. Its base layout routed clean, its ECO's clock step put every port register inside the
-window (both synchronizers among them), and its sign-off ended SIGNOFF FAIL (26 passed; failed:
-electrical, 3 pins over the 320 ps slew limit at SS, worst 330.8 ps at the input of a buffer
-from the ECO's net split; slack, hold -6.2 ps at FF on 4 scan links, setup met at every corner;
-clocks, port-register skew 62.9 ps at one register that the ECO's clock-slew step had buffered).
-All three misses are the ECO's. Run 27 (`runs/27_eco_rerun.rst`, commit 3e2d48b) mends their
-causes in the ECO and runs it again on run 26's base layout, whose inputs the later commits leave
-unchanged. Its ECO at commit 3e2d48b routed clean and ended at setup +5.50 ps at SS, hold +8.12 ps
-at FF and no pin over the slew limit in its own reports; its sign-off is running at the time of
-writing. On the machines of runs 24 to 26 the whole `make signoff`
-from an empty folder takes longer than a working session (Building). Run 22's layout (commit c0b49fe, RTL without
-the repairs) passed sign-off and `signoff run --release`, with 16.46 mW of standard cells on the
-workload, 29.1% under release 1.0, and is not released.
+folder. Its base layout routed clean and its sign-off ended SIGNOFF FAIL on three misses of the
+ECO: electrical (330.8 ps at SS at the input of a buffer from the ECO's net split), slack (hold
+-6.2 ps at FF on 4 scan links) and clocks (port-register skew 62.9 ps at one register that the
+ECO's clock-slew step had buffered). Run 27 mends their causes in the ECO (the split of a net
+behind a cell other than a buffer, a port register behind a clock-slew buffer judged again,
+hold repaired to 25 ps between a free and a gated clock branch, and a later capture clock for
+a setup miss with no data cell left to swap) and ran it again on run 26's base layout; it ends
+SIGNOFF PASS. Run 22's layout (commit c0b49fe, RTL without the repairs) passed sign-off and
+`signoff run --release`, with 16.46 mW of standard cells on the workload, and is not released.
 
 Release 1.0: `make signoff` on a clean checkout of
 commit 509ae77, built from an empty folder (run 16, `runs/16_release.rst`), ends **SIGNOFF PASS
@@ -206,9 +231,12 @@ Open:
   layouts of runs 11, 14, 15 and 16), where the specification of releases 1.0 and 1.0.1 puts the
   crossbar at the centre. The per-bank slack shows no loss from it, and the specification on main
   (release 1.1) now places the crossbar where the layout puts it.
-- Release 1.1 is not signed off: no run of main's RTL has ended SIGNOFF PASS (Status). Run 22's
-  layout, of the RTL before the repairs, passed with setup +0.46 ps at SS and hold +0.76 ps at
-  FF, against release 1.0's +8.1 and +5.9 ps.
+- Release 1.1 is signed off (run 27, SIGNOFF PASS, Status) but not released: `make views`, the
+  hand-off reports and `signoff run --release` were not run on its layout. Its margins are small:
+  setup +4.97 ps at SS and hold +8.12 ps at FF (release 1.0: +8.1 and +5.9 ps). Run 27's layout
+  was built in two sessions in one folder (run 26's base stages at commit 67383aa, the ECO and
+  sign-off at commit 3e2d48b); no single `make signoff` from an empty folder of main has run
+  through, since on the machines of runs 24 to 27 it takes about 7 h.
 - The ECO still routes every net again when its repair changed any (Release 1.1), which makes
   the sign-off figures move with the route: run 22's route took one scan link from +11.5 ps of
   hold to -2.1 ps and 14 register clock pins over the clock step's 50 ps at SS (up to 61.4 ps).
@@ -282,7 +310,7 @@ release 1.0's 23.2 mW (sign-off's `power_mw` less `macro_power_mw`, a goal in
 `signoff/gbu.toml`) with every other target held, and to mend the layout findings of release
 1.0. It also takes the repairs of the four RTL faults and the shift-mode constraints (Status),
 which change the RTL and so need a new layout. Run 22's layout, of the RTL before the repairs,
-passed sign-off; no layout of release 1.1's RTL has yet.
+passed sign-off, and run 27's layout of release 1.1's RTL passes too (Status).
 
 The repairs, with their tests in the Status list:
 
@@ -425,10 +453,14 @@ the ECO 2 h 9 min (its full detailed route 1 h 49 min at 35.8 GB) and the checks
 22 came to about 6 h 36 min. Run 24's machine was slower: its base flow reached global route in
 1 h 52 min, against 52 min in run 16 (each stage two to three times as long), and its base detailed route was still running 3 h later,
 so its whole `make signoff` is expected to take over nine hours, longer than a working session
-(`runs/24_clean_rebuild.rst`). A stage runs again only when the content of its inputs changes
+(`runs/24_clean_rebuild.rst`). On run 26's machine the base flow took about 4 h 22 min (global
+route's repair 66 min, base detailed route 1 h 48 min) and the ECO, checks and sign-off about 2 h
+54 min; on run 27's, the ECO's route step took 1 h 44 min and the third attempt's
+threshold-voltage and power steps, final report, GDS, checks and sign-off 59 min (19:59 to
+20:58). A stage runs again only when the content of its inputs changes
 (`build/gbu/stamps`). So run 15, whose folder held run 14's base stages, built only the ECO, the
-checks and sign-off, in 2 h 39 min, and run 16, after the stop, went on from the stage that had
-not finished. Make `build/` a link to a
+checks and sign-off, in 2 h 39 min, run 16, after the stop, went on from the stage that had
+not finished, and run 27 took run 26's base stages and built the ECO, checks and sign-off. Make `build/` a link to a
 scratch folder if the checkout should stay small.
 
 Release 1.0 is rebuilt from its own commit: a clean clone checked out at 509ae77, an empty
