@@ -193,8 +193,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Sign-off ``rtl`` on the synthesized netlist, bench, mutants, coverage, ``make latency``,
        ``make reset-xsim``; a lock-step simulation against release 1.0's RTL from random
        power-up states (16 seeds of a million cycles with resets of both domains, 0 output
-       mismatches, outside the repository). Power and setup at SS come from the next layout's
-       sign-off, which has not run
+       mismatches, outside the repository). Run 27's sign-off: 16.72 mW of standard cells on the
+       workload at TT, setup +4.97 ps at SS
    * - The first version of that change put the overflow banks' pair index (``home_odd``,
        ``odd_index``) behind the probe gate. In run 16 these registers start all 102 gate-enable
        paths under 50 ps of setup at SS (the key write gate at +14.5 ps), which pass only
@@ -202,8 +202,8 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
        could be clocked no earlier than its output, about 320 to 370 ps against 352.5 ps
      - Serious
      - The pair index stays on the free clock (12 flip-flops a bank, about 0.035 mW)
-     - The lock-step simulation of the fix; the useful-skew lines of the clock step's log and
-       sign-off setup at SS on those gate enables, on the next layout
+     - The lock-step simulation of the fix; run 27's sign-off setup at SS, met on every path (worst
+       +4.97 ps, on an admission input)
    * - The specification's account of the enables left out the deepest ones, and its table put
        the pair index behind the probe gate while the clock tree section still gave it useful
        skew
@@ -254,4 +254,5 @@ plusargs (``test=NAME``); the latency bench is ``make latency``.
      - Serious
      - The shift constraints leave ``scan_en`` free with its 2 ns budget against each clock
        (specification, Scan)
-     - Sign-off ``slack`` in shift mode at every corner, on the next layout
+     - Sign-off ``slack`` in shift mode at every corner: passed on run 27's layout (setup
+       +304.4 ps at SS, hold +8.12 ps at FF)
