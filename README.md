@@ -400,7 +400,10 @@ What is in, and how far each was judged:
   with 0.5 ps of tolerance on endpoints already under it.
 - The specification places the crossbar where the layout puts it, west of centre, with run 16's
   per-bank slack in support.
-- The flow scripts carry no run history, and every FLW message has a number of its own.
+- The flow scripts carry no run history. Every FLW message has a number of its own except FLW
+  820 and 821, which both `flow/ir_report.tcl` and the ECO's repair step (`flow/eco.tcl`) use;
+  the ECO's pair was numbered after run 27's layout had been built with it, and is left so that
+  the flow stays the one that built the signed-off layout.
 
 Run 20's misses and where they stand: the slew and setup misses came from one net of 80 loads
 whose wire the ECO's full route redrew (262.7 ps before, 403.8 ps after), now split before the
